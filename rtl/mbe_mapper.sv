@@ -1,0 +1,388 @@
+module mbe_mapper (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_rst_n,
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [41:0] in_beat,
+
+  input  logic [31:0] p_a [0:8],
+  input  logic [31:0] p_b [0:8],
+  input  logic        p_blur,
+  input  logic [31:0] p_wfloor,
+  input  logic        commit_req_toggle,
+  output logic        commit_ack_toggle,
+  output logic        active_blur,
+  output logic        wfloor_error,
+  output logic        busy,
+
+  output logic        st_valid,
+  input  logic        st_ready,
+  output logic        st_eot,
+  output logic [11:0] st_x0,
+  output logic [11:0] st_y0,
+  output logic        st_major_y,
+  output logic        st_neg,
+  output logic [9:0]  st_step,
+  output logic [6:0]  st_n,
+  output logic [15:0] st_w,
+  output logic [25:0] st_wy,
+  output logic [25:0] st_wcb,
+  output logic [25:0] st_wcr
+);
+
+  import mbe_pkg::*;
+
+  localparam int LAST = 15;
+  localparam int PAYLOAD_LAST = 14;
+
+  // active coefficient set
+  logic [31:0] active_a [0:8];
+  logic [31:0] active_b [0:8];
+  logic [31:0] active_wfloor;
+  logic        commit;
+  logic        request;
+  logic        pending;
+
+  // the request is registered once to cut the path from the register clock,
+  // and has no reset so that a core reset alone cannot fake a pending commit
+  always_ff @(posedge clk) begin
+    request <= commit_req_toggle;
+  end
+
+  assign pending = request ^ commit_ack_toggle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reg_rst_n) begin
+      for (int index = 0; index < 9; index++) begin
+        active_a[index] <= '0;
+        active_b[index] <= '0;
+      end
+      active_a[0] <= ONE_Q20;
+      active_a[4] <= ONE_Q20;
+      active_a[8] <= ONE_Q28;
+      active_b[0] <= ONE_Q20;
+      active_b[4] <= ONE_Q20;
+      active_b[8] <= ONE_Q28;
+      active_blur <= 1'b0;
+      active_wfloor <= WFLOOR_DEFAULT;
+      commit_ack_toggle <= 1'b0;
+    end else if (commit) begin
+      active_a <= p_a;
+      active_b <= p_b;
+      active_blur <= p_blur;
+      active_wfloor <= p_wfloor;
+      commit_ack_toggle <= request;
+    end
+  end
+
+  // input buffer
+  logic        head_valid;
+  logic        head_pop;
+  logic [41:0] head;
+
+  mbe_skid #(
+    .WIDTH(BEAT_BITS)
+  ) u_input (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (in_valid),
+    .in_ready (in_ready),
+    .in_data  (in_beat),
+    .out_valid(head_valid),
+    .out_ready(head_pop),
+    .out_data (head)
+  );
+
+  // beat decode
+  logic head_last;
+  logic head_pixel;
+  logic head_run;
+  logic head_tile;
+  logic head_sof;
+
+  assign head_last = head[41];
+  assign head_pixel = ~head[40];
+  assign head_run = head[40] & (head[39:38] == HDR_RUN);
+  assign head_tile = head[40] & (head[39:38] == HDR_TILE);
+  assign head_sof = head[16];
+
+  // token issue
+  // a pixel that ends a tile issues a second token for the marker, and a run
+  // header with blur on issues one token for each transform
+  logic             phase;
+  logic             split;
+  logic             final_phase;
+  logic             advance;
+  logic             hold;
+  logic             issue;
+  logic [LAST:1]    tk_valid;
+  logic [LAST:1]    tk_pix;
+  logic [LAST:1]    tk_run;
+  logic [LAST:1]    tk_close;
+  logic [LAST:1]    tk_tile;
+  logic [LAST:1]    tk_eot;
+  logic [LAST:1]    tk_blur;
+  logic [LAST:1]    tk_drop;
+  logic [39:0]      tk_data [1:PAYLOAD_LAST];
+
+  assign advance = ~st_valid | st_ready;
+  assign split = (head_pixel & head_last) | (head_run & active_blur);
+  assign final_phase = ~split | phase;
+
+  // a commit waits until no earlier token still needs the old set
+  assign hold = head_tile & head_sof & pending & (|tk_valid[4:1]);
+  assign issue = head_valid & advance & ~hold;
+  assign head_pop = issue & final_phase;
+  assign commit = rst_n & issue & head_tile & head_sof & pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else if (issue) begin
+      phase <= ~final_phase;
+    end
+  end
+
+  // token pipeline
+  logic             fail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tk_valid <= '0;
+    end else if (advance) begin
+      tk_valid <= {tk_valid[LAST-1:1], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      tk_pix[1] <= head_pixel & ~phase;
+      tk_run[1] <= head_run;
+      tk_close[1] <= head_run & phase;
+      tk_tile[1] <= head_tile;
+      tk_eot[1] <= head_last & final_phase;
+      tk_blur[1] <= active_blur;
+      tk_drop[1] <= 1'b0;
+      tk_data[1] <= head[39:0];
+    end
+    for (int stage = 2; stage <= LAST; stage++) begin
+      if (advance && tk_valid[stage-1]) begin
+        tk_pix[stage] <= tk_pix[stage-1];
+        tk_run[stage] <= tk_run[stage-1];
+        tk_close[stage] <= tk_close[stage-1];
+        tk_tile[stage] <= tk_tile[stage-1];
+        tk_eot[stage] <= tk_eot[stage-1];
+        tk_blur[stage] <= tk_blur[stage-1];
+        tk_drop[stage] <= tk_drop[stage-1];
+      end
+    end
+    for (int stage = 2; stage <= PAYLOAD_LAST; stage++) begin
+      if (advance && tk_valid[stage-1]) begin
+        tk_data[stage] <= tk_data[stage-1];
+      end
+    end
+    if (advance && tk_valid[2]) begin
+      tk_drop[3] <= tk_pix[2] & fail;
+    end
+  end
+
+  // stage enables
+  logic [LAST:1] live;
+  logic [LAST:1] live_close;
+
+  assign live = tk_valid & tk_pix & ~tk_drop;
+  assign live_close = live & tk_blur;
+
+  // run-header products for w
+  logic [31:0] w_coef_u;
+  logic [31:0] w_coef_v;
+  logic [31:0] w_bias;
+  logic [31:0] w_step;
+  logic [47:0] w_sum;
+
+  assign w_coef_u = phase ? active_b[6] : active_a[6];
+  assign w_coef_v = phase ? active_b[7] : active_a[7];
+  assign w_bias = tk_close[1] ? active_b[8] : active_a[8];
+  assign w_step = tk_close[1] ? active_b[6] : active_a[6];
+
+  mbe_runmul #(
+    .BIAS_SHIFT(0)
+  ) u_w_sum (
+    .clk   (clk),
+    .load  (issue & head_run),
+    .coef_u(w_coef_u),
+    .coef_v(w_coef_v),
+    .u     (head[11:0]),
+    .v     (head[23:12]),
+    .bias  (w_bias),
+    .step  (w_step),
+    .sum   (w_sum)
+  );
+
+  // run-header products for x and y
+  logic [31:0] x_coef_u;
+  logic [31:0] x_coef_v;
+  logic [31:0] x_bias;
+  logic [31:0] x_step;
+  logic [47:0] x_sum;
+  logic [31:0] y_coef_u;
+  logic [31:0] y_coef_v;
+  logic [31:0] y_bias;
+  logic [31:0] y_step;
+  logic [47:0] y_sum;
+  logic        xy_header;
+
+  assign xy_header = advance & tk_valid[3] & tk_run[3];
+  assign x_coef_u = tk_close[3] ? active_b[0] : active_a[0];
+  assign x_coef_v = tk_close[3] ? active_b[1] : active_a[1];
+  assign x_bias = tk_close[4] ? active_b[2] : active_a[2];
+  assign x_step = tk_close[4] ? active_b[0] : active_a[0];
+  assign y_coef_u = tk_close[3] ? active_b[3] : active_a[3];
+  assign y_coef_v = tk_close[3] ? active_b[4] : active_a[4];
+  assign y_bias = tk_close[4] ? active_b[5] : active_a[5];
+  assign y_step = tk_close[4] ? active_b[3] : active_a[3];
+
+  mbe_runmul #(
+    .BIAS_SHIFT(8)
+  ) u_x_sum (
+    .clk   (clk),
+    .load  (xy_header),
+    .coef_u(x_coef_u),
+    .coef_v(x_coef_v),
+    .u     (tk_data[3][11:0]),
+    .v     (tk_data[3][23:12]),
+    .bias  (x_bias),
+    .step  (x_step),
+    .sum   (x_sum)
+  );
+
+  mbe_runmul #(
+    .BIAS_SHIFT(8)
+  ) u_y_sum (
+    .clk   (clk),
+    .load  (xy_header),
+    .coef_u(y_coef_u),
+    .coef_v(y_coef_v),
+    .u     (tk_data[3][11:0]),
+    .v     (tk_data[3][23:12]),
+    .bias  (y_bias),
+    .step  (y_step),
+    .sum   (y_sum)
+  );
+
+  // tile origin, taken where the coordinates become tile-local
+  logic [13:0] origin_x;
+  logic [12:0] origin_y;
+
+  always_ff @(posedge clk) begin
+    if (advance && tk_valid[9] && tk_tile[9]) begin
+      origin_x <= {tk_data[9][7:0], 6'd0};
+      origin_y <= {tk_data[9][15:8], 5'd0};
+    end
+  end
+
+  // open and close transforms
+  logic        open_fail;
+  logic        close_fail;
+  logic [11:0] open_x;
+  logic [11:0] open_y;
+  logic [11:0] close_x;
+  logic [11:0] close_y;
+  logic        w_header;
+  logic        xy_run;
+
+  assign w_header = advance & tk_valid[1] & tk_run[1];
+  assign xy_run = advance & tk_valid[4] & tk_run[4];
+
+  mbe_xform u_open (
+    .clk     (clk),
+    .step_x  (active_a[0]),
+    .step_y  (active_a[3]),
+    .step_w  (active_a[6]),
+    .wfloor  (active_wfloor),
+    .origin_x(origin_x),
+    .origin_y(origin_y),
+    .w_load  (w_header & ~tk_close[1]),
+    .w_step  (advance & tk_valid[1] & tk_pix[1]),
+    .w_sum   (w_sum),
+    .w_fail  (open_fail),
+    .xy_load (xy_run & ~tk_close[4]),
+    .xy_step (advance & tk_valid[4] & tk_pix[4]),
+    .x_sum   (x_sum),
+    .y_sum   (y_sum),
+    .load    ({8{advance}} & live[9:2]),
+    .local_x (open_x),
+    .local_y (open_y)
+  );
+
+  mbe_xform u_close (
+    .clk     (clk),
+    .step_x  (active_b[0]),
+    .step_y  (active_b[3]),
+    .step_w  (active_b[6]),
+    .wfloor  (active_wfloor),
+    .origin_x(origin_x),
+    .origin_y(origin_y),
+    .w_load  (w_header & tk_close[1]),
+    .w_step  (advance & tk_valid[1] & tk_pix[1] & tk_blur[1]),
+    .w_sum   (w_sum),
+    .w_fail  (close_fail),
+    .xy_load (xy_run & tk_close[4]),
+    .xy_step (advance & tk_valid[4] & tk_pix[4] & tk_blur[4]),
+    .x_sum   (x_sum),
+    .y_sum   (y_sum),
+    .load    ({8{advance}} & live_close[9:2]),
+    .local_x (close_x),
+    .local_y (close_y)
+  );
+
+  // w floor test
+  assign fail = open_fail | (tk_blur[2] & close_fail);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wfloor_error <= 1'b0;
+    end else begin
+      wfloor_error <= advance & tk_valid[2] & tk_pix[2] & fail;
+    end
+  end
+
+  // streak setup
+  // with blur off the close point is the open point, so the streak is one sample
+  mbe_streak u_streak (
+    .clk      (clk),
+    .load     ({6{advance}} & live[15:10]),
+    .open_x   (open_x),
+    .open_y   (open_y),
+    .close_x  (tk_blur[10] ? close_x : open_x),
+    .close_y  (tk_blur[10] ? close_y : open_y),
+    .key      (tk_data[13][39:30]),
+    .color    (tk_data[14][29:0]),
+    .x0       (st_x0),
+    .y0       (st_y0),
+    .major_y  (st_major_y),
+    .neg      (st_neg),
+    .step     (st_step),
+    .count    (st_n),
+    .weight   (st_w),
+    .weight_y (st_wy),
+    .weight_cb(st_wcb),
+    .weight_cr(st_wcr)
+  );
+
+  // output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_valid <= 1'b0;
+      st_eot <= 1'b0;
+    end else if (advance) begin
+      st_valid <= tk_valid[LAST] & (tk_eot[LAST] | (tk_pix[LAST] & ~tk_drop[LAST]));
+      st_eot <= tk_valid[LAST] & tk_eot[LAST];
+    end
+  end
+
+  assign busy = head_valid | ~in_ready | (|tk_valid) | st_valid;
+
+endmodule
