@@ -1,7 +1,7 @@
 Lovat-MBE design review
 =======================
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each finding below gives its failing case, its severity, the change that followed and the bench or flow run that covers it. A second review of the plan later found five further cases (S1 to S5). Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
+The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed and the bench or flow run that covers it. A second review of the plan later found five further cases (S1 to S5). Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
 
 First review
 ------------

@@ -8,6 +8,7 @@ package mbe_pkg;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int MACRO_DEPTH = 128;
   localparam int MACROS_DEEP = 4 / LANES;
+  localparam int BANK_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   // tile
   localparam int TILE_W = 64;

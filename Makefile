@@ -1,0 +1,106 @@
+BUILD ?= build
+THREADS ?= 6
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL := rtl/mbe_pkg.sv $(filter-out rtl/mbe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_TOP := mbe_tb
+SIM_FILES := $(RTL) tb/models/mbe_sim_pkg.sv \
+  $(filter-out tb/models/mbe_sim_pkg.sv,$(sort $(wildcard tb/models/*.sv))) \
+  tb/mbe_tb_pkg.sv tb/mbe_tb.sv
+SIM_RUNS := workload layer11 bluroff idle random backpressure regs commit slopes saturate errors resets
+LINT_MODELS := tb/models/mbe_sim_pkg.sv tb/models/asap7_icg.sv \
+  tb/models/fakeregfile_128x64.sv tb/models/fakeram7_256x256.sv
+
+# cells that layout may not pick: the platform's weak cells, flops without a scan
+# twin, and RVT clock gates
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQx4* ICG*_R
+
+include tools/tools.mk
+-include flow/lovat_mbe/rules.mk
+
+SLICE := $(BUILD)/mbe_slice
+SLICE_RESULTS := $(call layout_results,mbe_slice)
+SLICE_NETLIST := $(SLICE)/synth/mbe_slice.v
+TOP_NETLIST := $(BUILD)/lovat_mbe/synth/lovat_mbe.v
+
+.PHONY: all synth-slice synth-top equiv-slice floorplan-slice place-slice views-slice early-slice sim lint clean
+
+all: place-slice
+
+# synthesis
+# each run writes into run/; the netlist is replaced only when it changed, so an RTL
+# edit elsewhere in the design does not restart layout
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE)/synth/run/done ;
+$(SLICE)/synth/run/done: $(RTL) tools/synth.tcl constraints/mbe_slice.sdc
+	mkdir -p $(@D)
+	$(call synthesize,mbe_slice,$(@D))
+	cmp -s $(@D)/mbe_slice.v $(SLICE_NETLIST) || cp $(@D)/mbe_slice.v $(SLICE_NETLIST)
+	touch $@
+
+$(TOP_NETLIST): $(BUILD)/lovat_mbe/synth/run/done ;
+$(BUILD)/lovat_mbe/synth/run/done: $(RTL) tools/synth.tcl constraints/lovat_mbe.sdc
+	mkdir -p $(@D)
+	$(call synthesize,lovat_mbe,$(@D))
+	cmp -s $(@D)/lovat_mbe.v $(TOP_NETLIST) || cp $(@D)/lovat_mbe.v $(TOP_NETLIST)
+	touch $@
+
+# equivalence of the slice netlist with the RTL
+equiv-slice: $(SLICE)/synth/run/done
+	$(call equivalence,mbe_slice)
+
+# slice layout, one target a stage; each starts again only when its inputs change
+SLICE_CONFIG := flow/mbe_slice/config.mk
+SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,slice_pre_floorplan.tcl common_dont_use.tcl \
+  slice_outline.tcl slice_pins.tcl \
+  slice_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl common_rc.tcl \
+  slice_macros.tcl slice_pdn.tcl)
+SLICE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_place.odb
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/mbe_slice.sdc $(SLICE_CONFIG)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/mbe_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call layout,mbe_slice,do-1_synth)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN_SCRIPTS) $(SLICE_CONFIG)
+	$(call layout,mbe_slice,do-floorplan)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_PLACE_SCRIPTS)
+	$(call layout,mbe_slice,do-place)
+
+# placed views for the top and for the early sign-off
+SLICE_VIEWS := $(SLICE)/views
+views-slice: $(SLICE_VIEWS)/mbe_slice_placed.def $(SLICE_VIEWS)/mbe_slice.lef $(SLICE)/mbe_slice_placed.png
+
+$(SLICE_VIEWS)/mbe_slice_placed.def $(SLICE_VIEWS)/mbe_slice.lef &: $(SLICE_RESULTS)/3_place.odb flow/scripts/slice_views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	VIEW_ODB=$< VIEW_DEF=$(SLICE_VIEWS)/mbe_slice_placed.def VIEW_LEF=$(SLICE_VIEWS)/mbe_slice.lef \
+	  $(call layout_script,flow/scripts/slice_views.tcl) > $(SLICE_VIEWS)/views.log 2>&1
+
+$(SLICE)/mbe_slice_placed.png: $(SLICE_VIEWS)/mbe_slice_placed.def flow/scripts/slice_image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/slice_image.tcl > $(SLICE)/image.log 2>&1
+
+early-slice: $(SLICE_VIEWS)/mbe_slice_placed.def
+	signoff run signoff/mbe_slice.toml --early $<
+
+# simulation and lint
+sim:
+	mkdir -p $(BUILD)/sim
+	@for run in $(SIM_RUNS); do \
+	  $(call simulate,$$run,$(BUILD)/sim/$$run.log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q 'BENCH PASS' $(BUILD)/sim/$$run.log; then \
+	    echo "$$run: pass"; else echo "$$run: FAIL (see $(BUILD)/sim/$$run.log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+lint:
+	$(lint_rtl)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,53 @@
+include = "signoff/lovat_mbe.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/lovat_mbe/synth/lovat_mbe.v"
+def = "build/lovat_mbe/final/lovat_mbe.def"
+gds = "build/lovat_mbe/final/lovat_mbe.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/mbe_sim_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "mbe_slice"
+lef = "build/mbe_slice/views/mbe_slice.lef"
+gds = "build/mbe_slice/final/mbe_slice.gds"
+lib = { slow = "build/mbe_slice/views/mbe_slice_slow.lib", typical = "build/mbe_slice/views/mbe_slice_typical.lib", fast = "build/mbe_slice/views/mbe_slice_fast.lib" }
+report = "build/signoff/mbe_slice/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lovat_mbe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lovat_mbe_shift.sdc"]
+
+# reset pins are asynchronous at assertion and pass through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through the synchronizers"
+
+# scan ports carry no functional data but are timed in the functional mode too
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
