@@ -1,0 +1,1451 @@
+module mbe_tb;
+
+  import mbe_tb_pkg::*;
+
+  // a reset reaches the port registers through the synchronizer, which asserts at once, and one
+  // registered tree stage, so a ready or valid may still be high at the first two edges after the
+  // reset input falls
+  localparam int RESET_LATENCY = 2;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXIL_RESET_CYCLES = 4;
+  localparam int AXIL_TIMEOUT = 20000;
+  localparam int IRQ_DELAY = 4;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic axil_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+
+  // source stream
+  logic [39:0] s_axis_tdata = '0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+
+  // output stream
+  logic [39:0] m_axis_tdata;
+  logic m_axis_tuser;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+
+  // register interface
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic irq;
+
+  // test ports
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  lovat_mbe dut (
+    .clk           (clk),
+    .axil_clk      (axil_clk),
+    .rst_n         (rst_n),
+    .axil_rst_n    (axil_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .s_axil_awaddr (s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata  (s_axil_wdata),
+    .s_axil_wstrb  (s_axil_wstrb),
+    .s_axil_wvalid (s_axil_wvalid),
+    .s_axil_wready (s_axil_wready),
+    .s_axil_bresp  (s_axil_bresp),
+    .s_axil_bvalid (s_axil_bvalid),
+    .s_axil_bready (s_axil_bready),
+    .s_axil_araddr (s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata  (s_axil_rdata),
+    .s_axil_rresp  (s_axil_rresp),
+    .s_axil_rvalid (s_axil_rvalid),
+    .s_axil_rready (s_axil_rready),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clock generation
+  real period_ns = 0.709;
+  int period_ps = 709;
+
+  initial begin : clock_source
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.709;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    // axil_clk toggles on every rising edge of clk, so its rising edges line up with clk's
+    forever begin
+      #(low_ps * 1ps);
+      clk = 1'b1;
+      axil_clk = ~axil_clk;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  longint cycle = 0;
+  longint axil_cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge axil_clk)
+    axil_cycle <= axil_cycle + 1;
+
+  // verdict
+  string test_name = "";
+  string case_name = "";
+  longint checks = 0;
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed)
+      $display("BENCH FAIL %s: %s (cycle %0d, %0.3f ns)", test_name, message, cycle, $realtime / 1ns);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    checks++;
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // source driver
+  beat_t source_beats[$];
+  int source_position = 0;
+  int send_limit = 0;
+  bit source_hold = 1'b0;
+  bit source_gaps = 1'b0;
+  int unsigned source_state = 32'h1;
+  int gap_left = 0;
+  longint first_accept_cycle = -1;
+  longint last_accept_cycle = -1;
+  bit accept_watch = 1'b0;
+  int accept_misses = 0;
+
+  function automatic bit source_gap();
+    int unsigned draw;
+    if (!source_gaps)
+      return 1'b0;
+    if (gap_left == 0) begin
+      draw = next_random(source_state);
+      if (draw[9:0] == 10'd0)
+        gap_left = 100 + int'(draw[31:16] % 400);
+      else if (draw[1:0] == 2'd0)
+        gap_left = 1 + int'(draw[31:16] % 4);
+    end
+    if (gap_left == 0)
+      return 1'b0;
+    gap_left--;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin : source_driver
+    bit accepted;
+    accepted = s_axis_tvalid && s_axis_tready;
+    if (accepted) begin
+      if (first_accept_cycle < 0)
+        first_accept_cycle = cycle;
+      last_accept_cycle = cycle;
+      source_position++;
+    end
+    if (accept_watch && !accepted)
+      accept_misses++;
+
+    if (source_hold) begin
+      s_axis_tvalid <= 1'b0;
+      {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= '0;
+    end else if (s_axis_tvalid && !accepted) begin
+      // a presented beat stays until it is taken
+    end else if (source_position < source_beats.size() && source_position < send_limit && !source_gap()) begin
+      {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= source_beats[source_position];
+      s_axis_tvalid <= 1'b1;
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= '0;
+    end
+  end
+
+  // output sink and checker
+  beat_t expected_beats[$];
+  int expected_labels[$];
+  int expected_position = 0;
+  longint tiles_received = 0;
+  longint tile_start_cycle = -1;
+  bit sink_random = 1'b0;
+  int unsigned sink_state = 32'h2;
+  int stall_left = 0;
+
+  function automatic string beat_text(beat_t beat);
+    return $sformatf("tuser %0b tlast %0b key %0d cr %0d cb %0d y %0d (%h)", beat[41], beat[40], beat[39:30],
+                     beat[29:20], beat[19:10], beat[9:0], beat[39:0]);
+  endfunction
+
+  function automatic void report_mismatch(beat_t got);
+    int pixel;
+    pixel = expected_position % TILE_PIXELS;
+    fail($sformatf("output mismatch in %s, tile %0d pixel %0d (x %0d, y %0d): expected %s, got %s", case_name,
+                   expected_labels[expected_position / TILE_PIXELS], pixel, pixel % TILE_WIDTH, pixel / TILE_WIDTH,
+                   beat_text(expected_beats[expected_position]), beat_text(got)));
+  endfunction
+
+  always @(posedge clk) begin : output_sink
+    beat_t got;
+    int unsigned draw;
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      if (!rst_n && m_axis_tlast === 1'b1)
+        fail("an output tile was completed while the core reset was asserted");
+      if (expected_position >= expected_beats.size()) begin
+        fail($sformatf("output beat beyond the expected %0d beats: %s", expected_beats.size(), beat_text(got)));
+      end else if (got !== expected_beats[expected_position]) begin
+        report_mismatch(got);
+      end else begin
+        checks++;
+        expected_position++;
+        if (got[41])
+          tile_start_cycle = cycle;
+        if (got[40])
+          tiles_received++;
+      end
+    end
+
+    if (!sink_random) begin
+      m_axis_tready <= 1'b1;
+    end else begin
+      if (stall_left == 0) begin
+        draw = next_random(sink_state);
+        if (draw[11:0] == 12'd0)
+          stall_left = 300 + int'(draw[31:16] % 2200);
+        else if (draw[2:0] < 3'd3)
+          stall_left = 1 + int'(draw[31:16] % 6);
+      end
+      if (stall_left > 0) begin
+        stall_left--;
+        m_axis_tready <= 1'b0;
+      end else begin
+        m_axis_tready <= 1'b1;
+      end
+    end
+  end
+
+  longint watchdog_cycles = 200000;
+
+  always @(posedge clk) begin : watchdog
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog: no end after %0d cycles (source at beat %0d of %0d, output at beat %0d of %0d)",
+                     watchdog_cycles, source_position, source_beats.size(), expected_position,
+                     expected_beats.size()));
+  end
+
+  // ports under reset
+  int core_low_edges = 0;
+  int axil_low_edges = 0;
+  int core_latency = RESET_LATENCY + 1;
+  int axil_latency = RESET_LATENCY + 1;
+  longint core_release_cycle = 0;
+  longint tready_rise_cycle = 0;
+  bit sweep_watch = 1'b1;
+  bit outputs_known = 1'b0;
+
+  // the first reset has no falling edge at its input, so it acts one edge later
+  always @(posedge clk) begin : core_reset_monitor
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges > core_latency) begin
+        checks++;
+        if (s_axis_tready !== 1'b0)
+          fail("s_axis_tready is not low while rst_n is asserted");
+        if (m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid is not low while rst_n is asserted");
+      end
+      sweep_watch = 1'b1;
+    end else begin
+      if (core_low_edges > 0) begin
+        core_release_cycle = cycle;
+        core_latency = RESET_LATENCY;
+      end
+      core_low_edges = 0;
+      if (sweep_watch && s_axis_tready === 1'b1) begin
+        sweep_watch = 1'b0;
+        tready_rise_cycle = cycle;
+        check(cycle - core_release_cycle >= CLEAR_ENTRIES,
+              $sformatf("s_axis_tready rose %0d cycles after the core reset, before a clear sweep of %0d entries could end",
+                        cycle - core_release_cycle, CLEAR_ENTRIES));
+      end
+    end
+    if (outputs_known && $isunknown({s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready, s_axil_bvalid,
+                                     s_axil_arready, s_axil_rvalid, irq}))
+      fail("a control output is unknown after reset");
+  end
+
+  always @(posedge axil_clk) begin : axil_reset_monitor
+    if (!axil_rst_n) begin
+      axil_low_edges++;
+      if (axil_low_edges > axil_latency) begin
+        checks++;
+        if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000)
+          fail("an AXI4-Lite ready is not low while axil_rst_n is asserted");
+        if ({s_axil_bvalid, s_axil_rvalid} !== 2'b00)
+          fail("an AXI4-Lite response is valid while axil_rst_n is asserted");
+        if (irq !== 1'b0)
+          fail("irq is not low while axil_rst_n is asserted");
+      end
+    end else begin
+      if (axil_low_edges > 0)
+        axil_latency = RESET_LATENCY;
+      axil_low_edges = 0;
+    end
+  end
+
+  // register interface protocol
+  int aw_taken = 0;
+  int w_taken = 0;
+  int reads_open = 0;
+  bit r_waiting = 1'b0;
+  bit b_waiting = 1'b0;
+  logic [33:0] r_held = '0;
+  logic [1:0] b_held = '0;
+
+  always @(posedge axil_clk) begin : axil_protocol_monitor
+    if (!axil_rst_n) begin
+      aw_taken = 0;
+      w_taken = 0;
+      reads_open = 0;
+      r_waiting = 1'b0;
+      b_waiting = 1'b0;
+    end else begin
+      if (r_waiting && (s_axil_rvalid !== 1'b1 || {s_axil_rdata, s_axil_rresp} !== r_held))
+        fail("a read response changed or was withdrawn before it was taken");
+      if (b_waiting && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_held))
+        fail("a write response changed or was withdrawn before it was taken");
+      if (s_axil_arvalid && s_axil_arready)
+        reads_open++;
+      if (s_axil_awvalid && s_axil_awready)
+        aw_taken++;
+      if (s_axil_wvalid && s_axil_wready)
+        w_taken++;
+      if (s_axil_rvalid === 1'b1) begin
+        if (reads_open == 0)
+          fail("a read response came with no read outstanding");
+        if (s_axil_rready)
+          reads_open--;
+      end
+      if (s_axil_bvalid === 1'b1) begin
+        if (aw_taken == 0 || w_taken == 0)
+          fail("a write response came with no write outstanding");
+        if (s_axil_bready) begin
+          aw_taken--;
+          w_taken--;
+        end
+      end
+      r_waiting = s_axil_rvalid === 1'b1 && !s_axil_rready;
+      r_held = {s_axil_rdata, s_axil_rresp};
+      b_waiting = s_axil_bvalid === 1'b1 && !s_axil_bready;
+      b_held = s_axil_bresp;
+    end
+  end
+
+  // idle window
+  wire [121:0] all_outputs = {s_axis_tready, m_axis_tdata, m_axis_tuser, m_axis_tlast, m_axis_tvalid, s_axil_awready,
+                              s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata, s_axil_rresp,
+                              s_axil_rvalid, irq, scan_out};
+  logic [121:0] idle_snapshot = '0;
+  bit idle_window = 1'b0;
+
+  always @(all_outputs) begin : idle_monitor
+    if (idle_window && all_outputs !== idle_snapshot)
+      fail($sformatf("an output toggled in the idle window (%h, was %h)", all_outputs, idle_snapshot));
+  end
+
+  // irq held high across clears
+  bit irq_watch = 1'b0;
+
+  always @(posedge axil_clk) begin : irq_monitor
+    if (irq_watch) begin
+      checks++;
+      if (irq !== 1'b1)
+        fail("irq fell while ERR.STREAM was being set in every cycle");
+    end
+  end
+
+  // register access
+  longint last_aw_cycle = 0;
+  longint last_w_cycle = 0;
+  longint last_ar_cycle = 0;
+
+  // the master samples at rising edges of axil_clk and drives at the next falling edge of clk, so that
+  // every simulator sees settled inputs at the edge that takes them
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            input int aw_delay, input int w_delay, input bit align, output logic [1:0] response);
+    bit aw_done;
+    bit w_done;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit finished;
+    int waited;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    finished = 1'b0;
+    waited = 0;
+    if (align) begin
+      @(posedge axil_clk);
+      @(negedge clk);
+    end
+    s_axil_bready = 1'b1;
+    while (!finished) begin
+      if (!aw_done && waited == aw_delay) begin
+        s_axil_awaddr = address;
+        s_axil_awvalid = 1'b1;
+      end
+      if (!w_done && waited == w_delay) begin
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+        s_axil_wvalid = 1'b1;
+      end
+      @(posedge axil_clk);
+      waited++;
+      aw_fire = s_axil_awvalid && s_axil_awready === 1'b1;
+      w_fire = s_axil_wvalid && s_axil_wready === 1'b1;
+      b_fire = s_axil_bvalid === 1'b1 && s_axil_bready;
+      if (b_fire) begin
+        if (!(aw_done && w_done))
+          fail($sformatf("write response for %s before the write was taken", register_name(address)));
+        response = s_axil_bresp;
+      end
+      if (aw_fire && !s_axil_wvalid)
+        fail($sformatf("write address for %s taken without valid write data", register_name(address)));
+      if (w_fire && !s_axil_awvalid)
+        fail($sformatf("write data for %s taken without a valid write address", register_name(address)));
+      if (aw_fire)
+        last_aw_cycle = axil_cycle;
+      if (w_fire)
+        last_w_cycle = axil_cycle;
+      if (waited > AXIL_TIMEOUT)
+        fail($sformatf("write to %s got no response", register_name(address)));
+      @(negedge clk);
+      if (aw_fire) begin
+        aw_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = '0;
+      end
+      if (w_fire) begin
+        w_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata = '0;
+        s_axil_wstrb = '0;
+      end
+      if (b_fire) begin
+        s_axil_bready = 1'b0;
+        finished = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, input bit align, output logic [31:0] data,
+                           output logic [1:0] response);
+    bit ar_done;
+    bit ar_fire;
+    bit r_fire;
+    bit finished;
+    int waited;
+    ar_done = 1'b0;
+    finished = 1'b0;
+    waited = 0;
+    if (align) begin
+      @(posedge axil_clk);
+      @(negedge clk);
+    end
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    while (!finished) begin
+      @(posedge axil_clk);
+      waited++;
+      ar_fire = s_axil_arvalid && s_axil_arready === 1'b1;
+      r_fire = s_axil_rvalid === 1'b1 && s_axil_rready;
+      if (r_fire) begin
+        if (!ar_done)
+          fail($sformatf("read response for %s before the address was taken", register_name(address)));
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      if (ar_fire)
+        last_ar_cycle = axil_cycle;
+      if (waited > AXIL_TIMEOUT)
+        fail($sformatf("read of %s got no response", register_name(address)));
+      @(negedge clk);
+      if (ar_fire) begin
+        ar_done = 1'b1;
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = '0;
+      end
+      if (r_fire) begin
+        s_axil_rready = 1'b0;
+        finished = 1'b1;
+      end
+    end
+  endtask
+
+  function automatic logic [1:0] expected_response(logic [7:0] address, bit write);
+    if (!is_mapped(address))
+      return RESP_SLVERR;
+    if (write && (address == ADDR_STATUS || address == ADDR_TILES || address == ADDR_ID))
+      return RESP_SLVERR;
+    return RESP_OKAY;
+  endfunction
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axil_write(address, data, strobe, 0, 0, 1'b1, response);
+    check(response === expected_response(address, 1'b1),
+          $sformatf("write of %h (strobe %b) to %s answered %b", data, strobe, register_name(address), response));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, 1'b1, data, response);
+    check(response === expected_response(address, 1'b0),
+          $sformatf("read of %s answered %b", register_name(address), response));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    read_register(address, value);
+    check(value === expected, $sformatf("%s reads %h %s, expected %h", register_name(address), value, when, expected));
+  endtask
+
+  task automatic expect_field(input logic [7:0] address, input int bit_index, input logic expected,
+                              input string field, input string when);
+    logic [31:0] value;
+    read_register(address, value);
+    check(value[bit_index] === expected,
+          $sformatf("%s.%s reads %b %s, expected %b", register_name(address), field, value[bit_index], when, expected));
+  endtask
+
+  task automatic expect_irq(input logic expected, input string when);
+    repeat (IRQ_DELAY) @(posedge axil_clk);
+    @(negedge clk);
+    check(irq === expected, $sformatf("irq is %b %s, expected %b", irq, when, expected));
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      reads++;
+      if (reads > 10000)
+        fail($sformatf("STATUS never showed %s in %0d reads, it reads %h", what, reads, status));
+    end while (status[bit_index] !== value);
+  endtask
+
+  // a STATUS read that still shows CLEARING must not come long after s_axis_tready rose, the margin
+  // covering the read path from the status flops to the read data
+  task automatic wait_clear_done();
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      reads++;
+      if (reads > 10000)
+        fail($sformatf("STATUS.CLEARING never fell, STATUS reads %h", status));
+      if (status[STATUS_CLEARING] === 1'b1 && !sweep_watch)
+        check(cycle - tready_rise_cycle <= 8,
+              $sformatf("s_axis_tready rose %0d cycles before a STATUS read that still shows CLEARING",
+                        cycle - tready_rise_cycle));
+    end while (status[STATUS_CLEARING] !== 1'b0);
+  endtask
+
+  task automatic wait_map_idle();
+    wait_status(STATUS_MAP_IDLE, 1'b1, "MAP_IDLE");
+  endtask
+
+  task automatic write_pending_defaults();
+    for (int address = ADDR_P_CTRL; address <= 8'h64; address += 4)
+      write_register(8'(address), reset_value(8'(address)));
+  endtask
+
+  // the sequencer acts at falling edges of clk
+  task automatic wait_clk(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic settle();
+    @(negedge clk);
+  endtask
+
+  // resets
+  task automatic reset_both(input int clk_cycles);
+    ctrl_value = '0;
+    @(posedge axil_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    wait_clk(clk_cycles);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    outputs_known = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset();
+    @(posedge axil_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+  endtask
+
+  // case files
+  beat_t case_source[$];
+  beat_t case_expected[$];
+  reg_write_t case_writes[$];
+  longint case_meta[string];
+  logic [31:0] ctrl_value = '0;
+
+  task automatic load_case(input string name);
+    string base;
+    string keys[$];
+    int count;
+    base = {"tests/cases/", name};
+    case_name = name;
+    if (load_beats({base, ".src.hex"}, case_source) <= 0)
+      fail($sformatf("cannot read %s.src.hex", base));
+    if (load_beats({base, ".exp.hex"}, case_expected) < 0)
+      fail($sformatf("cannot read %s.exp.hex", base));
+    count = load_writes({base, ".regs.hex"}, case_writes);
+    if (count == -1)
+      fail($sformatf("cannot read %s.regs.hex", base));
+    if (count == -2)
+      fail($sformatf("%s.regs.hex has no terminating line", base));
+    if (load_meta({base, ".meta"}, case_meta) < 0)
+      fail($sformatf("cannot read %s.meta", base));
+    keys = '{"tiles", "beats", "pixels", "updates", "wfloor", "sat", "stream"};
+    foreach (keys[i])
+      if (!case_meta.exists(keys[i]))
+        fail($sformatf("%s.meta has no %s", base, keys[i]));
+    check(case_expected.size() == case_meta["tiles"] * TILE_PIXELS,
+          $sformatf("%s.exp.hex holds %0d beats for %0d tiles", base, case_expected.size(), case_meta["tiles"]));
+    check(case_source.size() == case_meta["beats"],
+          $sformatf("%s.src.hex holds %0d beats, the meta file says %0d", base, case_source.size(), case_meta["beats"]));
+  endtask
+
+  function automatic logic [31:0] meta_flags();
+    logic [31:0] flags;
+    flags = '0;
+    if (case_meta["wfloor"] != 0)
+      flags |= ERR_WFLOOR;
+    if (case_meta["sat"] != 0)
+      flags |= ERR_SAT;
+    if (case_meta["stream"] != 0)
+      flags |= ERR_STREAM;
+    return flags;
+  endfunction
+
+  function automatic void expect_tiles(beat_t beats[$], int first_label);
+    foreach (beats[i])
+      expected_beats.push_back(beats[i]);
+    for (int tile = 0; tile < beats.size() / TILE_PIXELS; tile++)
+      expected_labels.push_back(first_label + tile);
+  endfunction
+
+  task automatic apply_write(input reg_write_t entry);
+    logic [31:0] data;
+    data = entry.data;
+    if (entry.address == ADDR_COMMIT)
+      wait_map_idle();
+    // the stream only runs with ENABLE set, whatever the case writes
+    if (entry.address == ADDR_CTRL)
+      data |= CTRL_ENABLE;
+    write_register(entry.address, data);
+    if (entry.address == ADDR_CTRL)
+      ctrl_value = data;
+  endtask
+
+  task automatic wait_output_done();
+    wait (expected_position == expected_beats.size());
+    settle();
+    wait_clk(200);
+  endtask
+
+  task automatic run_case(input string name, input bit gaps, input bit random_sink);
+    int next_write;
+    int stop;
+    load_case(name);
+
+    @(negedge clk);
+    expect_tiles(case_expected, 0);
+    source_beats = case_source;
+    source_position = 0;
+    send_limit = 0;
+    source_gaps = gaps;
+    sink_random = random_sink;
+    first_accept_cycle = -1;
+    last_accept_cycle = -1;
+    watchdog_cycles = cycle + 100000 + 12 * longint'(case_source.size() + case_expected.size());
+
+    // register writes before their beats
+    next_write = 0;
+    while (next_write < case_writes.size()) begin
+      stop = case_writes[next_write].beat_index;
+      if (stop > case_source.size())
+        stop = case_source.size();
+      send_limit = stop;
+      wait (source_position >= stop);
+      settle();
+      apply_write(case_writes[next_write]);
+      next_write++;
+    end
+    if (!ctrl_value[0]) begin
+      ctrl_value |= CTRL_ENABLE;
+      write_register(ADDR_CTRL, ctrl_value);
+    end
+
+    send_limit = case_source.size();
+    wait (source_position == case_source.size());
+    settle();
+    wait_output_done();
+    source_gaps = 1'b0;
+    sink_random = 1'b0;
+  endtask
+
+  task automatic check_case_end(input logic [31:0] err_expected, input longint tiles_expected);
+    expect_register(ADDR_ERR, err_expected, $sformatf("after case %s", case_name));
+    expect_register(ADDR_TILES, 32'(tiles_expected), $sformatf("after case %s", case_name));
+  endtask
+
+  function automatic longint window_cycles();
+    return last_accept_cycle - first_accept_cycle + 1;
+  endfunction
+
+  task automatic start_clean();
+    reset_both(16);
+    wait_clear_done();
+  endtask
+
+  // streaming runs
+  task automatic test_stream_case(input string name, input bit gaps, input bit random_sink);
+    start_clean();
+    run_case(name, gaps, random_sink);
+    check_case_end(meta_flags(), case_meta["tiles"]);
+    expect_irq(1'b0, "with IRQ_EN clear");
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    test_stream_case("workload", 1'b0, 1'b0);
+    rate = real'(case_meta["updates"]) / real'(window_cycles());
+    $display("FIGURE updates_per_cycle %0.3f", rate);
+    check(rate >= 15.2, $sformatf("updates_per_cycle %0.3f is below 15.2", rate));
+  endtask
+
+  task automatic test_layer11();
+    test_stream_case("layer11", 1'b0, 1'b0);
+    $display("FIGURE source_pixels_per_cycle %0.3f", real'(case_meta["pixels"]) / real'(window_cycles()));
+  endtask
+
+  task automatic test_bluroff();
+    test_stream_case("bluroff", 1'b0, 1'b0);
+    $display("FIGURE bluroff_pixels_per_cycle %0.3f", real'(case_meta["pixels"]) / real'(window_cycles()));
+  endtask
+
+  task automatic test_slopes();
+    longint taken;
+    longint lower;
+    real upper;
+    test_stream_case("slopes", 1'b0, 1'b0);
+    if (!case_meta.exists("cycles_min"))
+      fail("slopes.meta has no cycles_min");
+    // the FIFO takes most of this tile at one beat a cycle, so the source side cannot show the slices'
+    // pace. The tile is measured instead from its first source beat to its first output pixel, which
+    // leaves the readout once every slice has retired the last sample.
+    taken = tile_start_cycle - first_accept_cycle;
+    lower = case_meta["cycles_min"];
+    // 5% above the slices' lower bound, plus 200 cycles for the mapper, broadcast, lanes and readout latency
+    upper = real'(lower) * 1.05 + 200.0;
+    $display("slopes: %0d cycles from the first source beat to the first output pixel, bound %0d", taken, lower);
+    check(taken >= lower, $sformatf("slopes took %0d cycles, below the bound of %0d", taken, lower));
+    check(real'(taken) <= upper, $sformatf("slopes took %0d cycles, above %0.1f", taken, upper));
+  endtask
+
+  // two error cases with a core reset between them, the flags of the first cleared or kept
+  task automatic run_error_cases(input logic [31:0] irq_enable, input bit clear_between);
+    logic [31:0] first_flags;
+    logic [31:0] second_flags;
+    run_case("stream", 1'b0, 1'b0);
+    first_flags = meta_flags();
+    check_case_end(first_flags, case_meta["tiles"]);
+    expect_irq(|(first_flags & irq_enable), "after the stream case");
+    if (clear_between) begin
+      write_register(ADDR_ERR, 32'h7);
+      expect_register(ADDR_ERR, 32'h0, "after clearing every flag");
+      expect_irq(1'b0, "after clearing every flag");
+      first_flags = '0;
+    end
+
+    pulse_core_reset();
+    wait_clear_done();
+    expect_register(ADDR_ERR, first_flags, "after a core reset");
+    write_pending_defaults();
+    wait_map_idle();
+    write_register(ADDR_COMMIT, 32'h1);
+
+    run_case("wfloor", 1'b0, 1'b0);
+    second_flags = first_flags | meta_flags();
+    check_case_end(second_flags, case_meta["tiles"]);
+    expect_irq(|(second_flags & irq_enable), "after the wfloor case");
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] flags;
+    start_clean();
+    write_register(ADDR_IRQ_EN, 32'h7);
+    run_error_cases(32'h7, 1'b1);
+    read_register(ADDR_ERR, flags);
+    check(flags[0], "the wfloor case did not set WFLOOR");
+    write_register(ADDR_ERR, 32'h7);
+    expect_register(ADDR_ERR, 32'h0, "after clearing every flag");
+    expect_irq(1'b0, "after clearing every flag");
+  endtask
+
+  // idle
+  task automatic test_idle();
+    longint unsigned enables_before;
+    real start_ns;
+    real end_ns;
+    start_clean();
+    expect_field(ADDR_STATUS, STATUS_BUSY, 1'b0, "BUSY", "after the clear sweep");
+    expect_field(ADDR_STATUS, STATUS_MAP_IDLE, 1'b1, "MAP_IDLE", "after the clear sweep");
+    check(mbe_sim_pkg::sram_enable_cycles > 0, "the memory models counted no enabled edge during the clear sweep");
+
+    // set-up as for a layer
+    write_register(ADDR_IRQ_EN, 32'h7);
+    write_register(ADDR_P_CTRL, 32'h1);
+    write_register(ADDR_P_WFLOOR, 32'h0008_0000);
+    write_register(ADDR_P_A0 + 8'd8, 32'h0004_0000);
+    write_register(ADDR_P_B0 + 8'd8, 32'h0004_4000);
+    write_register(ADDR_COMMIT, 32'h1);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    expect_register(ADDR_CTRL, CTRL_ENABLE, "after set-up");
+    wait_clk(200);
+
+    idle_snapshot = all_outputs;
+    enables_before = mbe_sim_pkg::sram_enable_cycles;
+    start_ns = $realtime / 1ns;
+    idle_window = 1'b1;
+    repeat (2000) begin
+      @(negedge clk);
+      checks++;
+    end
+    idle_window = 1'b0;
+    end_ns = $realtime / 1ns;
+    check(mbe_sim_pkg::sram_enable_cycles == enables_before,
+          $sformatf("memory enables were asserted on %0d edges in the idle window",
+                    mbe_sim_pkg::sram_enable_cycles - enables_before));
+    check(all_outputs === idle_snapshot, "outputs differ at the end of the idle window");
+    $display("FIGURE idle_start_ns %0.3f", start_ns);
+    $display("FIGURE idle_end_ns %0.3f", end_ns);
+    expect_field(ADDR_STATUS, STATUS_BUSY, 1'b0, "BUSY", "after the idle window");
+  endtask
+
+  // empty tiles built here: a tile with no pixel reads out 2048 zeros
+  int empty_tiles = 0;
+
+  task automatic send_empty_tile(input bit sof);
+    beat_t zeros[$];
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      zeros.push_back({pixel == 0, pixel == TILE_PIXELS - 1, 40'h0});
+    @(negedge clk);
+    case_name = "empty tiles";
+    expect_tiles(zeros, empty_tiles);
+    source_beats.push_back(tile_header(empty_tiles % 8, empty_tiles / 8, sof, 1'b1));
+    send_limit = source_beats.size();
+    empty_tiles++;
+    wait (source_position == source_beats.size());
+    settle();
+    wait_output_done();
+    wait_map_idle();
+  endtask
+
+  task automatic check_read_write_registers();
+    logic [31:0] mask;
+    logic [31:0] pattern;
+    logic [31:0] mixed;
+    logic [3:0] strobes[9];
+    strobes = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b0000};
+    for (int address = 0; address <= 8'h64; address += 4) begin
+      if (!is_read_write(8'(address)))
+        continue;
+      mask = field_mask(8'(address));
+      pattern = 32'hA5C3_5A3C ^ {4{8'(address)}};
+      write_register(8'(address), 32'hFFFF_FFFF);
+      expect_register(8'(address), mask, "after writing all ones");
+      write_register(8'(address), 32'h0);
+      expect_register(8'(address), 32'h0, "after writing zero");
+      write_register(8'(address), pattern);
+      expect_register(8'(address), pattern & mask, "after a full write");
+      foreach (strobes[i]) begin
+        mixed = (pattern & ~strobe_mask(strobes[i])) | (~pattern & strobe_mask(strobes[i]));
+        write_register(8'(address), ~pattern, strobes[i]);
+        expect_register(8'(address), mixed & mask, $sformatf("after a write with strobe %b", strobes[i]));
+        write_register(8'(address), pattern);
+      end
+      write_register(8'(address), reset_value(8'(address)));
+      expect_register(8'(address), reset_value(8'(address)), "after restoring its reset value");
+    end
+  endtask
+
+  task automatic check_read_only_registers();
+    logic [7:0] read_only[3];
+    logic [31:0] original;
+    read_only = '{ADDR_STATUS, ADDR_TILES, ADDR_ID};
+    foreach (read_only[i]) begin
+      read_register(read_only[i], original);
+      write_register(read_only[i], 32'hFFFF_FFFF);
+      write_register(read_only[i], ~original, 4'b0101);
+      write_register(read_only[i], 32'h0, 4'b0000);
+      expect_register(read_only[i], original, "after refused writes");
+    end
+  endtask
+
+  task automatic check_unmapped();
+    logic [31:0] snapshot[int];
+    logic [31:0] value;
+    for (int address = 0; address < 256; address += 4) begin
+      if (is_mapped(8'(address))) begin
+        read_register(8'(address), value);
+        snapshot[address] = value;
+      end
+    end
+    for (int address = 0; address < 256; address += 4) begin
+      if (is_mapped(8'(address)))
+        continue;
+      expect_register(8'(address), 32'h0, "at an unmapped address");
+      write_register(8'(address), 32'hFFFF_FFFF);
+    end
+    foreach (snapshot[address])
+      expect_register(8'(address), snapshot[address], "after writes to unmapped addresses");
+  endtask
+
+  task automatic check_write_with_read();
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    write_register(ADDR_P_A0 + 8'd4, 32'h1111_2222);
+    fork
+      axil_write(ADDR_P_A0 + 8'd4, 32'h1357_9BDF, 4'hF, 0, 0, 1'b1, write_response);
+      axil_read(ADDR_P_A0 + 8'd4, 1'b1, value, read_response);
+    join
+    check(write_response === RESP_OKAY && read_response === RESP_OKAY, "a write and a read together were refused");
+    check(last_aw_cycle == last_ar_cycle && last_w_cycle == last_ar_cycle,
+          $sformatf("a write and a read offered together were taken apart (AW %0d, W %0d, AR %0d)",
+                    last_aw_cycle, last_w_cycle, last_ar_cycle));
+    check(value === 32'h1357_9BDF,
+          $sformatf("a read taken with a write to P_A1 returned %h, not the new value", value));
+    write_register(ADDR_P_A0 + 8'd4, 32'h0);
+  endtask
+
+  task automatic check_channel_order();
+    logic [1:0] response;
+    axil_write(ADDR_P_B0 + 8'd4, 32'hCAFE_0001, 4'hF, 0, 3, 1'b1, response);
+    check(response === RESP_OKAY, "a write with its address first was refused");
+    expect_register(ADDR_P_B0 + 8'd4, 32'hCAFE_0001, "after a write with its address first");
+    axil_write(ADDR_P_B0 + 8'd4, 32'hCAFE_0002, 4'hF, 5, 0, 1'b1, response);
+    check(response === RESP_OKAY, "a write with its data first was refused");
+    expect_register(ADDR_P_B0 + 8'd4, 32'hCAFE_0002, "after a write with its data first");
+    write_register(ADDR_P_B0 + 8'd4, 32'h0);
+  endtask
+
+  task automatic check_commit();
+    expect_register(ADDR_COMMIT, 32'h1, "after reset");
+    expect_field(ADDR_STATUS, STATUS_PENDING, 1'b1, "COMMIT_PENDING", "after reset");
+    write_register(ADDR_COMMIT, 32'h0);
+    expect_register(ADDR_COMMIT, 32'h1, "after writing 0");
+
+    // the stream waits while ENABLE is clear
+    write_register(ADDR_P_CTRL, 32'h1);
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b0, "BLUR_ACTIVE", "before any commit");
+    write_register(ADDR_CTRL, 32'h0);
+    fork
+      send_empty_tile(1'b1);
+      begin
+        wait (s_axis_tvalid);
+        settle();
+        repeat (64) begin
+          @(posedge clk);
+          check(s_axis_tready === 1'b0, "s_axis_tready is high with CTRL.ENABLE clear");
+        end
+        check(source_position == source_beats.size() - 1, "a beat was taken with CTRL.ENABLE clear");
+        write_register(ADDR_CTRL, CTRL_ENABLE);
+      end
+    join
+    expect_register(ADDR_COMMIT, 32'h0, "after a start-of-field header");
+    expect_field(ADDR_STATUS, STATUS_PENDING, 1'b0, "COMMIT_PENDING", "after a start-of-field header");
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b1, "BLUR_ACTIVE", "after committing blur");
+
+    // no commit without GO
+    write_register(ADDR_P_CTRL, 32'h0);
+    send_empty_tile(1'b1);
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b1, "BLUR_ACTIVE", "after a start-of-field header without GO");
+
+    // GO waits for a start-of-field header
+    write_register(ADDR_COMMIT, 32'h1);
+    expect_register(ADDR_COMMIT, 32'h1, "after writing 1");
+    send_empty_tile(1'b0);
+    expect_register(ADDR_COMMIT, 32'h1, "after a tile header without start of field");
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b1, "BLUR_ACTIVE", "after a tile header without start of field");
+    send_empty_tile(1'b1);
+    expect_register(ADDR_COMMIT, 32'h0, "after the next start-of-field header");
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b0, "BLUR_ACTIVE", "after committing blur off");
+    expect_register(ADDR_TILES, 32'(empty_tiles), "after the empty tiles");
+  endtask
+
+  task automatic check_error_flags();
+    logic [31:0] flags;
+    logic [31:0] remaining;
+    read_register(ADDR_ERR, flags);
+    check(flags[2] === 1'b1 && flags[0] === 1'b1, $sformatf("ERR reads %h, STREAM and WFLOOR must both be set", flags));
+
+    // irq per enable
+    write_register(ADDR_IRQ_EN, 32'h0);
+    expect_irq(1'b0, "with IRQ_EN clear");
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      write_register(ADDR_IRQ_EN, 32'h1 << bit_index);
+      expect_irq(flags[bit_index], $sformatf("with IRQ_EN = %0d and ERR = %h", 1 << bit_index, flags));
+    end
+
+    // writes that clear nothing
+    write_register(ADDR_ERR, 32'h0);
+    expect_register(ADDR_ERR, flags, "after writing 0");
+    write_register(ADDR_ERR, 32'h7, 4'b0000);
+    expect_register(ADDR_ERR, flags, "after writing ones with no strobe");
+    write_register(ADDR_ERR, 32'hFFFF_FFF8);
+    expect_register(ADDR_ERR, flags, "after writing ones outside its fields");
+
+    // one flag at a time
+    remaining = flags;
+    write_register(ADDR_IRQ_EN, ERR_STREAM);
+    write_register(ADDR_ERR, ERR_STREAM, 4'b0001);
+    remaining &= ~ERR_STREAM;
+    expect_register(ADDR_ERR, remaining, "after clearing STREAM");
+    expect_irq(1'b0, "after clearing STREAM with only its enable set");
+    write_register(ADDR_IRQ_EN, ERR_WFLOOR);
+    expect_irq(1'b1, "with WFLOOR still set");
+    write_register(ADDR_ERR, ERR_WFLOOR);
+    remaining &= ~ERR_WFLOOR;
+    expect_register(ADDR_ERR, remaining, "after clearing WFLOOR");
+    expect_irq(1'b0, "after clearing WFLOOR");
+    write_register(ADDR_ERR, 32'h7);
+    expect_register(ADDR_ERR, 32'h0, "after clearing every flag");
+    write_register(ADDR_IRQ_EN, 32'h0);
+  endtask
+
+  // every beat offered here is an invalid header outside a tile, so STREAM is set in every core cycle
+  // while they flow. A W1C clear that won for even one cycle would show on irq whenever that cycle
+  // meets an axil_clk edge, and the flag must read 1 after each clear.
+  task automatic check_set_against_clear();
+    beat_t invalid;
+    logic [31:0] flags;
+    invalid = '0;
+    invalid[41] = 1'b1;
+    invalid[39:38] = KIND_INVALID;
+    write_register(ADDR_IRQ_EN, ERR_STREAM);
+    @(negedge clk);
+    for (int i = 0; i < 3000; i++)
+      source_beats.push_back(invalid);
+    send_limit = source_beats.size();
+    do
+      read_register(ADDR_ERR, flags);
+    while (!flags[2]);
+    expect_irq(1'b1, "with STREAM set");
+    accept_misses = 0;
+    accept_watch = 1'b1;
+    irq_watch = 1'b1;
+    repeat (4) begin
+      write_register(ADDR_ERR, ERR_STREAM);
+      expect_field(ADDR_ERR, 2, 1'b1, "STREAM", "after a clear while the hardware sets it in every cycle");
+    end
+    accept_watch = 1'b0;
+    irq_watch = 1'b0;
+    check(accept_misses == 0 && source_position < source_beats.size(),
+          $sformatf("the invalid beats did not flow in every cycle of the clears (%0d cycles missed)", accept_misses));
+    wait (source_position == source_beats.size());
+    settle();
+    wait_clk(20);
+    write_register(ADDR_ERR, ERR_STREAM);
+    expect_register(ADDR_ERR, 32'h0, "after the last clear");
+    expect_irq(1'b0, "after the last clear");
+    write_register(ADDR_IRQ_EN, 32'h0);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    start_clean();
+
+    // reset values
+    for (int address = 0; address < 256; address += 4) begin
+      if (!is_mapped(8'(address)))
+        continue;
+      if (address == ADDR_STATUS)
+        expect_register(8'(address), 32'h0000_000A, "after reset and the clear sweep");
+      else
+        expect_register(8'(address), reset_value(8'(address)), "after reset");
+    end
+    expect_register(ADDR_ID, ID_VALUE, "at any time");
+
+    check_read_write_registers();
+    check_read_only_registers();
+    check_unmapped();
+    check_write_with_read();
+    check_channel_order();
+    check_commit();
+
+    // flags set by traffic
+    start_clean();
+    run_error_cases(32'h0, 1'b0);
+    check_error_flags();
+    check_set_against_clear();
+  endtask
+
+  // resets in mid-traffic
+  int tile_first[$];
+  int tile_last[$];
+  int slot_start[int];
+  int slot_end[int];
+  int slots_queued = 0;
+
+  function automatic void find_tiles();
+    bit open;
+    open = 1'b0;
+    tile_first.delete();
+    tile_last.delete();
+    foreach (case_source[i]) begin
+      if (!open && is_tile_header(case_source[i])) begin
+        tile_first.push_back(i);
+        open = 1'b1;
+      end
+      if (open && case_source[i][40]) begin
+        tile_last.push_back(i);
+        open = 1'b0;
+      end
+    end
+  endfunction
+
+  // every resent tile loses its start-of-field bit, which leaves the active set at the defaults and keeps
+  // a COMMIT.GO raised by a register-file reset visible
+  function automatic void queue_slot();
+    int tile;
+    beat_t beat;
+    beat_t tile_beats[$];
+    tile = slots_queued % tile_first.size();
+    slot_start[slots_queued] = source_beats.size();
+    for (int i = tile_first[tile]; i <= tile_last[tile]; i++) begin
+      beat = case_source[i];
+      if (slots_queued > 0 && is_tile_header(beat))
+        beat[16] = 1'b0;
+      source_beats.push_back(beat);
+    end
+    slot_end[slots_queued] = source_beats.size() - 1;
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      tile_beats.push_back(case_expected[tile * TILE_PIXELS + pixel]);
+    expect_tiles(tile_beats, slots_queued);
+    slots_queued++;
+    send_limit = source_beats.size();
+  endfunction
+
+  function automatic void queue_invalid_beat();
+    beat_t invalid;
+    invalid = '0;
+    invalid[41] = 1'b1;
+    invalid[39:38] = KIND_INVALID;
+    source_beats.push_back(invalid);
+    send_limit = source_beats.size();
+  endfunction
+
+  task automatic wait_mid_slot(input int slot);
+    int middle;
+    middle = slot_start[slot] + (slot_end[slot] - slot_start[slot]) / 2;
+    while (source_position < middle)
+      @(posedge clk);
+    settle();
+  endtask
+
+  logic [31:0] first_read = '0;
+  logic [1:0] first_read_response = '0;
+  logic [1:0] first_write_response = '0;
+
+  // rst_n, and axil_rst_n with both, is asserted for the minimum length from the falling clk edge after
+  // a rising edge of axil_clk. The header of resume_slot is offered in the last reset cycle and a read
+  // of STATUS in the first cycle after the release.
+  task automatic core_reset_in_traffic(input int resume_slot, input bit both);
+    @(posedge axil_clk);
+    @(negedge clk);
+    source_hold = 1'b1;
+    rst_n = 1'b0;
+    if (both)
+      axil_rst_n = 1'b0;
+    if (expected_position % TILE_PIXELS != 0)
+      $display("core reset at cycle %0d interrupts output tile %0d at pixel %0d", cycle,
+               expected_labels[expected_position / TILE_PIXELS], expected_position % TILE_PIXELS);
+    else
+      $display("core reset at cycle %0d with no output tile open", cycle);
+    wait_clk(RESET_LATENCY + 3);
+
+    // the interrupted tiles are dropped
+    expected_position = resume_slot * TILE_PIXELS;
+    source_position = slot_start[resume_slot];
+    send_limit = source_beats.size();
+    wait_clk(CORE_RESET_CYCLES - RESET_LATENCY - 4);
+    source_hold = 1'b0;
+    wait_clk(1);
+    rst_n = 1'b1;
+    if (both)
+      axil_rst_n = 1'b1;
+    axil_read(ADDR_STATUS, 1'b0, first_read, first_read_response);
+    check(first_read_response === RESP_OKAY, "the read in the first cycle after the reset was refused");
+    check(first_read[STATUS_CLEARING] === 1'b1,
+          $sformatf("STATUS read in the first cycle after the core reset is %h, CLEARING is not set", first_read));
+  endtask
+
+  task automatic register_defaults_after_reset(input string when);
+    for (int address = ADDR_P_CTRL; address <= 8'h64; address += 4)
+      expect_register(8'(address), reset_value(8'(address)), when);
+    expect_register(ADDR_IRQ_EN, 32'h0, when);
+    expect_register(ADDR_ERR, 32'h0, when);
+    expect_register(ADDR_COMMIT, 32'h1, when);
+    expect_irq(1'b0, when);
+  endtask
+
+  // axil_rst_n alone is asserted for the minimum length, from the falling clk edge in the high or in the
+  // low half of axil_clk, with a read response held back and a write address offered without its data
+  task automatic register_reset_in_traffic(input bit falling);
+    int waited;
+    logic [31:0] tiles_before;
+    read_register(ADDR_TILES, tiles_before);
+
+    // read in flight
+    s_axil_araddr = ADDR_ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge axil_clk);
+      waited++;
+      if (waited > AXIL_TIMEOUT)
+        fail("a read of ID was never taken");
+    end while (s_axil_arready !== 1'b1);
+    @(negedge clk);
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    do
+      @(posedge axil_clk);
+    while (s_axil_rvalid !== 1'b1);
+    @(negedge clk);
+
+    // write address without its data
+    s_axil_awaddr = ADDR_P_A0 + 8'd12;
+    s_axil_awvalid = 1'b1;
+    repeat (3) begin
+      @(posedge axil_clk);
+      check(s_axil_awready !== 1'b1, "a write address was taken without its data");
+    end
+
+    if (falling)
+      @(negedge axil_clk);
+    else
+      @(posedge axil_clk);
+    @(negedge clk);
+    axil_rst_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    if (falling)
+      $display("register-file reset at cycle %0d with axil_clk low", cycle);
+    else
+      $display("register-file reset at cycle %0d with axil_clk high", cycle);
+    wait_clk(2 * AXIL_RESET_CYCLES);
+    axil_rst_n = 1'b1;
+    fork
+      axil_read(ADDR_COMMIT, 1'b0, first_read, first_read_response);
+      axil_write(ADDR_CTRL, CTRL_ENABLE, 4'hF, 0, 0, 1'b0, first_write_response);
+    join
+    check(first_read_response === RESP_OKAY && first_write_response === RESP_OKAY,
+          "an access in the first axil_clk cycle after the register-file reset was refused");
+    check(first_read === 32'h1,
+          $sformatf("COMMIT reads %h in the first cycle after a register-file reset, expected GO set", first_read));
+    expect_register(ADDR_CTRL, CTRL_ENABLE, "after the register-file reset and one write");
+    register_defaults_after_reset("after a register-file reset");
+    expect_field(ADDR_STATUS, STATUS_PENDING, 1'b1, "COMMIT_PENDING", "after a register-file reset");
+    read_register(ADDR_TILES, first_read);
+    check(first_read >= tiles_before, "TILES went back after a register-file reset");
+  endtask
+
+  task automatic wait_stream_flag();
+    logic [31:0] flags;
+    do
+      read_register(ADDR_ERR, flags);
+    while (!flags[2]);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    int waited;
+    load_case("reset");
+    find_tiles();
+    check(tile_first.size() > 0 && tile_first.size() == tile_last.size(), "reset.src.hex holds no complete tile");
+    foreach (case_writes[i])
+      check(case_writes[i].beat_index == 0, "reset.regs.hex writes after beat 0");
+    watchdog_cycles = 400000;
+
+    start_clean();
+    foreach (case_writes[i])
+      apply_write(case_writes[i]);
+    write_register(ADDR_IRQ_EN, ERR_STREAM);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+
+    // core reset alone, inside tile 2, with the values written before
+    @(negedge clk);
+    source_beats.delete();
+    source_position = 0;
+    queue_slot();
+    queue_invalid_beat();
+    queue_slot();
+    queue_slot();
+    queue_slot();
+    send_limit = slot_end[2];
+    do
+      read_register(ADDR_COMMIT, value);
+    while (value[0]);
+    write_register(ADDR_P_A0 + 8'd8, 32'h0000_1234);
+    do
+      read_register(ADDR_ERR, value);
+    while (!value[2]);
+    expect_irq(1'b1, "with STREAM set and enabled");
+    wait_mid_slot(2);
+    waited = 0;
+    while (waited < 8000 && !(expected_position % TILE_PIXELS >= 256 && expected_position % TILE_PIXELS < 1792)) begin
+      @(posedge clk);
+      waited++;
+    end
+    expect_field(ADDR_STATUS, STATUS_BUSY, 1'b1, "BUSY", "in mid-traffic");
+    core_reset_in_traffic(3, 1'b0);
+    expect_register(ADDR_TILES, 32'h0, "after a core reset");
+    expect_register(ADDR_ERR, ERR_STREAM, "after a core reset");
+    expect_register(ADDR_CTRL, CTRL_ENABLE, "after a core reset");
+    expect_register(ADDR_IRQ_EN, ERR_STREAM, "after a core reset");
+    expect_register(ADDR_P_A0 + 8'd8, 32'h0000_1234, "after a core reset");
+    expect_register(ADDR_COMMIT, 32'h0, "after a core reset");
+    expect_irq(1'b1, "after a core reset");
+    wait_clear_done();
+    wait_clk(8);
+    check(!sweep_watch, "s_axis_tready did not rise after the clear sweep");
+
+    // register-file reset alone, at both phases of axil_clk
+    queue_slot();
+    wait_mid_slot(4);
+    register_reset_in_traffic(1'b0);
+    queue_slot();
+    queue_invalid_beat();
+    queue_slot();
+    wait_stream_flag();
+    write_register(ADDR_IRQ_EN, ERR_STREAM);
+    expect_irq(1'b1, "with STREAM set and enabled");
+    wait_mid_slot(6);
+    register_reset_in_traffic(1'b1);
+
+    // both resets together
+    queue_slot();
+    queue_invalid_beat();
+    queue_slot();
+    queue_slot();
+    wait_stream_flag();
+    wait_mid_slot(8);
+    core_reset_in_traffic(9, 1'b1);
+    expect_register(ADDR_TILES, 32'h0, "after both resets");
+    expect_register(ADDR_CTRL, 32'h0, "after both resets");
+    register_defaults_after_reset("after both resets");
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    queue_slot();
+    wait (source_position == source_beats.size());
+    settle();
+    wait_output_done();
+    check(expected_position == slots_queued * TILE_PIXELS, "the tiles after both resets did not complete");
+    expect_register(ADDR_TILES, 32'(slots_queued - 9), "after the tiles that follow both resets");
+    expect_register(ADDR_ERR, 32'h0, "at the end");
+  endtask
+
+  // test selection
+  initial begin : sequencer
+    int unsigned seed;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    void'($value$plusargs("seed=%d", seed));
+    source_state = (seed * 32'h9E37_79B9) | 32'h1;
+    sink_state = (seed * 32'h85EB_CA6B) ^ 32'h2545_F491;
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "layer11": test_layer11();
+      "bluroff": test_bluroff();
+      "idle": test_idle();
+      "random": test_stream_case("random", 1'b1, 1'b0);
+      "backpressure": test_stream_case("random", 1'b1, 1'b1);
+      "regs": test_regs();
+      "commit": test_stream_case("commit", 1'b0, 1'b0);
+      "slopes": test_slopes();
+      "saturate": test_stream_case("saturate", 1'b0, 1'b0);
+      "errors": test_errors();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    wait_clk(10);
+    if (checks == 0)
+      fail("nothing was checked");
+    if (!failed) begin
+      $display("%s: %0d checks, %0d cycles", test_name, checks, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
