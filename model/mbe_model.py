@@ -167,9 +167,9 @@ def slot(x, y, lanes=LANES):
     return x % SLICES, bank, entry
 
 
-def streak_cycles(streak, lanes=LANES):
+def slice_streak_cycles(streak, lanes=LANES):
     points = streak.samples()
-    worst = 0
+    totals = []
     for slice_index in range(SLICES):
         total = 0
         for start in range(0, streak.count, CHUNK):
@@ -178,8 +178,12 @@ def streak_cycles(streak, lanes=LANES):
                 if in_tile(x, y) and x % SLICES == slice_index:
                     per_bank[slot(x, y, lanes)[1]] += 1
             total += max(1, max(per_bank))
-        worst = max(worst, total)
-    return worst
+        totals.append(total)
+    return totals
+
+
+def streak_cycles(streak, lanes=LANES):
+    return max(slice_streak_cycles(streak, lanes))
 
 
 SLOPES = (
@@ -275,7 +279,7 @@ class Engine:
         self.after_reset = True
         self.output = []
         self.updates = 0
-        self.cycles = 0
+        self.slice_cycles = [0] * SLICES
         self.beats = 0
         self.pixels = 0
 
@@ -306,7 +310,6 @@ class Engine:
 
     def beat(self, header, last, data):
         self.beats += 1
-        self.cycles += 1
         kind = (data >> 38) & 3
 
         # no tile open
@@ -374,7 +377,8 @@ class Engine:
         key, cr, cb, luma = unpack_pixel(data)
         streak = make_streak(*points, key, luma, cb, cr)
         self.splat(streak)
-        self.cycles += streak_cycles(streak) - 1
+        for slice_index, cycles in enumerate(slice_streak_cycles(streak)):
+            self.slice_cycles[slice_index] += cycles
 
     def splat(self, streak):
         values = (streak.w, streak.wy, streak.wcb, streak.wcr)
@@ -411,4 +415,7 @@ def run_case(beats, writes):
         engine.beat(header, last, data)
     for _, address, data in pending[position:]:
         engine.write(address, data)
-    return Result(engine.output, engine.beats, engine.pixels, engine.updates, engine.cycles, engine.errors)
+    # the skid buffers let the slices run apart, so the bound is the busiest slice's own
+    # total, or one beat a cycle at the mapper if that is longer
+    cycles = max(engine.beats, max(engine.slice_cycles))
+    return Result(engine.output, engine.beats, engine.pixels, engine.updates, cycles, engine.errors)
