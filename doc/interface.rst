@@ -636,13 +636,13 @@ A register-file reset in mid-traffic clears ENABLE, so ``s_axis_tready`` falls a
      - During the reset and in the first cycle after it
      - Afterwards
    * - ``s_axis_tready``
-     - 0 under a core reset. Under a register-file reset it falls with ENABLE, within 5 ``axil_clk`` cycles of the assertion.
+     - 0 under a core reset, from the third ``clk`` edge after ``rst_n`` falls (the synchronizer and the first stage of the reset tree). A beat taken in those two cycles belongs to the interrupted tile and is dropped with it. Under a register-file reset it falls with ENABLE, within 5 ``axil_clk`` cycles of the assertion.
      - After a core reset, 0 until the clear sweep ends, at least 128 ``clk`` cycles after ``rst_n`` rises, then 1 if ENABLE is 1. After a register-file reset, 0 until software sets ENABLE.
    * - ``m_axis_tvalid``
-     - 0 under a core reset. Unaffected by a register-file reset.
+     - 0 under a core reset, from the third ``clk`` edge after ``rst_n`` falls. Unaffected by a register-file reset.
      - After a core reset, 0 until the first new output tile is ready.
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``
-     - 0 under a register-file reset, also in the first ``axil_clk`` cycle after it. Unaffected by a core reset.
+     - 0 under a register-file reset from the third ``axil_clk`` edge after ``axil_rst_n`` falls, and in the first ``axil_clk`` cycle after it. Unaffected by a core reset.
      - A transfer presented from the first cycle after the reset is taken when the ready rises, at most 5 ``axil_clk`` cycles after ``axil_rst_n`` rises, and sees the reset values.
    * - ``irq``
      - 0 under a register-file reset. Unaffected by a core reset.

@@ -88,7 +88,7 @@ Memories
 Source FIFO
 ~~~~~~~~~~~
 
-A beat is 42 bits (40 data bits, header flag and last flag). Six beats fill 252 of a word's 256 bits, and seven would need 294. Two macros of 256 words therefore hold 2 x 256 x 6 = 3,072 beats. A partly filled word is written when a beat with the last flag arrives, and a tile does not wait for the next tile's beats.
+A beat is 42 bits (40 data bits, header flag and last flag). Six beats fill 252 of a word's 256 bits, and seven would need 294. Two macros of 256 words therefore hold 2 x 256 x 6 = 3,072 beats. A partly filled word is written when a beat with the last flag arrives, or after four cycles in which no beat arrives, so that neither a finished tile nor a stream that pauses inside a tile leaves beats waiting in the word registers. A source that sends a beat only every fifth cycle or less often fills one word a beat, so the FIFO then holds 512 beats, which is ample because the mapper drains one beat a cycle.
 
 The depth covers a full readout. A slice can only swap buffers once its readout of the previous tile is done, which takes 2,048 output cycles. A tile with few pixels then holds the mapper for up to 2,048 cycles, and 3,072 beats absorb that at one beat a cycle with 1,024 beats to spare for the pipelines. One sparse tile does not hold the transform unit back.
 

@@ -20,12 +20,16 @@ module mbe_fifo
   localparam int POINTER_BITS = $clog2(WORDS) + 1;
   localparam int ADDRESS_BITS = $clog2(WORDS) - 1;
   localparam int INDEX_LSB = WORD_BEATS * BEAT_BITS;
+  localparam int FLUSH_IDLE = 4;
 
   // write side
   logic [BEAT_BITS-1:0]    assembly [WORD_BEATS-1];
   logic [2:0]              fill;
   logic                    take;
   logic                    complete;
+  logic                    complete_beat;
+  logic                    flush;
+  logic [1:0]              idle;
   logic [WORD_BITS-1:0]    write_word;
   logic                    write_valid;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -57,7 +61,23 @@ module mbe_fifo
 
   // assembly
   assign take = in_valid & in_ready;
-  assign complete = take & ((fill == 3'(WORD_BEATS - 1)) | in_beat[BEAT_BITS-1]);
+  assign complete_beat = take & ((fill == 3'(WORD_BEATS - 1)) | in_beat[BEAT_BITS-1]);
+  assign complete = complete_beat | flush;
+
+  // a partial word is written after FLUSH_IDLE cycles without a beat, so that a stream
+  // that pauses inside a tile never leaves beats stranded in the assembly registers
+  assign flush = ~take & (fill != 3'd0) & (idle == 2'(FLUSH_IDLE - 1)) &
+                 ({1'b0, stored} + (POINTER_BITS+1)'(write_valid) < (POINTER_BITS+1)'(WORDS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 2'd0;
+    end else if (take || fill == 3'd0) begin
+      idle <= 2'd0;
+    end else if (idle != 2'(FLUSH_IDLE - 1)) begin
+      idle <= idle + 2'd1;
+    end
+  end
 
   for (genvar slot = 0; slot < WORD_BEATS - 1; slot++) begin : g_assembly
     always_ff @(posedge clk) begin
@@ -77,7 +97,7 @@ module mbe_fifo
   always_ff @(posedge clk) begin
     if (complete) begin
       write_word[(WORD_BEATS-1)*BEAT_BITS +: BEAT_BITS] <= in_beat;
-      write_word[WORD_BITS-1:INDEX_LSB] <= {1'b0, fill};
+      write_word[WORD_BITS-1:INDEX_LSB] <= {1'b0, complete_beat ? fill : fill - 3'd1};
     end
   end
 
