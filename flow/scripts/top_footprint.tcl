@@ -1,0 +1,3 @@
+# blocks first, since the pins keep clear of them
+source $::env(SCRIPTS)/top_blocks.tcl
+source $::env(SCRIPTS)/top_pins.tcl
