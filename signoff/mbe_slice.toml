@@ -10,6 +10,11 @@ gds = "build/mbe_slice/final/mbe_slice.gds"
 name = "fakeregfile_128x64"
 model = ["tb/models/mbe_sim_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
+# the bench runs the slice inside the whole engine, whose FIFO uses this macro
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mbe_slice.sdc"]

@@ -1,0 +1,57 @@
+SIGNOFF_OUT := $(BUILD)/signoff
+SLICE_PLACED_ODB := $(call layout_results,mbe_slice)/3_place.odb
+SLICE_FLOORPLAN_ODB := $(call layout_results,mbe_slice)/2_floorplan.odb
+TOP_PLACED_ODB := $(call layout_results,lovat_mbe)/3_6_place_repair_timing.odb
+
+.PHONY: ci check-model check-cases function-slice function-top early-top \
+  check-targets check-targets-selftest check-slack
+
+# reference model and its generated cases
+check-model:
+	python3 model/test_model.py
+
+check-cases:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# bench, mutants and the lock at each level; a failing verdict stops make
+function-slice:
+	signoff run signoff/mbe_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_slice
+
+function-top:
+	signoff run signoff/lovat_mbe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+
+early-top: $(TOP)/lovat_mbe_placed.def
+	signoff run signoff/lovat_mbe.toml --early $< --out $(SIGNOFF_OUT)/early_top
+
+# floorplan and scan targets on the placed designs
+check_targets = CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_TOP_LAYER=$(3) CHECK_HALO=1.0 \
+  CHECK_CHANNEL=12.0 CHECK_CHAINS=$(4) CHECK_FIRST_CHAIN=$(5) CHECK_CHAIN_LIMIT=2500 \
+  CHECK_UNCHAINED='*sync*' $(call layout_script,flow/scripts/check_targets.tcl)
+
+check-targets: $(SLICE_FLOORPLAN_ODB) $(SLICE_PLACED_ODB) $(TOP_PLACED_ODB)
+	CHECK_LEVEL=mbe_slice CHECK_ODB=$(SLICE_FLOORPLAN_ODB) CHECK_UTILIZATION=63 \
+	  $(call layout_script,flow/scripts/check_targets.tcl)
+	$(call check_targets,mbe_slice,$(SLICE_PLACED_ODB),M6,8,0)
+	$(call check_targets,lovat_mbe,$(TOP_PLACED_ODB),M7,4,32)
+
+# the same script must fail when the targets are not met: a layer limit, a chain
+# length and a utilization that the designs miss
+check-targets-selftest: $(SLICE_FLOORPLAN_ODB) $(SLICE_PLACED_ODB)
+	! CHECK_LEVEL=mbe_slice CHECK_ODB=$(SLICE_FLOORPLAN_ODB) CHECK_UTILIZATION=70 \
+	  $(call layout_script,flow/scripts/check_targets.tcl)
+	! $(call check_targets,mbe_slice,$(SLICE_PLACED_ODB),M5,8,0)
+	! CHECK_CHAIN_LIMIT_OVERRIDE=1 $(subst CHECK_CHAIN_LIMIT=2500,CHECK_CHAIN_LIMIT=100,$(call check_targets,mbe_slice,$(SLICE_PLACED_ODB),M6,8,0))
+	@echo "check targets: fails on each bad expectation"
+
+# placed setup slack of each level, against the open items
+check-slack: $(SLICE_PLACED_ODB) $(TOP_PLACED_ODB)
+	SLACK_LEVEL=mbe_slice SLACK_STAGE=placed SLACK_ODB=$(SLICE_PLACED_ODB) SLACK_SDC=constraints/mbe_slice.sdc \
+	  $(call layout_script,flow/scripts/check_slack.tcl)
+	SLACK_LEVEL=lovat_mbe SLACK_STAGE=placed SLACK_ODB=$(TOP_PLACED_ODB) SLACK_SDC=constraints/lovat_mbe.sdc \
+	  $(call layout_script,flow/scripts/check_slack.tcl)
+
+ci: check-model check-cases function-slice function-top
+	$(MAKE) synth-slice equiv-slice place-slice views-slice
+	$(MAKE) synth-top place-top
+	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack
