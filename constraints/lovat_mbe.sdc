@@ -61,11 +61,12 @@ set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # scan ports
-# they carry no data in this mode and take the budget of the slice ports; the shift
-# mode times them against scan_clk
-set_input_delay -max 300 {*}$core_outside [get_ports scan_in*]
+# they carry no data in this mode, so nothing outside takes any of the period; most of
+# their bits run straight to a slice's chain, whose view already holds the slice's own
+# share, and the shift mode times them against scan_clk with the tester's budget
+set_input_delay -max 0 {*}$core_outside [get_ports scan_in*]
 set_input_delay -min 0 {*}$core_outside [get_ports scan_in*]
-set_output_delay -max 300 {*}$core_outside [get_ports scan_out*]
+set_output_delay -max 0 {*}$core_outside [get_ports scan_out*]
 set_output_delay -min 0 {*}$core_outside [get_ports scan_out*]
 
 # the layout flow leaves scan_en free and gives it the whole period, so that its tree to

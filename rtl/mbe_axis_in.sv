@@ -40,6 +40,7 @@ module mbe_axis_in
   logic                 out_free;
   logic                 pop;
   logic [1:0]           count_next;
+  logic [1:0]           count_bound;
 
   // port queue
   assign take = s_axis_tvalid & s_axis_tready;
@@ -127,7 +128,10 @@ module mbe_axis_in
   end
 
   // occupancy and ready
+  // ready counts a beat as taken whenever ready is high, so that the
+  // source's valid has no path to it
   assign count_next = count + {1'b0, take} - {1'b0, pop};
+  assign count_bound = count + {1'b0, s_axis_tready} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +143,7 @@ module mbe_axis_in
       count <= count_next;
       write_slot <= write_slot ^ take;
       read_slot <= read_slot ^ pop;
-      s_axis_tready <= enable & (count_next <= 2'd1);
+      s_axis_tready <= enable & (count_bound <= 2'd1);
     end
   end
 

@@ -34,8 +34,17 @@ module mbe_mapper (
 
   import mbe_pkg::*;
 
-  localparam int LAST = 15;
-  localparam int PAYLOAD_LAST = 14;
+  // token stages
+  // w is summed at W_SUM and complete at W_FULL, x and y are summed at
+  // XY_SUM, the points are tile-local at LOCAL and the streak is set up after
+  localparam int W_SUM = 3;
+  localparam int W_FULL = W_SUM + 2;
+  localparam int XY_SUM = 8;
+  localparam int LOCAL = 15;
+  localparam int KEY = LOCAL + 4;
+  localparam int COLOR = LOCAL + 6;
+  localparam int LAST = LOCAL + 7;
+  localparam int PAYLOAD_LAST = COLOR;
 
   // active coefficient set
   logic [31:0] active_a [0:8];
@@ -132,7 +141,7 @@ module mbe_mapper (
   assign final_phase = ~split | phase;
 
   // a commit waits until no earlier token still needs the old set
-  assign hold = head_tile & head_sof & pending & (|tk_valid[4:1]);
+  assign hold = head_tile & head_sof & pending & (|tk_valid[XY_SUM:1]);
   assign issue = head_valid & advance & ~hold;
   assign head_pop = issue & final_phase;
   assign commit = rst_n & issue & head_tile & head_sof & pending;
@@ -183,8 +192,8 @@ module mbe_mapper (
         tk_data[stage] <= tk_data[stage-1];
       end
     end
-    if (advance && tk_valid[2]) begin
-      tk_drop[3] <= tk_pix[2] & fail;
+    if (advance && tk_valid[W_FULL]) begin
+      tk_drop[W_FULL+1] <= tk_pix[W_FULL] & fail;
     end
   end
 
@@ -200,25 +209,37 @@ module mbe_mapper (
   logic [31:0] w_coef_v;
   logic [31:0] w_bias;
   logic [31:0] w_step;
-  logic [47:0] w_sum;
+  logic [3:0]  w_header;
+  logic [23:0] w_low_first;
+  logic [23:0] w_low_second;
+  logic [23:0] w_low_third;
+  logic [23:0] w_high;
 
   assign w_coef_u = phase ? active_b[6] : active_a[6];
   assign w_coef_v = phase ? active_b[7] : active_a[7];
-  assign w_bias = tk_close[1] ? active_b[8] : active_a[8];
-  assign w_step = tk_close[1] ? active_b[6] : active_a[6];
+  assign w_bias = tk_close[W_SUM-2] ? active_b[8] : active_a[8];
+  assign w_step = tk_close[W_SUM-2] ? active_b[6] : active_a[6];
+
+  assign w_header[0] = issue & head_run;
+  for (genvar stage = 1; stage < 4; stage++) begin : g_w_header
+    assign w_header[stage] = advance & tk_valid[stage] & tk_run[stage];
+  end
 
   mbe_runmul #(
     .BIAS_SHIFT(0)
   ) u_w_sum (
-    .clk   (clk),
-    .load  (issue & head_run),
-    .coef_u(w_coef_u),
-    .coef_v(w_coef_v),
-    .u     (head[11:0]),
-    .v     (head[23:12]),
-    .bias  (w_bias),
-    .step  (w_step),
-    .sum   (w_sum)
+    .clk       (clk),
+    .load      (w_header),
+    .coef_u    (w_coef_u),
+    .coef_v    (w_coef_v),
+    .u         (tk_data[W_SUM-2][11:0]),
+    .v         (tk_data[W_SUM-2][23:12]),
+    .bias      (w_bias),
+    .step      (w_step),
+    .low_first (w_low_first),
+    .low_second(w_low_second),
+    .low_third (w_low_third),
+    .high      (w_high)
   );
 
   // run-header products for x and y
@@ -226,50 +247,65 @@ module mbe_mapper (
   logic [31:0] x_coef_v;
   logic [31:0] x_bias;
   logic [31:0] x_step;
-  logic [47:0] x_sum;
+  logic [23:0] x_low_first;
+  logic [23:0] x_low_second;
+  logic [23:0] x_low_third;
+  logic [23:0] x_high;
   logic [31:0] y_coef_u;
   logic [31:0] y_coef_v;
   logic [31:0] y_bias;
   logic [31:0] y_step;
-  logic [47:0] y_sum;
-  logic        xy_header;
+  logic [23:0] y_low_first;
+  logic [23:0] y_low_second;
+  logic [23:0] y_low_third;
+  logic [23:0] y_high;
+  logic [3:0]  xy_header;
 
-  assign xy_header = advance & tk_valid[3] & tk_run[3];
-  assign x_coef_u = tk_close[3] ? active_b[0] : active_a[0];
-  assign x_coef_v = tk_close[3] ? active_b[1] : active_a[1];
-  assign x_bias = tk_close[4] ? active_b[2] : active_a[2];
-  assign x_step = tk_close[4] ? active_b[0] : active_a[0];
-  assign y_coef_u = tk_close[3] ? active_b[3] : active_a[3];
-  assign y_coef_v = tk_close[3] ? active_b[4] : active_a[4];
-  assign y_bias = tk_close[4] ? active_b[5] : active_a[5];
-  assign y_step = tk_close[4] ? active_b[3] : active_a[3];
+  for (genvar stage = 0; stage < 4; stage++) begin : g_xy_header
+    assign xy_header[stage] = advance & tk_valid[XY_SUM-3+stage] & tk_run[XY_SUM-3+stage];
+  end
+
+  assign x_coef_u = tk_close[XY_SUM-3] ? active_b[0] : active_a[0];
+  assign x_coef_v = tk_close[XY_SUM-3] ? active_b[1] : active_a[1];
+  assign x_bias = tk_close[XY_SUM-2] ? active_b[2] : active_a[2];
+  assign x_step = tk_close[XY_SUM-2] ? active_b[0] : active_a[0];
+  assign y_coef_u = tk_close[XY_SUM-3] ? active_b[3] : active_a[3];
+  assign y_coef_v = tk_close[XY_SUM-3] ? active_b[4] : active_a[4];
+  assign y_bias = tk_close[XY_SUM-2] ? active_b[5] : active_a[5];
+  assign y_step = tk_close[XY_SUM-2] ? active_b[3] : active_a[3];
 
   mbe_runmul #(
     .BIAS_SHIFT(8)
   ) u_x_sum (
-    .clk   (clk),
-    .load  (xy_header),
-    .coef_u(x_coef_u),
-    .coef_v(x_coef_v),
-    .u     (tk_data[3][11:0]),
-    .v     (tk_data[3][23:12]),
-    .bias  (x_bias),
-    .step  (x_step),
-    .sum   (x_sum)
+    .clk       (clk),
+    .load      (xy_header),
+    .coef_u    (x_coef_u),
+    .coef_v    (x_coef_v),
+    .u         (tk_data[XY_SUM-2][11:0]),
+    .v         (tk_data[XY_SUM-2][23:12]),
+    .bias      (x_bias),
+    .step      (x_step),
+    .low_first (x_low_first),
+    .low_second(x_low_second),
+    .low_third (x_low_third),
+    .high      (x_high)
   );
 
   mbe_runmul #(
     .BIAS_SHIFT(8)
   ) u_y_sum (
-    .clk   (clk),
-    .load  (xy_header),
-    .coef_u(y_coef_u),
-    .coef_v(y_coef_v),
-    .u     (tk_data[3][11:0]),
-    .v     (tk_data[3][23:12]),
-    .bias  (y_bias),
-    .step  (y_step),
-    .sum   (y_sum)
+    .clk       (clk),
+    .load      (xy_header),
+    .coef_u    (y_coef_u),
+    .coef_v    (y_coef_v),
+    .u         (tk_data[XY_SUM-2][11:0]),
+    .v         (tk_data[XY_SUM-2][23:12]),
+    .bias      (y_bias),
+    .step      (y_step),
+    .low_first (y_low_first),
+    .low_second(y_low_second),
+    .low_third (y_low_third),
+    .high      (y_high)
   );
 
   // tile origin, taken where the coordinates become tile-local
@@ -277,9 +313,9 @@ module mbe_mapper (
   logic [12:0] origin_y;
 
   always_ff @(posedge clk) begin
-    if (advance && tk_valid[9] && tk_tile[9]) begin
-      origin_x <= {tk_data[9][7:0], 6'd0};
-      origin_y <= {tk_data[9][15:8], 5'd0};
+    if (advance && tk_valid[LOCAL] && tk_tile[LOCAL]) begin
+      origin_x <= {tk_data[LOCAL][7:0], 6'd0};
+      origin_y <= {tk_data[LOCAL][15:8], 5'd0};
     end
   end
 
@@ -290,62 +326,94 @@ module mbe_mapper (
   logic [11:0] open_y;
   logic [11:0] close_x;
   logic [11:0] close_y;
-  logic        w_header;
-  logic        xy_run;
+  logic [1:0]  w_run;
+  logic [1:0]  w_pixel;
+  logic [1:0]  w_close;
+  logic [1:0]  w_blur;
+  logic [1:0]  xy_run;
+  logic [1:0]  xy_pixel;
+  logic [1:0]  xy_close;
+  logic [1:0]  xy_blur;
 
-  assign w_header = advance & tk_valid[1] & tk_run[1];
-  assign xy_run = advance & tk_valid[4] & tk_run[4];
+  for (genvar half = 0; half < 2; half++) begin : g_acc
+    assign w_run[half] = advance & tk_valid[W_SUM+half] & tk_run[W_SUM+half];
+    assign w_pixel[half] = advance & tk_valid[W_SUM+half] & tk_pix[W_SUM+half];
+    assign w_close[half] = tk_close[W_SUM+half];
+    assign w_blur[half] = tk_blur[W_SUM+half];
+    assign xy_run[half] = advance & tk_valid[XY_SUM+half] & tk_run[XY_SUM+half];
+    assign xy_pixel[half] = advance & tk_valid[XY_SUM+half] & tk_pix[XY_SUM+half];
+    assign xy_close[half] = tk_close[XY_SUM+half];
+    assign xy_blur[half] = tk_blur[XY_SUM+half];
+  end
 
   mbe_xform u_open (
-    .clk     (clk),
-    .step_x  (active_a[0]),
-    .step_y  (active_a[3]),
-    .step_w  (active_a[6]),
-    .wfloor  (active_wfloor),
-    .origin_x(origin_x),
-    .origin_y(origin_y),
-    .w_load  (w_header & ~tk_close[1]),
-    .w_step  (advance & tk_valid[1] & tk_pix[1]),
-    .w_sum   (w_sum),
-    .w_fail  (open_fail),
-    .xy_load (xy_run & ~tk_close[4]),
-    .xy_step (advance & tk_valid[4] & tk_pix[4]),
-    .x_sum   (x_sum),
-    .y_sum   (y_sum),
-    .load    ({8{advance}} & live[9:2]),
-    .local_x (open_x),
-    .local_y (open_y)
+    .clk         (clk),
+    .step_x      (active_a[0]),
+    .step_y      (active_a[3]),
+    .step_w      (active_a[6]),
+    .wfloor      (active_wfloor),
+    .origin_x    (origin_x),
+    .origin_y    (origin_y),
+    .w_load      (w_run & ~w_close),
+    .w_step      (w_pixel),
+    .w_low_first (w_low_first),
+    .w_low_second(w_low_second),
+    .w_low_third (w_low_third),
+    .w_high      (w_high),
+    .w_fail      (open_fail),
+    .xy_load     (xy_run & ~xy_close),
+    .xy_step     (xy_pixel),
+    .x_low_first (x_low_first),
+    .x_low_second(x_low_second),
+    .x_low_third (x_low_third),
+    .x_high      (x_high),
+    .y_low_first (y_low_first),
+    .y_low_second(y_low_second),
+    .y_low_third (y_low_third),
+    .y_high      (y_high),
+    .load        ({11{advance}} & live[LOCAL:W_FULL]),
+    .local_x     (open_x),
+    .local_y     (open_y)
   );
 
   mbe_xform u_close (
-    .clk     (clk),
-    .step_x  (active_b[0]),
-    .step_y  (active_b[3]),
-    .step_w  (active_b[6]),
-    .wfloor  (active_wfloor),
-    .origin_x(origin_x),
-    .origin_y(origin_y),
-    .w_load  (w_header & tk_close[1]),
-    .w_step  (advance & tk_valid[1] & tk_pix[1] & tk_blur[1]),
-    .w_sum   (w_sum),
-    .w_fail  (close_fail),
-    .xy_load (xy_run & tk_close[4]),
-    .xy_step (advance & tk_valid[4] & tk_pix[4] & tk_blur[4]),
-    .x_sum   (x_sum),
-    .y_sum   (y_sum),
-    .load    ({8{advance}} & live_close[9:2]),
-    .local_x (close_x),
-    .local_y (close_y)
+    .clk         (clk),
+    .step_x      (active_b[0]),
+    .step_y      (active_b[3]),
+    .step_w      (active_b[6]),
+    .wfloor      (active_wfloor),
+    .origin_x    (origin_x),
+    .origin_y    (origin_y),
+    .w_load      (w_run & w_close),
+    .w_step      (w_pixel & w_blur),
+    .w_low_first (w_low_first),
+    .w_low_second(w_low_second),
+    .w_low_third (w_low_third),
+    .w_high      (w_high),
+    .w_fail      (close_fail),
+    .xy_load     (xy_run & xy_close),
+    .xy_step     (xy_pixel & xy_blur),
+    .x_low_first (x_low_first),
+    .x_low_second(x_low_second),
+    .x_low_third (x_low_third),
+    .x_high      (x_high),
+    .y_low_first (y_low_first),
+    .y_low_second(y_low_second),
+    .y_low_third (y_low_third),
+    .y_high      (y_high),
+    .load        ({11{advance}} & live_close[LOCAL:W_FULL]),
+    .local_x     (close_x),
+    .local_y     (close_y)
   );
 
   // w floor test
-  assign fail = open_fail | (tk_blur[2] & close_fail);
+  assign fail = open_fail | (tk_blur[W_FULL] & close_fail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wfloor_error <= 1'b0;
     end else begin
-      wfloor_error <= advance & tk_valid[2] & tk_pix[2] & fail;
+      wfloor_error <= advance & tk_valid[W_FULL] & tk_pix[W_FULL] & fail;
     end
   end
 
@@ -353,13 +421,13 @@ module mbe_mapper (
   // with blur off the close point is the open point, so the streak is one sample
   mbe_streak u_streak (
     .clk      (clk),
-    .load     ({6{advance}} & live[15:10]),
+    .load     ({7{advance}} & live[LAST:LOCAL+1]),
     .open_x   (open_x),
     .open_y   (open_y),
-    .close_x  (tk_blur[10] ? close_x : open_x),
-    .close_y  (tk_blur[10] ? close_y : open_y),
-    .key      (tk_data[13][39:30]),
-    .color    (tk_data[14][29:0]),
+    .close_x  (tk_blur[LOCAL+1] ? close_x : open_x),
+    .close_y  (tk_blur[LOCAL+1] ? close_y : open_y),
+    .key      (tk_data[KEY][39:30]),
+    .color    (tk_data[COLOR][29:0]),
     .x0       (st_x0),
     .y0       (st_y0),
     .major_y  (st_major_y),

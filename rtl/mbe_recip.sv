@@ -1,8 +1,9 @@
 module mbe_recip (
   input  logic        clk,
-  input  logic [3:0]  load,
+  input  logic [5:0]  load,
   input  logic [46:0] value,
   output logic [17:0] recip,
+  output logic [17:0] recip_copy,
   output logic [5:0]  zeros
 );
 
@@ -61,37 +62,65 @@ module mbe_recip (
     end
   end
 
-  // seed times mantissa
-  logic [31:0] product;
-  logic [16:0] product_high_q;
-  logic        product_low_zero_q;
+  // seed times mantissa, by byte of the seed
+  logic [23:0] product_low_q;
+  logic [23:0] product_high_q;
   logic [15:0] seed_3;
   logic [5:0]  zeros_3;
 
-  assign product = mantissa_q * seed_q;
-
   always_ff @(posedge clk) begin
     if (load[2]) begin
-      product_high_q <= product[31:15];
-      product_low_zero_q <= ~|product[14:0];
+      product_low_q <= mantissa_q * seed_q[7:0];
+      product_high_q <= mantissa_q * seed_q[15:8];
       seed_3 <= seed_q;
       zeros_3 <= zeros_2;
+    end
+  end
+
+  logic [31:0] product;
+  logic [16:0] error_q;
+  logic        exact_q;
+  logic [15:0] seed_4;
+  logic [5:0]  zeros_4;
+
+  assign product = 32'(product_low_q) + (32'(product_high_q) << 8);
+
+  always_ff @(posedge clk) begin
+    if (load[3]) begin
+      error_q <= ~product[31:15];
+      exact_q <= ~|product[14:0];
+      seed_4 <= seed_3;
+      zeros_4 <= zeros_3;
     end
   end
 
   // newton step
   // the error term is (2^32 - P) >> 15, taken as the inverted high part plus
   // one when the low part of P is zero, so the increment joins the product
-  logic [16:0] error_high;
-  logic [33:0] refined;
-
-  assign error_high = ~product_high_q;
-  assign refined = seed_3 * error_high + (product_low_zero_q ? 34'(seed_3) : 34'd0);
+  logic [24:0] refine_low_q;
+  logic [24:0] refine_high_q;
+  logic [15:0] refine_extra_q;
+  logic [5:0]  zeros_5;
 
   always_ff @(posedge clk) begin
-    if (load[3]) begin
+    if (load[4]) begin
+      refine_low_q <= seed_4 * error_q[8:0];
+      refine_high_q <= seed_4 * error_q[16:9];
+      refine_extra_q <= exact_q ? seed_4 : 16'd0;
+      zeros_5 <= zeros_4;
+    end
+  end
+
+  logic [33:0] refined;
+
+  assign refined = 34'(refine_low_q) + (34'(refine_high_q) << 9) + 34'(refine_extra_q);
+
+  // the result is held twice to halve the load of each copy
+  always_ff @(posedge clk) begin
+    if (load[5]) begin
       recip <= refined[31:14];
-      zeros <= zeros_3;
+      recip_copy <= refined[31:14];
+      zeros <= zeros_5;
     end
   end
 

@@ -2,37 +2,70 @@ module mbe_runmul #(
   parameter int BIAS_SHIFT = 0
 ) (
   input  logic        clk,
-  input  logic        load,
+  input  logic [3:0]  load,
   input  logic [31:0] coef_u,
   input  logic [31:0] coef_v,
   input  logic [11:0] u,
   input  logic [11:0] v,
   input  logic [31:0] bias,
   input  logic [31:0] step,
-  output logic [47:0] sum
+  output logic [23:0] low_first,
+  output logic [23:0] low_second,
+  output logic [23:0] low_third,
+  output logic [23:0] high
 );
 
-  // partial products by six-bit digit
-  logic signed [37:0] u_low_q;
-  logic signed [37:0] u_high_q;
-  logic signed [37:0] v_low_q;
-  logic signed [37:0] v_high_q;
+  // coefficients of the transform in use
+  logic [31:0] coef_u_q;
+  logic [31:0] coef_v_q;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      u_low_q <= $signed(coef_u) * $signed({1'b0, u[5:0]});
-      u_high_q <= $signed(coef_u) * $signed({1'b0, u[11:6]});
-      v_low_q <= $signed(coef_v) * $signed({1'b0, v[5:0]});
-      v_high_q <= $signed(coef_v) * $signed({1'b0, v[11:6]});
+    if (load[0]) begin
+      coef_u_q <= coef_u;
+      coef_v_q <= coef_v;
     end
   end
 
-  // sum at the first pixel minus one step
-  logic signed [47:0] bias_wide;
-  logic signed [47:0] step_wide;
+  // partial products by four-bit digit
+  logic signed [35:0] u_part_q [3];
+  logic signed [35:0] v_part_q [3];
+  logic [31:0]        bias_q;
+  logic [31:0]        step_q;
 
-  assign bias_wide = 48'($signed(bias)) <<< BIAS_SHIFT;
-  assign step_wide = 48'($signed(step));
-  assign sum = 48'(u_low_q) + 48'(v_low_q) + (48'(u_high_q) <<< 6) + (48'(v_high_q) <<< 6) + bias_wide - step_wide;
+  always_ff @(posedge clk) begin
+    if (load[1]) begin
+      for (int digit = 0; digit < 3; digit++) begin
+        u_part_q[digit] <= $signed(coef_u_q) * $signed({1'b0, u[4*digit +: 4]});
+        v_part_q[digit] <= $signed(coef_v_q) * $signed({1'b0, v[4*digit +: 4]});
+      end
+      bias_q <= bias;
+      step_q <= step;
+    end
+  end
+
+  // three partial sums of the value at the first pixel minus one step
+  logic [47:0] first_q;
+  logic [47:0] second_q;
+  logic [47:0] third_q;
+
+  always_ff @(posedge clk) begin
+    if (load[2]) begin
+      first_q <= 48'(u_part_q[0]) + (48'(u_part_q[1]) <<< 4) + (48'(u_part_q[2]) <<< 8);
+      second_q <= 48'(v_part_q[0]) + (48'(v_part_q[1]) <<< 4) + (48'(v_part_q[2]) <<< 8);
+      third_q <= (48'($signed(bias_q)) <<< BIAS_SHIFT) - 48'($signed(step_q));
+    end
+  end
+
+  // the accumulator adds the low halves and their carry, the high half
+  // follows a cycle later
+  assign low_first = first_q[23:0];
+  assign low_second = second_q[23:0];
+  assign low_third = third_q[23:0];
+
+  always_ff @(posedge clk) begin
+    if (load[3]) begin
+      high <= first_q[47:24] + second_q[47:24] + third_q[47:24];
+    end
+  end
 
 endmodule

@@ -1,6 +1,6 @@
 module mbe_streak (
   input  logic        clk,
-  input  logic [5:0]  load,
+  input  logic [6:0]  load,
   input  logic [11:0] open_x,
   input  logic [11:0] open_y,
   input  logic [11:0] close_x,
@@ -183,34 +183,46 @@ module mbe_streak (
 
   // weight and weighted color
   logic [16:0] share_13;
+  logic [18:0] scaled_low_14;
+  logic [17:0] scaled_high_14;
   logic [26:0] scaled;
-  logic [15:0] weight_14;
   logic [15:0] weight_15;
-  logic [25:0] weight_y_15;
-  logic [25:0] weight_cb_15;
-  logic [25:0] weight_cr_15;
+  logic [15:0] weight_16;
+  logic [20:0] color_low_16 [3];
+  logic [20:0] color_high_16 [3];
 
-  assign scaled = key * share_13;
+  assign scaled = 27'(scaled_low_14) + (27'(scaled_high_14) << 9);
 
   always_ff @(posedge clk) begin
     if (load[2]) begin
       share_13 <= share_table[span_12];
     end
     if (load[3]) begin
-      weight_14 <= scaled[25:10];
+      scaled_low_14 <= key * share_13[8:0];
+      scaled_high_14 <= key * share_13[16:9];
     end
     if (load[4]) begin
-      weight_15 <= weight_14;
-      weight_y_15 <= weight_14 * color[9:0];
-      weight_cb_15 <= weight_14 * color[19:10];
-      weight_cr_15 <= weight_14 * color[29:20];
+      weight_15 <= scaled[25:10];
+    end
+    if (load[5]) begin
+      weight_16 <= weight_15;
+      for (int channel = 0; channel < 3; channel++) begin
+        color_low_16[channel] <= weight_15 * color[10*channel +: 5];
+        color_high_16[channel] <= weight_15 * color[10*channel+5 +: 5];
+      end
     end
   end
 
-  // last quotient bits, sign and outputs
+  // last quotient bits and sign
   logic [13:0] last_upper;
   logic [13:0] last_lower;
   logic [8:0]  magnitude;
+  logic [11:0] x0_16;
+  logic [11:0] y0_16;
+  logic        major_y_16;
+  logic        neg_16;
+  logic [9:0]  step_16;
+  logic [5:0]  span_16;
 
   assign last_upper = divide_step(remainder_q[15], divisor_q[15], numerator_q[15][1]);
   assign last_lower = divide_step(last_upper[12:0], divisor_q[15], numerator_q[15][0]);
@@ -218,16 +230,32 @@ module mbe_streak (
 
   always_ff @(posedge clk) begin
     if (load[5]) begin
-      x0 <= x0_q[15];
-      y0 <= y0_q[15];
-      major_y <= major_y_q[15];
-      neg <= neg_q[15];
-      step <= minor_neg_q[15] ? -{1'b0, magnitude} : {1'b0, magnitude};
-      count <= {1'b0, span_q[15]} + 7'd1;
-      weight <= weight_15;
-      weight_y <= weight_y_15;
-      weight_cb <= weight_cb_15;
-      weight_cr <= weight_cr_15;
+      x0_16 <= x0_q[15];
+      y0_16 <= y0_q[15];
+      major_y_16 <= major_y_q[15];
+      neg_16 <= neg_q[15];
+      step_16 <= minor_neg_q[15] ? -{1'b0, magnitude} : {1'b0, magnitude};
+      span_16 <= span_q[15];
+    end
+  end
+
+  // outputs
+  function automatic logic [25:0] join_color(input logic [20:0] low, input logic [20:0] high);
+    join_color = 26'(low) + (26'(high) << 5);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (load[6]) begin
+      x0 <= x0_16;
+      y0 <= y0_16;
+      major_y <= major_y_16;
+      neg <= neg_16;
+      step <= step_16;
+      count <= {1'b0, span_16} + 7'd1;
+      weight <= weight_16;
+      weight_y <= join_color(color_low_16[0], color_high_16[0]);
+      weight_cb <= join_color(color_low_16[1], color_high_16[1]);
+      weight_cr <= join_color(color_low_16[2], color_high_16[2]);
     end
   end
 
