@@ -17,13 +17,15 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQx4* ICG*_R
 
 include tools/tools.mk
 -include flow/lovat_mbe/rules.mk
+include checks.mk
 
 SLICE := $(BUILD)/mbe_slice
 SLICE_RESULTS := $(call layout_results,mbe_slice)
 SLICE_NETLIST := $(SLICE)/synth/mbe_slice.v
 TOP_NETLIST := $(BUILD)/lovat_mbe/synth/lovat_mbe.v
 
-.PHONY: all synth-slice synth-top equiv-slice floorplan-slice place-slice views-slice early-slice sim lint clean
+.PHONY: all synth-slice synth-top equiv-slice floorplan-slice place-slice cts-slice route-slice final-slice \
+  views-slice views-final-slice clock-report-slice early-slice sim lint clean
 
 all: place-slice
 
@@ -56,7 +58,7 @@ SLICE_CONFIG := flow/mbe_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,slice_pre_floorplan.tcl common_dont_use.tcl \
   slice_outline.tcl slice_pins.tcl \
   slice_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl common_rc.tcl \
-  slice_macros.tcl slice_pdn.tcl)
+  slice_macros.tcl slice_pdn.tcl slice_fastroute.tcl)
 SLICE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
@@ -74,14 +76,78 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_PLACE_SCRIPTS)
 	$(call layout,mbe_slice,do-place)
 
-# placed views for the top and for the early sign-off
-SLICE_VIEWS := $(SLICE)/views
-views-slice: $(SLICE_VIEWS)/mbe_slice_placed.def $(SLICE_VIEWS)/mbe_slice.lef $(SLICE)/mbe_slice_placed.png
+# clock tree, routing and the finished layout
+SLICE_CTS_SCRIPTS := flow/scripts/slice_post_cts.tcl constraints/mbe_slice.sdc
+SLICE_FINAL := $(SLICE)/final
 
-$(SLICE_VIEWS)/mbe_slice_placed.def $(SLICE_VIEWS)/mbe_slice.lef &: $(SLICE_RESULTS)/3_place.odb flow/scripts/slice_views.tcl
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: $(SLICE_FINAL)/mbe_slice.gds $(SLICE_FINAL)/mbe_slice.def
+
+# the DC clock gates need about 80 ps of setup at SS against 45 for the plain ones,
+# which the slice gate's enable, clocked at the root of the tree, cannot spare
+SLICE_DONT_USE := $(LAYOUT_DONT_USE) ICG*DC_ASAP7*
+$(SLICE_RESULTS)/%: LAYOUT_DONT_USE = $(SLICE_DONT_USE)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_SCRIPTS)
+	$(call layout,mbe_slice,do-cts)
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(call layout,mbe_slice,do-route)
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(call layout,mbe_slice,do-finish)
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(call layout,mbe_slice,do-gds)
+
+$(SLICE_FINAL)/mbe_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_FINAL)/mbe_slice.def: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.def $@
+
+# placed views for the early sign-off
+SLICE_VIEWS := $(SLICE)/views
+views-slice: $(SLICE_VIEWS)/mbe_slice_placed.def $(SLICE_VIEWS)/mbe_slice_placed.lef $(SLICE)/mbe_slice_placed.png
+
+$(SLICE_VIEWS)/mbe_slice_placed.def $(SLICE_VIEWS)/mbe_slice_placed.lef &: $(SLICE_RESULTS)/3_place.odb flow/scripts/slice_views.tcl
 	mkdir -p $(SLICE_VIEWS)
-	VIEW_ODB=$< VIEW_DEF=$(SLICE_VIEWS)/mbe_slice_placed.def VIEW_LEF=$(SLICE_VIEWS)/mbe_slice.lef \
+	VIEW_ODB=$< VIEW_DEF=$(SLICE_VIEWS)/mbe_slice_placed.def VIEW_LEF=$(SLICE_VIEWS)/mbe_slice_placed.lef \
 	  $(call layout_script,flow/scripts/slice_views.tcl) > $(SLICE_VIEWS)/views.log 2>&1
+
+# routed views for the top: the abstract, and a timing model of each corner, each
+# written by a run of its own; scan_en is left free, so that the models hold
+# the shift paths too
+SLICE_CORNERS := slow typical fast
+views-final-slice: $(SLICE_VIEWS)/mbe_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/mbe_slice_$(corner).lib)
+
+$(SLICE_VIEWS)/mbe_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_views.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/scripts/slice_views.tcl) > $(SLICE_VIEWS)/lef.log 2>&1
+
+$(SLICE_VIEWS)/mbe_slice_views.sdc: constraints/mbe_slice.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(SLICE_VIEWS)/mbe_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/mbe_slice_views.sdc \
+  flow/scripts/slice_timing_view.tcl flow/scripts/slice_corners.tcl
+	TIMING_CORNERS=$* SCRIPTS=flow/scripts SCAN_EN_FREE=1 VIEW_ODB=$< VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(SLICE_VIEWS)/mbe_slice_views.sdc VIEW_LIB=$@ \
+	  $(call layout_script,flow/scripts/slice_timing_view.tcl) > $(SLICE_VIEWS)/lib_$*.log 2>&1
+
+# clock tree of the routed slice at each corner: insertion, skew and slew
+clock-report-slice: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_clock_report.tcl flow/scripts/slice_corners.tcl
+	mkdir -p $(SLICE)/clock
+	@for corner in $(SLICE_CORNERS); do \
+	  TIMING_CORNERS=$$corner SCRIPTS=flow/scripts SLICE_SDC=constraints/mbe_slice.sdc CLOCK_PORT=clk \
+	    CLOCK_ODB=$< CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    $(call layout_script,flow/scripts/slice_clock_report.tcl) > $(SLICE)/clock/$$corner.log 2>&1; \
+	  status=$$?; grep '^clock report' $(SLICE)/clock/$$corner.log; \
+	  if [ $$status -ne 0 ]; then echo "clock report $$corner: exit $$status (see $(SLICE)/clock/$$corner.log)"; failed=1; fi; \
+	done; test -z "$$failed"
 
 $(SLICE)/mbe_slice_placed.png: $(SLICE_VIEWS)/mbe_slice_placed.def flow/scripts/slice_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \

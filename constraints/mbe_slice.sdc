@@ -2,6 +2,8 @@
 create_clock -name core_clk -period 709 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
+# clock slew within the typical corner's limit at every corner
+set_max_transition -clock_path 60 [get_clocks core_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -49,6 +49,19 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 0
 export SCAN_CHAIN_LIMIT = 2500
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree
+# LVT buffers, since an RVT tree comes to the insertion limit
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export POST_CTS_TCL = $(SCRIPTS)/slice_post_cts.tcl
+export SLICE_SDC = $(PROJECT_DIR)/constraints/mbe_slice.sdc
+# the port delays follow the built tree, so timing is repaired in POST_CTS_TCL
+# after the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+# the top's flat timing reads hold inside a block a few ps worse than the block alone
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(SCRIPTS)/slice_fastroute.tcl

@@ -46,6 +46,38 @@ proc ::output_net {block inst} {
   return $net
 }
 
+# a driver left with no load goes, and so does the driver of its input after it
+proc ::remove_dead_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal]} {
+    set inst [[lindex $pins 0] getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      ::remove_dead_driver $input
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Where SCAN_OUT_BUFFER names a buffer, each scan output gets one of its own beside
+# the chain's last flop, since that flop's output can feed logic as well.
+set buffer_master NULL
+if {[info exists ::env(SCAN_OUT_BUFFER)]} {
+  set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+  if {$buffer_master eq "NULL"} {
+    error "scan stitch: no cell $::env(SCAN_OUT_BUFFER)"
+  }
+}
+
 # chain i runs from scan_in to scan_out at port bit SCAN_FIRST_CHAIN + i; ASAP7 scan flops
 # have QN only, so each stage inverts
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -59,19 +91,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # the RTL ties the scan output low
+  # Its net can feed tied inputs too; those keep it under a name of its own, since a
+  # net that kept the port's name is taken for the port by readers of the DEF.
   set port [$block findBTerm "scan_out\[$bit\]"]
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach pin [$tied getITerms] {
-      if {[[$pin getMTerm] getIoType] eq "OUTPUT" && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy [$pin getInst]
+  if {$tied ne "NULL" && [$tied getName] eq [$port getName]} {
+    $tied rename "scan_out_${bit}_tied"
+  }
+  if {$buffer_master eq "NULL"} {
+    $port connect $previous
+  } else {
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $previous
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $port_net
       }
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    $buffer setLocation {*}[[lindex $members end 0] getLocation]
+    $buffer setPlacementStatus PLACED
   }
+  ::remove_dead_driver $tied
   puts "scan stitch: chain $bit has [llength $members] flops"
+}
+if {$buffer_master ne "NULL"} {
+  global_connect
 }

@@ -58,14 +58,72 @@ set second_gap [::channel_gap [expr {[dict get $bank_area [lindex $bank_names 2]
 set left [expr {[$core xMin] / double($micron)}]
 set bottom [expr {[$core yMin] / double($micron)}]
 set columns [list \
-  [list $left MY] \
-  [list [expr {$left + $macro_width + $first_gap}] R0] \
-  [list [expr {$left + 2 * $macro_width + $first_gap}] MY] \
-  [list [expr {$left + 3 * $macro_width + $first_gap + $second_gap}] R0]]
+  [list $left MY 1] \
+  [list [expr {$left + $macro_width + $first_gap}] R0 -1] \
+  [list [expr {$left + 2 * $macro_width + $first_gap}] MY 1] \
+  [list [expr {$left + 3 * $macro_width + $first_gap + $second_gap}] R0 1]]
 set east_logic [expr {[$core xMax] / double($micron) - $left - 4 * $macro_width - $first_gap - $second_gap - $halo_x}]
 if {$east_logic < 10} {
   error [format "slice macros: %.1f um left east of the columns" $east_logic]
 }
+
+# pin edges between the tracks
+# Where a track of the layer below or above the pins crosses the pin edge, the router
+# reaches the pins by vias whose enclosures come too near the macro's own M4 rails. Each
+# column moves, by less than a track pitch and away from the column it abuts, until its
+# pin edge lies between the tracks of both layers, so that every pin is reached on M4.
+set tech [[ord::get_db] getTech]
+set pin_low inf
+set pin_high -inf
+foreach mterm [$macro getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_low [expr {min($pin_low, [$box xMin])}]
+      set pin_high [expr {max($pin_high, [$box xMax])}]
+      set pin_level [[$box getTechLayer] getRoutingLevel]
+    }
+  }
+}
+set track_patterns {}
+set widest_pitch 0
+foreach level [list [expr {$pin_level - 1}] [expr {$pin_level + 1}]] {
+  lassign [[$block findTrackGrid [$tech findRoutingLayer $level]] getGridPatternX 0] origin count pitch
+  lappend track_patterns [list $origin $pitch]
+  set widest_pitch [expr {max($widest_pitch, $pitch)}]
+}
+
+proc ::edge_is_clear {low high patterns} {
+  foreach pattern $patterns {
+    lassign $pattern origin pitch
+    set next [expr {$origin + $pitch * int(ceil(double($low - $origin) / $pitch))}]
+    if {$next <= $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set macro_dbu_width [$macro getWidth]
+set columns [lmap column $columns {
+  lassign $column x orientation direction
+  set start [expr {round($x * $micron)}]
+  for {set shift 0} {$shift < $widest_pitch} {incr shift} {
+    set position [expr {$start + $direction * $shift}]
+    if {$orientation eq "MY"} {
+      set low [expr {$position + $macro_dbu_width - $pin_high}]
+      set high [expr {$position + $macro_dbu_width - $pin_low}]
+    } else {
+      set low [expr {$position + $pin_low}]
+      set high [expr {$position + $pin_high}]
+    }
+    if {[::edge_is_clear $low $high $track_patterns]} break
+  }
+  if {$shift == $widest_pitch} {
+    error "slice macros: no place between the tracks near x [format %.3f $x]"
+  }
+  list [expr {$position / double($micron)}] $orientation
+}]
 
 # within a column the macros stack by their innermost index first, so that the two buffers
 # of one half (the same two sums) lie next to each other and each sum's datapath stays
