@@ -44,14 +44,17 @@ check-targets-selftest: $(SLICE_FLOORPLAN_ODB) $(SLICE_PLACED_ODB)
 	! CHECK_CHAIN_LIMIT_OVERRIDE=1 $(subst CHECK_CHAIN_LIMIT=2500,CHECK_CHAIN_LIMIT=100,$(call check_targets,mbe_slice,$(SLICE_PLACED_ODB),M6,8,0))
 	@echo "check targets: fails on each bad expectation"
 
-# placed setup slack of each level, against the open items
-check-slack: $(SLICE_PLACED_ODB) $(TOP_PLACED_ODB)
-	SLACK_LEVEL=mbe_slice SLACK_STAGE=placed SLACK_ODB=$(SLICE_PLACED_ODB) SLACK_SDC=constraints/mbe_slice.sdc \
+# slack of each level at the last stage that CI reaches, against the open items
+SLICE_FINAL_ODB := $(call layout_results,mbe_slice)/6_final.odb
+check-slack: $(SLICE_FINAL_ODB) $(TOP_PLACED_ODB)
+	SLACK_LEVEL=mbe_slice SLACK_STAGE=routed SLACK_ODB=$(SLICE_FINAL_ODB) \
+	  SLACK_SPEF=$(call layout_results,mbe_slice)/6_final.spef SLACK_SDC=constraints/mbe_slice.sdc \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 	SLACK_LEVEL=lovat_mbe SLACK_STAGE=placed SLACK_ODB=$(TOP_PLACED_ODB) SLACK_SDC=constraints/lovat_mbe.sdc \
+	  SLACK_BLOCK_LIB=$(BUILD)/mbe_slice/views/mbe_slice_slow.lib \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 
 ci: check-model check-cases function-slice function-top
-	$(MAKE) synth-slice equiv-slice place-slice views-slice
+	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
 	$(MAKE) synth-top place-top
 	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack
