@@ -1,7 +1,7 @@
 Lovat-MBE integration notes
 ===========================
 
-The DVE processor carries four Lovat-MBE engines, one for each effects channel. An engine sits between the channel's transform unit, which drives its source stream, and the compositor, which takes its output stream. Both streams cross between the blocks without retiming. Software reaches the engine through an AXI4-Lite slave. The engine is a hard macro of about 385 x 350 um with its own power grid fed from bumps. Its behaviour is specified in Lovat-MBE interface and its architecture in Lovat-MBE specification.
+The DVE processor carries four Lovat-MBE engines, one for each effects channel. An engine sits between the channel's transform unit, which drives its source stream, and the compositor, which takes its output stream. Both streams cross between the blocks without retiming. Software reaches the engine through an AXI4-Lite slave. The engine is a hard macro of 269.946 x 326.16 um (the outline before RTL freeze) with its own power grid fed from bumps. Its behaviour is specified in Lovat-MBE interface and its architecture in Lovat-MBE specification.
 
 Clocks
 ------

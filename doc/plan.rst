@@ -431,9 +431,11 @@ The channels between the north and south slices carry the two streams between th
 
 A ``fakeregfile_128x64`` is 8.36 x 33.6 um with its 210 signal pins on one 33.6 um edge. A slice's 16 macros need 537.6 um of pin edge, and its outer sides offer about 319 um. The macros therefore cannot line the slice's outer edges. Each bank's four macros instead stand in a column of 134.4 um. The four columns stand at the slice's outer side in two facing pairs with their pins inward, and each pair's two lanes sit in the channel between its columns. The slice's ports are on its spine edge at the inner corner, with the rasterizer and readout beside them.
 
-The slice is sized from its first synthesis at 63% utilization (standard cells without fill, plus macros, over the core area). The 150 x 169 um above are the plan's estimate from the outline, and the outline set from the first synthesis is recorded in the run records. The top outline then follows as 2 slice widths + 85 um by 2 slice heights + the channel. The outlines of both levels are fixed at RTL freeze.
+The slice is sized from its first synthesis at 63% utilization (standard cells without fill, plus macros, over the core area). The 150 x 169 um above are the plan's estimate from the outline. The top outline then follows as 2 slice widths + 85 um by 2 slice heights + the channel. The outlines of both levels are fixed at RTL freeze.
 
-Slices route M1 to M6, with their supply pins on M6. The top routes signals up to M7. M8 and M9 carry power from a bump array of 50 um pitch over the whole outline, with VDD and VSS alternating in a checkerboard, about 8 x 7 sites, half of each supply.
+The first synthesis gave a slice of about 22,000 cells instead of 70,000 (run R01), so its core at 63% is 88.128 x 152.82 um inside a die of 92.448 x 157.14 um (run R02). The height is set by the 134.4 um macro columns and the 16 um row strip north of them, and the width by the area. The top is then 269.946 x 326.16 um with an 85.05 um spine and 11.856 um channels (run R04). Its aspect ratio of 0.83 is as near square as the macro columns allow: a wider, shorter slice would need shorter columns.
+
+Slices route M1 to M6, with their supply pins on M6. The top routes signals up to M7. M8 and M9 carry power from a bump array of 50 um pitch over the whole outline, with VDD and VSS alternating in a checkerboard. On the outline of run R04 that is 42 bumps, 21 of each supply.
 
 Power and IR
 ------------
@@ -489,8 +491,8 @@ Budgets
      - 63%
      - project script in CI
    * - slice size
-     - about 70,000 cells each
+     - about 22,000 cells each (planned 70,000, corrected after the first synthesis)
      - synthesis
    * - top size
-     - about 30,000 cells
+     - about 55,000 cells (planned 30,000, corrected after the first synthesis)
      - synthesis

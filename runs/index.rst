@@ -1,0 +1,78 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) in ps; hold is at the fast corner once the clock tree exists. Placement figures use ideal clocks and estimated wires. Power and drop figures rest on the fake SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R01
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 7,905 um2, top 13,061 um2
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - ``mbe_slice``
+     - placement
+     - -15.5
+     - -59
+     - 
+     - 0
+     - 
+     - die 92.448 x 157.14 um, 65%
+     - ``r02_slice_placement.rst``
+   * - R03
+     - both
+     - grid run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 1.87% top, 0.26% slice
+     - ``r03_grid_run.rst``
+   * - R04
+     - ``lovat_mbe``
+     - placement
+     - -46.5
+     - -6,017
+     - +17
+     - 
+     - 
+     - die 269.946 x 326.16 um, 8,222 um2 of cells
+     - ``r04_top_placement.rst``
+   * - R05
+     - both
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r05_first_bench.rst``
+   * - R06
+     - ``mbe_slice``
+     - GDS, whole sign-off
+     - +18.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,430 um2 of cells, 67.0%
+     - ``r06_slice_signoff.rst``
