@@ -420,6 +420,45 @@ def wfloor():
         for v in (0, 8, 128, 2048):
             case.rows([(v, u, u + 1)], pixel)
     case.end_tile()
+
+    # the same clamps below zero, where u or v of 1025 and more put X or Y past -2^39, first at the
+    # close point with the open point in the tile and then the other way round
+    near = coefficients(0, 0, 20.25, 0, 0, 10.25)
+    below = coefficients(-512, 0, 22.25, 0, -512, 12.25)
+    for open_transform, close_transform in ((near, below), (below, near)):
+        case.next_field(mbe.CoefficientSet(open_transform, close_transform, 1, mbe.WFLOOR_DEFAULT))
+        case.tile(0, 0, sof=1)
+        for u in (0, 1023, 1025, 4095):
+            for v in (0, 1023, 1025, 4095):
+                case.rows([(v, u, u + 1)], pixel)
+        case.end_tile()
+    return case
+
+
+def backlog():
+    case = Case("backlog")
+
+    # every open point is (4, 0) and the close point lies 63 rows lower per source row, so row 0
+    # splats single samples and row 1 vertical streaks of 64 samples, all in slice 0
+    fixed_point = coefficients(0, 0, 4.25, 0, 0, 0.25)
+    falling = coefficients(0, 0, 4.25, 0, 63, 0.25)
+    case.program(mbe.CoefficientSet(fixed_point, falling, 1, mbe.WFLOOR_DEFAULT))
+    case.tile(0, 0, sof=1)
+
+    # 64 single samples bring S_y of (4, 0) to 0xFF80_1000 and each streak adds 1,023 x 1,023, so
+    # only the ninth and last streak saturates it
+    single, streak = 64 * 1023 * 1023, 1023 * 1023
+    assert 64 * single + 8 * streak <= mbe.SUM_MAX < 64 * single + 9 * streak
+    case.run(0, 0)
+    for _ in range(64):
+        case.pixel(1023, 300, 500, 1023)
+    case.run(0, 1)
+    for _ in range(9):
+        case.pixel(1023, 300, 500, 1023)
+
+    # the last beat ends the tile and carries no pixel
+    case.run(0, 2)
+    case.end_tile()
     return case
 
 
@@ -434,6 +473,42 @@ def reset():
             case.rows([(32 * tile_y + row, 64 * tile_x, 64 * tile_x + 64) for row in range(32)],
                       lambda u, v: texture(u, v, 10))
             case.end_tile()
+    return case
+
+
+def divide():
+    rng = random.Random(20260106)
+    case = Case("divide")
+
+    # blur on, every streak 64 samples along its row, so a sample weighs its own key
+    along = coefficients(1, 0, -63.75, 0, 1, 0.25)
+    case.program(mbe.CoefficientSet(along, shifted(along, 63, 0), 1, mbe.WFLOOR_DEFAULT))
+    case.tile(0, 0, sof=1)
+    for v in range(32):
+        count = 1 if v >= 28 else rng.randrange(2, 9)
+        for u in sorted(rng.sample(range(128), count)):
+            key = rng.choice((1, 1, 1, 2, 3, rng.randrange(4, 64)))
+            case.run(u, v)
+            case.pixel(key, rng.randrange(1024), rng.randrange(1024), rng.randrange(1024))
+    case.end_tile()
+
+    # blur off, every pixel of run v on destination (v, 20). In run 0 the weight sum W = 16,144 x 65,472
+    # = 0x3F00_3C00 has bits 24 to 29 set, and sums of W / 2 and 3W / 2 leave the divider a remainder of
+    # exactly W before its last step and 2W before the step ahead of it, so each of those bits decides a
+    # quotient bit. Runs 1 and 2 bring W near 2^24 and 2^26 with one sum saturated.
+    column = coefficients(0, 1, 0.25, 0, 0, 20.25)
+    case.next_field(mbe.CoefficientSet(column, mbe.IDENTITY, 0, mbe.WFLOOR_DEFAULT))
+    case.tile(0, 0, sof=1)
+    case.run(0, 0)
+    for k in range(16144):
+        case.pixel(1023, 1, 1 + k % 2, k % 2)
+    case.run(0, 1)
+    for k in range(256):
+        case.pixel(1023, 100 + k % 3, 200 + k % 5, 1023)
+    case.run(0, 2)
+    for k in range(1024):
+        case.pixel(1023, 1023, 30 + k % 7, 60 + k % 2)
+    case.end_tile()
     return case
 
 
@@ -475,7 +550,7 @@ def write_case(case, folder):
     return meta
 
 
-CASES = (workload, reset, random_case, layer11, bluroff, slopes, commit_case, saturate, stream, wfloor)
+CASES = (workload, reset, random_case, layer11, bluroff, slopes, commit_case, saturate, stream, wfloor, divide, backlog)
 
 
 def main():

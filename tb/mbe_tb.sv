@@ -209,6 +209,8 @@ module mbe_tb;
   bit sink_random = 1'b0;
   int unsigned sink_state = 32'h2;
   int stall_left = 0;
+  int stall_pixel = -1;
+  int stall_length = 0;
 
   function automatic string beat_text(beat_t beat);
     return $sformatf("tuser %0b tlast %0b key %0d cr %0d cb %0d y %0d (%h)", beat[41], beat[40], beat[39:30],
@@ -223,10 +225,13 @@ module mbe_tb;
                    beat_text(expected_beats[expected_position]), beat_text(got)));
   endfunction
 
+  bit outputs_known = 1'b0;
+
   always @(posedge clk) begin : output_sink
     beat_t got;
     int unsigned draw;
-    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    // outputs mean nothing before the first reset has acted, from a random start state
+    if (outputs_known && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
       if (!rst_n && m_axis_tlast === 1'b1)
         fail("an output tile was completed while the core reset was asserted");
@@ -241,25 +246,23 @@ module mbe_tb;
           tile_start_cycle = cycle;
         if (got[40])
           tiles_received++;
+        if (expected_position % TILE_PIXELS == stall_pixel)
+          stall_left = stall_length;
       end
     end
 
-    if (!sink_random) begin
-      m_axis_tready <= 1'b1;
+    if (sink_random && stall_left == 0) begin
+      draw = next_random(sink_state);
+      if (draw[11:0] == 12'd0)
+        stall_left = 300 + int'(draw[31:16] % 2200);
+      else if (draw[2:0] < 3'd3)
+        stall_left = 1 + int'(draw[31:16] % 6);
+    end
+    if (stall_left > 0) begin
+      stall_left--;
+      m_axis_tready <= 1'b0;
     end else begin
-      if (stall_left == 0) begin
-        draw = next_random(sink_state);
-        if (draw[11:0] == 12'd0)
-          stall_left = 300 + int'(draw[31:16] % 2200);
-        else if (draw[2:0] < 3'd3)
-          stall_left = 1 + int'(draw[31:16] % 6);
-      end
-      if (stall_left > 0) begin
-        stall_left--;
-        m_axis_tready <= 1'b0;
-      end else begin
-        m_axis_tready <= 1'b1;
-      end
+      m_axis_tready <= 1'b1;
     end
   end
 
@@ -280,7 +283,6 @@ module mbe_tb;
   longint core_release_cycle = 0;
   longint tready_rise_cycle = 0;
   bit sweep_watch = 1'b1;
-  bit outputs_known = 1'b0;
 
   // the first reset has no falling edge at its input, so it acts one edge later
   always @(posedge clk) begin : core_reset_monitor
@@ -614,6 +616,8 @@ module mbe_tb;
   endtask
 
   // resets
+  logic [31:0] ctrl_value = '0;
+
   task automatic reset_both(input int clk_cycles);
     ctrl_value = '0;
     @(posedge axil_clk);
@@ -639,7 +643,6 @@ module mbe_tb;
   beat_t case_expected[$];
   reg_write_t case_writes[$];
   longint case_meta[string];
-  logic [31:0] ctrl_value = '0;
 
   task automatic load_case(input string name);
     string base;
@@ -706,7 +709,7 @@ module mbe_tb;
     wait_clk(200);
   endtask
 
-  task automatic run_case(input string name, input bit gaps, input bit random_sink);
+  task automatic run_case(input string name, input bit gaps, input bit random_sink, input bit hold_last = 1'b0);
     int next_write;
     int stop;
     load_case(name);
@@ -739,6 +742,15 @@ module mbe_tb;
       write_register(ADDR_CTRL, ctrl_value);
     end
 
+    // once STATUS reads idle, every flag raised by the beats taken so far must be set
+    if (hold_last) begin
+      send_limit = case_source.size() - 1;
+      wait (source_position == send_limit);
+      settle();
+      wait_status(STATUS_BUSY, 1'b0, "BUSY clear");
+      expect_register(ADDR_ERR, meta_flags(), $sformatf("with the engine idle before the last beat of %s", name));
+    end
+
     send_limit = case_source.size();
     wait (source_position == case_source.size());
     settle();
@@ -762,9 +774,10 @@ module mbe_tb;
   endtask
 
   // streaming runs
-  task automatic test_stream_case(input string name, input bit gaps, input bit random_sink);
+  task automatic test_stream_case(input string name, input bit gaps, input bit random_sink,
+                                  input bit hold_last = 1'b0);
     start_clean();
-    run_case(name, gaps, random_sink);
+    run_case(name, gaps, random_sink, hold_last);
     check_case_end(meta_flags(), case_meta["tiles"]);
     expect_irq(1'b0, "with IRQ_EN clear");
   endtask
@@ -804,6 +817,49 @@ module mbe_tb;
     $display("slopes: %0d cycles from the first source beat to the first output pixel, bound %0d", taken, lower);
     check(taken >= lower, $sformatf("slopes took %0d cycles, below the bound of %0d", taken, lower));
     check(real'(taken) <= upper, $sformatf("slopes took %0d cycles, above %0.1f", taken, upper));
+  endtask
+
+  // the backlog case leaves slice 0 alone with work while the source waits for the last beat
+  task automatic test_saturate();
+    test_stream_case("saturate", 1'b0, 1'b0);
+    test_stream_case("backlog", 1'b0, 1'b0, 1'b1);
+  endtask
+
+  task automatic test_random();
+    test_stream_case("random", 1'b1, 1'b0);
+    test_stream_case("divide", 1'b0, 1'b0);
+  endtask
+
+  // an empty tile sent to an idle engine must reach the output port in the same number of cycles
+  // whatever came before. Each tile here follows one whose output stalled for a different number of
+  // cycles near its end, after a different idle gap, first with the clock gates working and then
+  // with them forced open.
+  task automatic check_start_latency();
+    longint reference;
+    longint taken;
+    for (int gate_off = 0; gate_off < 2; gate_off++) begin
+      ctrl_value = gate_off ? (CTRL_ENABLE | CTRL_GATE_OFF) : CTRL_ENABLE;
+      write_register(ADDR_CTRL, ctrl_value);
+      stall_pixel = TILE_PIXELS - 32;
+      for (int round = 0; round < 8; round++) begin
+        stall_length = round;
+        wait_clk(round);
+        send_empty_tile(1'b0);
+        taken = tile_start_cycle - last_accept_cycle;
+        if (round == 0)
+          reference = taken;
+        check(taken == reference,
+              $sformatf("an empty tile took %0d cycles to its first output pixel, the first one %0d (GATE_OFF %0d)",
+                        taken, reference, gate_off));
+      end
+      $display("start latency %0d cycles with GATE_OFF %0d", reference, gate_off);
+    end
+    stall_pixel = -1;
+  endtask
+
+  task automatic test_backpressure();
+    test_stream_case("random", 1'b1, 1'b1);
+    check_start_latency();
   endtask
 
   // two error cases with a core reset between them, the flags of the first cleared or kept
@@ -1427,12 +1483,12 @@ module mbe_tb;
       "layer11": test_layer11();
       "bluroff": test_bluroff();
       "idle": test_idle();
-      "random": test_stream_case("random", 1'b1, 1'b0);
-      "backpressure": test_stream_case("random", 1'b1, 1'b1);
+      "random": test_random();
+      "backpressure": test_backpressure();
       "regs": test_regs();
       "commit": test_stream_case("commit", 1'b0, 1'b0);
       "slopes": test_slopes();
-      "saturate": test_stream_case("saturate", 1'b0, 1'b0);
+      "saturate": test_saturate();
       "errors": test_errors();
       "resets": test_resets();
       default: fail($sformatf("unknown test '%s'", test_name));
