@@ -25,7 +25,7 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_script = $(LAYPNR) -exit $(1)
 
 # simulator: $(call simulate,RUN,LOG)
-simulate = $(POPPY) sim $(SIM_FILES) --top $(SIM_TOP) +test=$(1) +seed=1 > $(2) 2>&1
+simulate = $(POPPY) sim --timescale 1ns/1ps $(SIM_FILES) --top $(SIM_TOP) +test=$(1) +seed=1 > $(2) 2>&1
 
 # lint of both levels, with the macro and clock gate models taken as given
 lint_rtl = $(GATESYN) lint --rules chip --top lovat_mbe --top mbe_slice \
