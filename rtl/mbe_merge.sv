@@ -104,11 +104,23 @@ module mbe_merge
     end
   end
 
+  // the tile markers are reset so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (out_load && spare_valid) begin
+      {m_axis_tuser, m_axis_tlast} <= spare_beat[DATA_BITS+1:DATA_BITS];
+    end else if (out_load && fire) begin
+      {m_axis_tuser, m_axis_tlast} <= up_beat[DATA_BITS+1:DATA_BITS];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_load && spare_valid) begin
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= spare_beat;
+      m_axis_tdata <= spare_beat[DATA_BITS-1:0];
     end else if (out_load && fire) begin
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= up_beat;
+      m_axis_tdata <= up_beat[DATA_BITS-1:0];
     end
   end
 

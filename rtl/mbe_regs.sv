@@ -135,7 +135,9 @@ module mbe_regs
   end
 
   always_ff @(posedge axil_clk) begin
-    if (write_pending) begin
+    if (!axil_rst_n_sync) begin
+      s_axil_bresp <= RESP_OKAY;
+    end else if (write_pending) begin
       s_axil_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -320,6 +322,13 @@ module mbe_regs
   always_ff @(posedge axil_clk) begin
     if (read_sample) begin
       s_axil_rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (!axil_rst_n_sync) begin
+      s_axil_rresp <= RESP_OKAY;
+    end else if (read_sample) begin
       s_axil_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
