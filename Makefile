@@ -18,6 +18,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQx4* ICG*_R
 include tools/tools.mk
 -include flow/lovat_mbe/rules.mk
 include checks.mk
+include targets.mk
 
 SLICE := $(BUILD)/mbe_slice
 SLICE_RESULTS := $(call layout_results,mbe_slice)

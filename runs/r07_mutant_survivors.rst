@@ -1,0 +1,24 @@
+R07 Surviving mutants
+=====================
+
+The first mutation runs (R05) left six survivors at the top and three in the slice. New stimulus caught four of them, and the runs at both levels were repeated with the sign-off command's mutation check, which redraws the mutants after a change.
+
+============================================================  ===================================================
+Survivor                                                      Outcome
+============================================================  ===================================================
+slice busy flag, the OR of the slice's activity stuck at 0    caught by ``saturate`` (the backlog case)
+close transform's Y clip, sign bit stuck at 1                 caught by ``regs`` and ``errors`` (W floor case)
+divider remainder bit 0 stuck at 1 at step 8                  caught by ``random`` (the divide case)
+readout pacing counter's condition stuck at 1                 caught by ``backpressure`` (start-latency check)
+rasterizer hold term, scheduling valid stuck at 1             survives, equivalent
+close W stepped with blur off                                 survives, equivalent
+engine gate enable, clearing term stuck at 1                  survives, power only
+engine gate enable, reset and GATE_OFF term inverted          survives, power only
+lane 1 gate enable, busy term stuck at 1                      survives, power only
+============================================================  ===================================================
+
+The rasterizer's scheduling stage never holds a pending sample or end-of-tile marker without its valid bit, so forcing the valid bit into the hold term changes nothing. A bounded model check of the rasterizer to a depth of 6 cycles found no reachable state that tells the two apart; it was run on a scratch copy and is not kept, and it is not a complete proof. The close transform's W only matters with blur on, and a pixel with blur on always follows a run header that reloads the close W, so stepping it while blur is off is never seen.
+
+The three gate enables only keep a clock running that the design would otherwise stop. No port shows it, and the bench may not look inside the design. The idle power script (a project script that compares standard-cell power in the bench's idle window with the full-load run) is the check that can see them.
+
+After the new tests, the top's mutation check passes with 3 survivors of 50 and the slice's with 1, against bars of 26 of 30 and 14 of 20. The twelve runs take 3.6 s of simulation at the top and 4.1 s in the slice check.
