@@ -301,7 +301,13 @@ Destination pixel (x, y) of a tile belongs to slice x mod 4. In the slice, the l
    bank  = (c + y) mod LANES
    entry = (16/LANES)*y + floor(c / LANES)          128 entries a bank for LANES = 4
 
-The broadcast hands each streak to all four slices in the same cycle, once each of them has room in its skid buffer of two entries. Each slice walks the streak in chunks of 16 samples (chunk k holds samples 16k to 16k + 15 that exist). In a chunk, the slice's own in-tile samples are grouped by bank, and in each cycle every lane takes the lowest-numbered sample still pending in its bank. A chunk therefore takes max(1, largest number of samples on one bank) cycles in that slice. Chunks and streaks are taken in order.
+The broadcast hands each end-of-tile marker and each streak of four or more samples to all four slices in one cycle. A streak of one to three samples goes only to the slices that own one of its x values. The broadcast sends once every slice has room in its buffer of two entries in the broadcast, whether the streak reaches that slice or not. A short streak reaches slice s when s = x mod 4 for some x from x0 to the x of the last sample, which is::
+
+   x0 + N - 1                          x major, st_neg = 0
+   x0 - (N - 1)                        x major, st_neg = 1
+   x0 + (((N - 1)·step + 128) >>> 8)   y major
+
+Since x moves by at most one from a sample to the next, a short streak reaches exactly the slices of its samples' x values, whether or not the samples lie in the tile. Each slice walks the streak in chunks of 16 samples (chunk k holds samples 16k to 16k + 15 that exist). In a chunk, the slice's own in-tile samples are grouped by bank, and in each cycle every lane takes the lowest-numbered sample still pending in its bank. A chunk therefore takes max(1, largest number of samples on one bank) cycles in that slice. Chunks and streaks are taken in order.
 
 The table gives the cycles that a 16-sample streak takes in the slowest of the four slices, which sets the rate of a stream of such streaks. A slope s is a minor step of s pixels for each major step (step = 256·s), so sample i lies at minor offset floor(i·s + 1/2). The slope is positive when x and y grow together, with y counting rows downwards. The figures hold for all start points that keep the streak inside the tile and for both directions of travel. The streaks that the mapper makes with L = 15 and dmin = round(15·s) give the same counts.
 
@@ -362,7 +368,7 @@ The table gives the cycles that a 16-sample streak takes in the slowest of the f
 
 Along x, the samples that one slice takes are four columns apart, so from one to the next c moves by 1 and y by 4·s, and the bank moves by 1 + 4·s (mod 4) for a positive slope and 1 - 4·s for a negative one. An odd bank step spreads the four samples over four banks (one cycle), a step of 2 puts them on two banks (two cycles) and a step of 0 on one bank (four cycles). Along y, successive rows of one column fall on successive banks, and the cost comes from rows that lie four apart or from the two end columns of the streak falling in the same slice.
 
-A streak of N samples takes ceil(N/16) chunks and at least one cycle for each, in each slice. A long streak costs the sum of its chunks. A horizontal 64-sample streak takes 4 cycles. A vertical streak cannot exceed the tile's 32 rows inside it, so its chunks beyond the tile cost one cycle each (a vertical 64-sample streak that starts at row 0 takes 4 + 4 + 1 + 1 = 10 cycles). A streak of fewer than 16 samples still costs one cycle. With blur off each streak has one sample, and the engine retires at most one update a cycle.
+A streak of N samples takes ceil(N/16) chunks and at least one cycle for each, in each slice that it reaches. A slice that a streak does not reach holds none of its samples and spends no cycle on it. A long streak costs the sum of its chunks. A horizontal 64-sample streak takes 4 cycles. A vertical streak cannot exceed the tile's 32 rows inside it, so its chunks beyond the tile cost one cycle each (a vertical 64-sample streak that starts at row 0 takes 4 + 4 + 1 + 1 = 10 cycles). A streak of fewer than 16 samples still costs one cycle. With blur off each streak has one sample and reaches one slice, and the engine retires at most one update a cycle.
 
 After a tile's last streak, an end-of-tile marker passes through the broadcast to every slice and follows the streaks through its rasterizer and lanes. When a slice's lanes have drained the marker and its readout has finished the previous tile, the slice swaps its two buffers and starts reading the tile out. A slice reads its 512 pixels in the order y = 0 to 31, c = 0 to 15, which is pixel x = 4c + ``slice_id`` of row y.
 

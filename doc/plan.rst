@@ -26,7 +26,7 @@ Units and pipeline
      - active coefficient set and commit, forward differencing of X, Y and W for both transforms, two reciprocals a pixel, streak setup
    * - top
      - ``mbe_bcast``
-     - broadcast of streaks and end-of-tile markers, a two-entry skid buffer and one registered copy of the fields for each slice
+     - broadcast of streaks and end-of-tile markers, a buffer of two entries for each slice, short streaks only to the slices that own one of their x values
    * - top
      - ``mbe_merge``
      - takes pixel x of each row from slice x mod 4, drives the output stream, reports each finished tile
@@ -57,7 +57,7 @@ Units and pipeline
 
 Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication, and each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
 
-The broadcast accepts a streak only when all four skid buffers can take it, and the slices therefore see the same sequence. At the end of a tile, the mapper sends an end-of-tile marker behind the tile's last streak. Each slice swaps its buffers when its lanes have drained the marker and its readout has finished the previous tile. The merge then takes the slices' readout streams in turn and counts each tile whose last pixel has left.
+The broadcast accepts a streak only when all four of its slice buffers can take it, and passes a streak of fewer than four samples only to the slices that own one of its x values (Lovat-MBE interface, section Slices and banks). The other slices neither buffer nor rasterize it and keep their gates closed, which matters with blur off, where every streak has one sample. Each slice therefore sees its own streaks and every end-of-tile marker in the mapper's order. At the end of a tile, the mapper sends an end-of-tile marker behind the tile's last streak. Each slice swaps its buffers when its lanes have drained the marker and its readout has finished the previous tile. The merge then takes the slices' readout streams in turn and counts each tile whose last pixel has left.
 
 Every unit runs on the core clock, except the AXI4-Lite side of ``mbe_regs`` on ``axil_clk``.
 

@@ -167,11 +167,27 @@ def slot(x, y, lanes=LANES):
     return x % SLICES, bank, entry
 
 
+def streak_slices(streak):
+    """Slices the broadcast sends a streak to: all for four or more samples, else those of each x it spans."""
+    if streak.count >= SLICES:
+        return set(range(SLICES))
+    if streak.major_y:
+        travel = ((streak.count - 1) * streak.step + 128) >> 8
+    else:
+        travel = -(streak.count - 1) if streak.negative else streak.count - 1
+    first = streak.x0 + min(0, travel)
+    return {(first + offset) % SLICES for offset in range(abs(travel) + 1)}
+
+
 def slice_streak_cycles(streak, lanes=LANES):
     points = streak.samples()
+    targets = streak_slices(streak)
     totals = []
     for slice_index in range(SLICES):
         total = 0
+        if slice_index not in targets:
+            totals.append(total)
+            continue
         for start in range(0, streak.count, CHUNK):
             per_bank = [0] * lanes
             for x, y in points[start:start + CHUNK]:

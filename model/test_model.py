@@ -105,6 +105,19 @@ def test_slots_and_cycles():
     check("outside streak", mbe.streak_cycles(mbe.make_streak(100, 5, 163, 5)), 4)
     check("long vertical", mbe.streak_cycles(mbe.make_streak(7, 0, 7, 63)), 4 + 4 + 1 + 1)
 
+    # a slice that owns no x of a short streak spends no cycle on it
+    check("point per slice", mbe.slice_streak_cycles(mbe.make_streak(5, 3, 5, 3)), [0, 1, 0, 0])
+    check("short falling per slice", mbe.slice_streak_cycles(mbe.make_streak(5, 3, 3, 3)), [1, 1, 0, 1])
+    check("short steep per slice", mbe.slice_streak_cycles(mbe.make_streak(4, 3, 3, 5)), [1, 0, 0, 1])
+    check("outside per slice", mbe.slice_streak_cycles(mbe.make_streak(-9, 5, -9, 5)), [0, 0, 0, 1])
+    check("vertical per slice", mbe.slice_streak_cycles(mbe.make_streak(7, 0, 7, 15)), [1, 1, 1, 4])
+    for streak in (mbe.make_streak(x0, 8, x0 + dx, 8 + dy) for x0 in range(-2, 3)
+                   for dx in range(-5, 6) for dy in range(-40, 41, 3)):
+        owners = {x % mbe.SLICES for x, _ in streak.samples()}
+        if streak.count >= mbe.SLICES:
+            owners = set(range(mbe.SLICES))
+        check(f"slices of {streak}", mbe.streak_slices(streak), owners)
+
 
 def test_accumulate_and_readout():
     value, carry = mbe.accumulate(0xFFFF_FFF0, 0x20)

@@ -85,8 +85,10 @@ module mbe_rast
   point_t                sample_y_q [CHUNK];
   logic [CHUNK-1:0]      sample_live_q;
   logic [VALUE_BITS-1:0] sample_values_q;
+  logic                  sample_load;
 
   // bank map of the samples
+  logic [CHUNK-1:0]      sample_owned;
   logic [CHUNK-1:0]      sample_mask [LANES];
   logic [ENTRY_BITS-1:0] sample_entry [CHUNK];
   logic [LANES-1:0]      sample_crowded;
@@ -134,9 +136,10 @@ module mbe_rast
     end
   end
 
+  // fields load only with a streak, so an empty stage keeps its clock gates shut
   // n0 * 256 + 128 is a concatenation
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load && in_valid) begin
       chunk_eot_q <= in_eot;
       chunk_major_y_q <= in_major_y;
       chunk_neg_q <= in_neg;
@@ -146,7 +149,7 @@ module mbe_rast
       step_q <= in_step_wide;
       step3_q <= in_step_wide + (in_step_wide <<< 1);
       chunk_values_q <= {in_wcr, in_wcb, in_wy, in_w};
-    end else if (advance) begin
+    end else if (advance && !load) begin
       minor_base_q <= minor_base_q + (step_q <<< 4);
       major_base_q <= chunk_neg_q ? major_base_q - POINT_BITS'(CHUNK) : major_base_q + POINT_BITS'(CHUNK);
       remaining_q <= remaining_q - COUNT_BITS'(CHUNK);
@@ -197,17 +200,27 @@ module mbe_rast
       sample_valid_q <= 1'b0;
       sample_eot_q <= 1'b0;
       sample_live_q <= '0;
-    end else if (advance) begin
+    end else if (advance && (chunk_valid_q || sample_valid_q)) begin
       sample_valid_q <= chunk_valid_q;
       sample_eot_q <= chunk_valid_q & chunk_eot_q;
       sample_live_q <= sample_live & {CHUNK{chunk_valid_q & ~chunk_eot_q}};
     end
   end
 
+  // positions load only for the samples below N
+  assign sample_load = advance & chunk_valid_q & ~chunk_eot_q;
+
+  for (genvar j = 0; j < CHUNK; j++) begin : g_sample_load
+    always_ff @(posedge clk) begin
+      if (sample_load && sample_live[j]) begin
+        sample_x_q[j] <= sample_x[j];
+        sample_y_q[j] <= sample_y[j];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      sample_x_q <= sample_x;
-      sample_y_q <= sample_y;
+    if (sample_load) begin
       sample_values_q <= chunk_values_q;
     end
   end
@@ -232,8 +245,10 @@ module mbe_rast
     assign bank = BANK_BITS'((int'(column) + int'(row)) % LANES);
     assign sample_entry[j] = ENTRY_BITS'((COLUMNS / LANES) * int'(row) + int'(column) / LANES);
 
+    assign sample_owned[j] = sample_live_q[j] & in_tile & owned;
+
     for (genvar b = 0; b < LANES; b++) begin : g_bank
-      assign sample_mask[b][j] = sample_live_q[j] & in_tile & owned & (int'(bank) == b);
+      assign sample_mask[b][j] = sample_owned[j] & (int'(bank) == b);
     end
   end
 
@@ -253,22 +268,33 @@ module mbe_rast
       for (int b = 0; b < LANES; b++) begin
         sched_mask_q[b] <= '0;
       end
-    end else if (advance) begin
-      sched_valid_q <= sample_valid_q;
-      sched_eot_q <= sample_eot_q;
-      sched_more_q <= |sample_crowded;
-      sched_mask_q <= sample_mask;
-    end else begin
-      sched_more_q <= |crowded;
-      for (int b = 0; b < LANES; b++) begin
-        sched_mask_q[b] <= sched_mask_q[b] & below[b];
+    end else if (sample_valid_q || sched_valid_q) begin
+      // with both stages empty every register here already holds zero
+      if (advance) begin
+        sched_valid_q <= sample_valid_q;
+        sched_eot_q <= sample_eot_q;
+        sched_more_q <= |sample_crowded;
+        sched_mask_q <= sample_mask;
+      end else begin
+        sched_more_q <= |crowded;
+        for (int b = 0; b < LANES; b++) begin
+          sched_mask_q[b] <= sched_mask_q[b] & below[b];
+        end
+      end
+    end
+  end
+
+  // entries and values load only for samples this slice issues
+  for (genvar j = 0; j < CHUNK; j++) begin : g_sched_load
+    always_ff @(posedge clk) begin
+      if (advance && sample_owned[j]) begin
+        sched_entry_q[j] <= sample_entry[j];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      sched_entry_q <= sample_entry;
+    if (advance && (|sample_owned)) begin
       sched_values_q <= sample_values_q;
     end
   end

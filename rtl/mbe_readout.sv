@@ -122,8 +122,10 @@ module mbe_readout
       read_bank_q <= BANK_BITS'((int'(column) + int'(row)) % LANES);
       read_entry_q <= ENTRY_BITS'((COLUMNS / LANES) * int'(row) + int'(column) / LANES);
     end
-    fetch_bank_q <= read_bank_q;
-    fetch_entry_q <= read_entry_q;
+    if (read_valid_q) begin
+      fetch_bank_q <= read_bank_q;
+      fetch_entry_q <= read_entry_q;
+    end
   end
 
   always_comb begin
