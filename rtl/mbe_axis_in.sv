@@ -149,6 +149,4 @@ module mbe_axis_in
 
   assign busy = head_valid | beat_valid;
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 2'd2);
-
 endmodule

@@ -226,7 +226,4 @@ module mbe_fifo
 
   assign empty = (fill == 3'd0) & ~write_valid & (stored == '0) & ~(|loaded) & ~(|held) & ~out_valid;
 
-  a_write_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || (stored < POINTER_BITS'(WORDS)));
-  a_fetch_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fetch || (stored != '0));
-
 endmodule

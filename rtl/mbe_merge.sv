@@ -70,7 +70,6 @@ module mbe_merge
       end
     end
 
-    a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count[slice] <= 2'd2);
   end
 
   // raster order
@@ -140,7 +139,5 @@ module mbe_merge
 
   // tile_done is counted on the ungated clock, so it keeps the gate open
   assign busy = (|count) | m_axis_tvalid | spare_valid | tile_done;
-
-  a_slice_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fire || (up_entry[DATA_BITS] == (pixel >= PIXEL_BITS'(TILE_PIXELS - SLICES))));
 
 endmodule

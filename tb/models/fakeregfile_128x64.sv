@@ -11,10 +11,15 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [128];
+  int unsigned edges = 0;
 
   // read during write of one address is undefined in the macro
+  // The check starts at the 16th edge, because from a random start state the enables are
+  // random until the design's reset tree has acted.
   always @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (edges < 16) begin
+      edges <= edges + 1;
+    end else if (ren_in && wen_in && raddr_in == waddr_in) begin
       $error("read and write of address %0d in one cycle", raddr_in);
     end
     if (ren_in) begin
