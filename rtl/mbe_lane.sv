@@ -34,7 +34,7 @@ module mbe_lane
   localparam int FROM_HOLD6 = 4;
 
   logic [DEPTH:1]        valid_q;
-  logic [ENTRY_BITS-1:0] entry_q [1:DEPTH];
+  logic [ENTRY_BITS-1:0] entry_q [1:4];
 
   logic [4:1] hit;
   logic [4:0] select_l0;
@@ -64,10 +64,16 @@ module mbe_lane
     end
   end
 
+  // stage registers load only behind a valid sample and keep stale data otherwise, which is
+  // safe because every reader, the forwarding select included, looks at valid stages only
   always_ff @(posedge clk) begin
-    entry_q[1] <= in_entry;
-    for (int s = 2; s <= DEPTH; s++) begin
-      entry_q[s] <= entry_q[s-1];
+    if (in_valid) begin
+      entry_q[1] <= in_entry;
+    end
+    for (int s = 2; s <= 4; s++) begin
+      if (valid_q[s-1]) begin
+        entry_q[s] <= entry_q[s-1];
+      end
     end
   end
 
@@ -95,9 +101,13 @@ module mbe_lane
 
   // one copy of the loop select per sum to keep its load small
   always_ff @(posedge clk) begin
-    select_l1_q <= select_l0;
-    for (int s = 0; s < SUMS; s++) begin
-      select_l2_q[s] <= select_l1_q;
+    if (in_valid) begin
+      select_l1_q <= select_l0;
+    end
+    if (valid_q[1]) begin
+      for (int s = 0; s < SUMS; s++) begin
+        select_l2_q[s] <= select_l1_q;
+      end
     end
   end
 
@@ -108,14 +118,20 @@ module mbe_lane
   assign value_l0[3] = SUM_BITS'(in_wcr);
 
   always_ff @(posedge clk) begin
-    value_l1_q <= value_l0;
-    value_l2_q <= value_l1_q;
+    if (in_valid) begin
+      value_l1_q <= value_l0;
+    end
+    if (valid_q[1]) begin
+      value_l2_q <= value_l1_q;
+    end
   end
 
   // L1 macro data
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SUMS; s++) begin
-      read_q[s] <= read_data[s*SUM_BITS +: SUM_BITS];
+    if (valid_q[1]) begin
+      for (int s = 0; s < SUMS; s++) begin
+        read_q[s] <= read_data[s*SUM_BITS +: SUM_BITS];
+      end
     end
   end
 
@@ -132,27 +148,36 @@ module mbe_lane
   end
 
   // carry stays set once a sum has wrapped
+  // the load enable must become a clock gate, since a mux here would lengthen the loop
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SUMS; s++) begin
-      sum_q[s] <= {operand[s][SUM_BITS] | total[s][SUM_BITS], total[s][SUM_BITS-1:0]};
+    if (valid_q[2]) begin
+      for (int s = 0; s < SUMS; s++) begin
+        sum_q[s] <= {operand[s][SUM_BITS] | total[s][SUM_BITS], total[s][SUM_BITS-1:0]};
+      end
     end
   end
 
   // L3 saturate
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SUMS; s++) begin
-      if (sum_q[s][SUM_BITS]) begin
-        write_q[s] <= '1;
-      end else begin
-        write_q[s] <= sum_q[s];
+    if (valid_q[3]) begin
+      for (int s = 0; s < SUMS; s++) begin
+        if (sum_q[s][SUM_BITS]) begin
+          write_q[s] <= '1;
+        end else begin
+          write_q[s] <= sum_q[s];
+        end
       end
     end
   end
 
   // L4 write, L5 and L6 hold
   always_ff @(posedge clk) begin
-    hold5_q <= write_q;
-    hold6_q <= hold5_q;
+    if (valid_q[4]) begin
+      hold5_q <= write_q;
+    end
+    if (valid_q[5]) begin
+      hold6_q <= hold5_q;
+    end
   end
 
   always_comb begin
