@@ -24,6 +24,10 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a script of OpenROAD commands on a saved stage: $(call layout_script,SCRIPT)
 layout_script = $(LAYPNR) -exit $(1)
 
+# settings that a timing script sources after its constraints and parasitics, so that
+# laypnr times as the sign-off timer does
+timing_settings = tools/timing_settings.tcl
+
 # simulator: $(call simulate,RUN,LOG)
 simulate = $(POPPY) sim --timescale 1ns/1ps $(SIM_FILES) --top $(SIM_TOP) +test=$(1) +seed=1 > $(2) 2>&1
 
