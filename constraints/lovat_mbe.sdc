@@ -61,17 +61,22 @@ set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # scan ports
-# they carry no data in this mode, so nothing outside takes any of the period; most of
-# their bits run straight to a slice's chain, whose view already holds the slice's own
-# share, and the shift mode times them against scan_clk with the tester's budget
-set_input_delay -max 0 {*}$core_outside [get_ports scan_in*]
+# They carry no data in this mode, so the outside takes only a token 50 ps of the
+# period. Most of their bits run straight to or from a slice's chain, whose view
+# already holds the slice's own share, and a slice in the north reaches the south
+# edge with little to spare. The shift mode times them against scan_clk with the
+# tester's budget.
+set_input_delay -max 50 {*}$core_outside [get_ports scan_in*]
 set_input_delay -min 0 {*}$core_outside [get_ports scan_in*]
-set_output_delay -max 0 {*}$core_outside [get_ports scan_out*]
+set_output_delay -max 50 {*}$core_outside [get_ports scan_out*]
 set_output_delay -min 0 {*}$core_outside [get_ports scan_out*]
 
-# the layout flow leaves scan_en free and gives it the whole period, so that its tree to
-# every scan flop is built and bounded; the shift mode holds it to the tester's budget
+# the layout flow leaves scan_en free and gives it two periods, so that its tree to every
+# scan flop is built and bounded; the shift mode holds it to the tester's budget. One period
+# is too short for the slices' own scan_en trees, which their views count from the pin.
 if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay -max 0 {*}$core_outside [get_ports scan_en]
   set_input_delay -min 0 {*}$core_outside [get_ports scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks core_clk]
 }

@@ -335,19 +335,21 @@ module mbe_mapper (
   logic [1:0]  xy_close;
   logic [1:0]  xy_blur;
 
+  // the accumulators take advance as an enable of their own
   for (genvar half = 0; half < 2; half++) begin : g_acc
-    assign w_run[half] = advance & tk_valid[W_SUM+half] & tk_run[W_SUM+half];
-    assign w_pixel[half] = advance & tk_valid[W_SUM+half] & tk_pix[W_SUM+half];
+    assign w_run[half] = tk_valid[W_SUM+half] & tk_run[W_SUM+half];
+    assign w_pixel[half] = tk_valid[W_SUM+half] & tk_pix[W_SUM+half];
     assign w_close[half] = tk_close[W_SUM+half];
     assign w_blur[half] = tk_blur[W_SUM+half];
-    assign xy_run[half] = advance & tk_valid[XY_SUM+half] & tk_run[XY_SUM+half];
-    assign xy_pixel[half] = advance & tk_valid[XY_SUM+half] & tk_pix[XY_SUM+half];
+    assign xy_run[half] = tk_valid[XY_SUM+half] & tk_run[XY_SUM+half];
+    assign xy_pixel[half] = tk_valid[XY_SUM+half] & tk_pix[XY_SUM+half];
     assign xy_close[half] = tk_close[XY_SUM+half];
     assign xy_blur[half] = tk_blur[XY_SUM+half];
   end
 
   mbe_xform u_open (
     .clk         (clk),
+    .advance     (advance),
     .step_x      (active_a[0]),
     .step_y      (active_a[3]),
     .step_w      (active_a[6]),
@@ -378,6 +380,7 @@ module mbe_mapper (
 
   mbe_xform u_close (
     .clk         (clk),
+    .advance     (advance),
     .step_x      (active_b[0]),
     .step_y      (active_b[3]),
     .step_w      (active_b[6]),

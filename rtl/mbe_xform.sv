@@ -1,5 +1,6 @@
 module mbe_xform (
   input  logic        clk,
+  input  logic        advance,
   input  logic [31:0] step_x,
   input  logic [31:0] step_y,
   input  logic [31:0] step_w,
@@ -34,7 +35,8 @@ module mbe_xform (
   // 48-bit accumulators in two halves
   // the low half and its carry are written a cycle ahead of the high half,
   // and a copy of the low half waits for the high half, so each sum is
-  // complete one cycle after its high half
+  // complete one cycle after its high half. The load selects do not hold the
+  // stall, which only enables the registers, so it stays off the adders.
   function automatic logic [25:0] add_low(input logic load_sum, input logic [23:0] first,
                                           input logic [23:0] second, input logic [23:0] third,
                                           input logic [23:0] acc, input logic [31:0] step);
@@ -60,20 +62,29 @@ module mbe_xform (
   logic [1:0]  w_carry;
   logic [23:0] w_low_q;
   logic [23:0] w_high_q;
+  logic        w_low_below_q;
   logic [47:0] acc_w;
 
   always_ff @(posedge clk) begin
-    if (w_load[0] || w_step[0]) begin
+    if (advance && (w_load[0] || w_step[0])) begin
       {w_carry, w_low} <= add_low(w_load[0], w_low_first, w_low_second, w_low_third, w_low, step_w);
     end
-    if (w_load[1] || w_step[1]) begin
+    if (advance && (w_load[1] || w_step[1])) begin
       w_high_q <= add_high(w_load[1], w_high, w_high_q, step_w, w_carry);
       w_low_q <= w_low;
+      w_low_below_q <= w_low <= wfloor[23:0];
     end
   end
 
   assign acc_w = {w_high_q, w_low_q};
-  assign w_fail = $signed(acc_w) <= $signed({16'd0, wfloor});
+
+  // floor test by halves
+  // the low halves are compared as the low half is copied, a cycle ahead of
+  // the high halves; the floor cannot change while a token is in flight
+  logic [23:0] floor_high;
+
+  assign floor_high = {16'd0, wfloor[31:24]};
+  assign w_fail = ($signed(w_high_q) < $signed(floor_high)) || (w_high_q == floor_high && w_low_below_q);
 
   // reciprocal of w
   logic [17:0] recip;
@@ -102,11 +113,11 @@ module mbe_xform (
   logic [47:0] acc_y;
 
   always_ff @(posedge clk) begin
-    if (xy_load[0] || xy_step[0]) begin
+    if (advance && (xy_load[0] || xy_step[0])) begin
       {x_carry, x_low} <= add_low(xy_load[0], x_low_first, x_low_second, x_low_third, x_low, step_x);
       {y_carry, y_low} <= add_low(xy_load[0], y_low_first, y_low_second, y_low_third, y_low, step_y);
     end
-    if (xy_load[1] || xy_step[1]) begin
+    if (advance && (xy_load[1] || xy_step[1])) begin
       x_high_q <= add_high(xy_load[1], x_high, x_high_q, step_x, x_carry);
       y_high_q <= add_high(xy_load[1], y_high, y_high_q, step_y, y_carry);
       x_low_q <= x_low;

@@ -37,12 +37,12 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through the synchronizers"
 
-# scan ports carry no functional data, and are timed in the functional mode with no budget outside
+# scan ports carry no functional data, so the functional mode leaves them a small budget outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
