@@ -69,3 +69,8 @@ export SCAN_FIRST_CHAIN = 32
 export SCAN_CHAIN_LIMIT = 2500
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_repair.tcl
+
+# later stages, each in a file of its own so that a change there restarts that stage alone
+include $(PROJECT_DIR)/flow/lovat_mbe/clock.mk
+include $(PROJECT_DIR)/flow/lovat_mbe/route.mk
+include $(PROJECT_DIR)/flow/lovat_mbe/finish.mk

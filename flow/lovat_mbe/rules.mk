@@ -2,7 +2,9 @@ TOP := $(BUILD)/lovat_mbe
 TOP_RESULTS := $(call layout_results,lovat_mbe)
 TOP_SYNTH_NETLIST := $(BUILD)/lovat_mbe/synth/lovat_mbe.v
 TOP_CONFIG := flow/lovat_mbe/config.mk
-TOP_SLICE_LEF := $(BUILD)/mbe_slice/views/mbe_slice.lef
+# the slice's abstract and GDS are named by their full paths, which no rule of the
+# slice's own layout matches, so that the top follows their times and never rebuilds them
+TOP_SLICE_LEF := $(abspath $(BUILD)/mbe_slice/views/mbe_slice.lef)
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,top_outline.tcl top_footprint.tcl \
   top_blocks.tcl top_pins.tcl top_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl \
   common_rc.tcl top_pdn.tcl top_bump_array.tcl top_bumps.tcl)
@@ -72,3 +74,60 @@ $(TOP)/grid_slice/done: $(TOP)/mbe_slice_floorplan.def flow/grid/grid_run.tcl fl
 $(TOP)/mbe_slice_floorplan.def: $(call layout_results,mbe_slice)/2_floorplan.odb flow/scripts/top_export.tcl
 	mkdir -p $(@D)
 	EXPORT_ODB=$< EXPORT_DEF=$@ $(call layout_script,flow/scripts/top_export.tcl) > $(TOP)/export_slice.log 2>&1
+
+# clock tree
+# The flow's own clock tree step reads 3_place.odb, so the repaired placement
+# takes its place first, with its own time so that it is not rebuilt.
+TOP_CTS_SCRIPTS := flow/lovat_mbe/clock.mk flow/scripts/top_post_cts.tcl constraints/lovat_mbe.sdc
+
+.PHONY: cts-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_CTS_SCRIPTS)
+	cp -p $< $(TOP_RESULTS)/3_place.odb
+	$(call layout,lovat_mbe,do-cts)
+
+# routing and the finished layout
+TOP_FINAL := $(TOP)/final
+TOP_SLICE_GDS := $(abspath $(BUILD)/mbe_slice/final/mbe_slice.gds)
+
+.PHONY: route-top final-top
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_FINAL)/lovat_mbe.def $(TOP_FINAL)/lovat_mbe.gds
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/lovat_mbe/route.mk flow/scripts/top_global_route.tcl \
+  flow/scripts/top_reroute.tcl
+	$(call layout,lovat_mbe,do-route)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/lovat_mbe/finish.mk flow/scripts/top_final_rc.tcl
+	$(call layout,lovat_mbe,do-finish)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
+	$(call layout,lovat_mbe,do-gds)
+
+$(TOP_FINAL)/lovat_mbe.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_FINAL)/lovat_mbe.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# flat timing across both levels
+# the routed netlists and parasitics of the top and of each slice copy, one
+# corner a session; the limits can be tightened from the environment
+FLAT_CORNERS := slow fast
+FLAT_SLICE_RESULTS := $(call layout_results,mbe_slice)
+
+.PHONY: flat-timing
+flat-timing: $(TOP_RESULTS)/6_final.odb $(FLAT_SLICE_RESULTS)/6_final.v $(FLAT_SLICE_RESULTS)/6_final.spef \
+  flow/scripts/top_flat_timing.tcl constraints/lovat_mbe.sdc $(timing_settings)
+	mkdir -p $(TOP)/flat
+	@for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_SDC=constraints/lovat_mbe.sdc TIMING_SETTINGS=$(timing_settings) \
+	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    FLAT_SLICE_NETLIST=$(FLAT_SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
+	    $(call layout_script,flow/scripts/top_flat_timing.tcl) > $(TOP)/flat/$$corner.log 2>&1; \
+	  status=$$?; grep '^flat timing' $(TOP)/flat/$$corner.log; \
+	  if [ $$status -ne 0 ]; then echo "flat timing $$corner: exit $$status (see $(TOP)/flat/$$corner.log)"; failed=1; fi; \
+	done; test -z "$$failed"
