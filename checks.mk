@@ -46,15 +46,32 @@ check-targets-selftest: $(SLICE_FLOORPLAN_ODB) $(SLICE_PLACED_ODB)
 
 # slack of each level at the last stage that CI reaches, against the open items
 SLICE_FINAL_ODB := $(call layout_results,mbe_slice)/6_final.odb
-check-slack: $(SLICE_FINAL_ODB) $(TOP_PLACED_ODB)
+TOP_FINAL_ODB := $(call layout_results,lovat_mbe)/6_final.odb
+check-slack: $(SLICE_FINAL_ODB) $(TOP_FINAL_ODB)
 	SLACK_LEVEL=mbe_slice SLACK_STAGE=routed SLACK_ODB=$(SLICE_FINAL_ODB) \
 	  SLACK_SPEF=$(call layout_results,mbe_slice)/6_final.spef SLACK_SDC=constraints/mbe_slice.sdc \
+	  SLACK_SETTINGS=$(timing_settings) \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
-	SLACK_LEVEL=lovat_mbe SLACK_STAGE=placed SLACK_ODB=$(TOP_PLACED_ODB) SLACK_SDC=constraints/lovat_mbe.sdc \
+	SLACK_LEVEL=lovat_mbe SLACK_STAGE=routed SLACK_ODB=$(TOP_FINAL_ODB) \
+	  SLACK_SPEF=$(call layout_results,lovat_mbe)/6_final.spef SLACK_SDC=constraints/lovat_mbe.sdc \
+	  SLACK_SETTINGS=$(timing_settings) \
 	  SLACK_BLOCK_LIB=$(BUILD)/mbe_slice/views/mbe_slice_slow.lib \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 
 ci: check-model check-cases function-slice function-top
 	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
-	$(MAKE) synth-top place-top
-	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack
+	$(MAKE) synth-top place-top final-top
+	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing
+
+# every level rebuilt to GDS, then the sign-off command on each and the project's own
+# checks of the targets it does not measure; every step runs, and any failure fails
+.PHONY: signoff
+signoff:
+	$(MAKE) synth-slice final-slice views-final-slice
+	$(MAKE) synth-top final-top
+	status=0; \
+	signoff run signoff/mbe_slice.toml || status=1; \
+	signoff run signoff/lovat_mbe.toml || status=1; \
+	$(MAKE) -k flat-timing clock-report-slice check-slvt check-gating check-power check-xprop check-scan \
+	  check-targets || status=1; \
+	exit $$status

@@ -83,6 +83,8 @@ module mbe_regs
   logic        clear_toggle;
   logic [2:0]  clear_mask;
   logic        clear_seen;
+  logic        clear_taken;
+  logic [2:0]  clear_mask_taken;
   logic        clear_now;
   logic [2:0]  err;
   logic [2:0]  err_set;
@@ -219,11 +221,15 @@ module mbe_regs
   end
 
   // error flags on clk, hardware set wins over a clear
+  // The request is taken into clk flops before any logic, so that the path from axil_clk
+  // has the whole period even where the two trees arrive apart.
   always_ff @(posedge clk) begin
-    clear_seen <= clear_toggle;
+    clear_taken <= clear_toggle;
+    clear_mask_taken <= clear_mask;
+    clear_seen <= clear_taken;
   end
 
-  assign clear_now = clear_toggle ^ clear_seen;
+  assign clear_now = clear_taken ^ clear_seen;
   assign err_set[ERR_WFLOOR] = set_wfloor;
   assign err_set[ERR_SAT] = set_sat;
   assign err_set[ERR_STREAM] = set_stream;
@@ -232,7 +238,7 @@ module mbe_regs
     if (!reg_rst_n) begin
       err <= 3'd0;
     end else begin
-      err <= err_set | (err & ~(clear_mask & {3{clear_now}}));
+      err <= err_set | (err & ~(clear_mask_taken & {3{clear_now}}));
     end
   end
 

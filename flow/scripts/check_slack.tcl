@@ -25,6 +25,9 @@ if {$routed} {
   set ::clock_tree_built 1
   read_sdc $::env(SLACK_SDC)
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(SLACK_SETTINGS)]} {
+    source $::env(SLACK_SETTINGS)
+  }
 } else {
   read_sdc $::env(SLACK_SDC)
   estimate_parasitics -placement

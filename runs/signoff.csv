@@ -1,0 +1,18 @@
+name,figure,value
+mbe_slice,bench_bluroff_pixels_per_cycle,0.984
+mbe_slice,bench_idle_end_ns,1751.94
+mbe_slice,bench_idle_start_ns,333.939
+mbe_slice,bench_source_pixels_per_cycle,0.986
+mbe_slice,bench_updates_per_cycle,15.746
+mbe_slice,cell_area_um2,4667.74
+mbe_slice,core_area_um2,13756.6
+mbe_slice,die_area_um2,14824.3
+mbe_slice,excepted_endpoints,0
+mbe_slice,exceptions,2
+mbe_slice,hold_slack_ns,0.008811
+mbe_slice,period_ns,0.709
+mbe_slice,power_mw,136.726
+mbe_slice,setup_slack_ns,0.010176
+mbe_slice,synth_cells,22684
+mbe_slice,timed_endpoints,31072
+mbe_slice,wire_length_um,204731
