@@ -14,12 +14,12 @@ check-cases:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# bench, mutants and the lock at each level; a failing verdict stops make
+# bench, mutants, coverage and the lock at each level; a failing verdict stops make
 function-slice:
-	signoff run signoff/mbe_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_slice
+	signoff run signoff/mbe_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_slice
 
 function-top:
-	signoff run signoff/lovat_mbe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+	signoff run signoff/lovat_mbe.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_top
 
 early-top: $(TOP)/lovat_mbe_placed.def
 	signoff run signoff/lovat_mbe.toml --early $< --out $(SIGNOFF_OUT)/early_top

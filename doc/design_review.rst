@@ -97,4 +97,4 @@ Second review
      - A commit read as a bank swap leaves stale coefficients in the pending bank after a partial update, such as a pan that changes only A2 and A5.
      - serious
      - A commit is a copy. The pending registers keep their values and read back as written.
-     - commit, regs
+     - commit (its third field follows a pan that rewrites only A2 and A5), regs

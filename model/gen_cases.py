@@ -299,7 +299,7 @@ def commit_case():
                              projective((118, 55), rotation(0.2, 1.0), (64, 16), (0.0006, -0.0004)),
                              1, 0x0080_0000)
     case.program(old)
-    for field in range(2):
+    for field in range(3):
         for index, tile_x in enumerate((1, 2)):
             case.tile(tile_x, 1, sof=int(index == 0))
             rows = [(v, 64 * index, 64 * index + 64) for v in range(0, 32, 2)]
@@ -310,6 +310,15 @@ def commit_case():
                 case.rows(rows[5:11], lambda u, v: texture(u, v, 6))
                 case.write(mbe.REG_COMMIT, 1)
                 case.rows(rows[11:], lambda u, v: texture(u, v, 6))
+            elif field == 1 and index == 1:
+                # a pan: only the open transform's offsets change, so the third field
+                # must use the committed set with these two values, as a copy gives
+                case.rows(rows[:5], lambda u, v: texture(u, v, 6))
+                case.fence()
+                case.write(mbe.REG_P_A0 + 4 * 2, new.open[2] + (3 << 12))
+                case.write(mbe.REG_P_A0 + 4 * 5, new.open[5] - (2 << 12))
+                case.write(mbe.REG_COMMIT, 1)
+                case.rows(rows[5:], lambda u, v: texture(u, v, 6))
             else:
                 case.rows(rows, lambda u, v: texture(u, v, 6))
             case.end_tile()

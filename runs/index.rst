@@ -76,3 +76,43 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 4,430 um2 of cells, 67.0%
      - ``r06_slice_signoff.rst``
+   * - R07
+     - both
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r07_mutant_survivors.rst``
+   * - R08
+     - both
+     - power estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - blur off 59.6% to 35.1% (synthesized netlists)
+     - ``r08_blur_off_power.rst``
+   * - R09
+     - ``mbe_slice``
+     - GDS, whole sign-off (PASS)
+     - +10.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - die 94.338 x 157.14 um, 67.3%
+     - ``r09_top_routing.rst``, ``signoff_mbe_slice.txt``
+   * - R09
+     - ``lovat_mbe``
+     - GDS
+     - +16.5
+     - 0
+     - +28.4 (SS)
+     - 0
+     - 0
+     - 9,342 um2 of cells
+     - ``r09_top_routing.rst``

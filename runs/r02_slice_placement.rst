@@ -16,5 +16,3 @@ Each buffer's halves stacked together  loop -84 ps                       loop -5
 Fences pushed the repair buffers out of the channels between the columns and made scan_en's tree fail its slew, so the lanes are placed without them. They still land in their channels: lanes 0 to 2 at 93 to 100% of their cells, lane 3 at 65%.
 
 Result: WNS -15.5 ps and TNS -59 ps at SS over 7 endpoints, with ideal clocks. The worst paths are the lane loop (the five-way select into the 32-bit add, 521 ps of logic), the rasterizer's sample stage into its scheduling flags (-12 ps) and the slice's busy output (-10.4 ps). The project's own slack check reads -21.5 ps on the same database, since it estimates the wires with the clock layer's RC as the flow does but without the flow's repair settings; that figure stands in signoff/pending.
-
-The placed picture is ``runs/mbe_slice_placed.png``.

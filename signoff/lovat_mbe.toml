@@ -46,6 +46,12 @@ output_ns = [0.0, 0.050]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# byte offset of a 32-bit register; the interface ignores address bits 1:0
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and the interface ignores the byte offset in address bits 1:0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

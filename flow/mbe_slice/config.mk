@@ -23,6 +23,8 @@ export LAYER_PARASITICS_FILE = $(SCRIPTS)/common_rc.tcl
 
 # floorplan
 export SLICE_UTILIZATION = 63
+# core fixed at RTL freeze, sized at 63% from the synthesis at the freeze
+export SLICE_FROZEN_CORE = 90.018 152.820
 # height over width of the planned 150 by 169 um slice
 export SLICE_ASPECT_RATIO = 1.127
 export SLICE_CORE_MARGIN = 2.16

@@ -32,6 +32,11 @@ set core_height [expr {max(sqrt($core_area * $::env(SLICE_ASPECT_RATIO)), $colum
 set core_height [expr {ceil($core_height / $row) * $row}]
 set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
 
+# once the RTL is frozen the core keeps the size it was given at the freeze
+if {[info exists ::env(SLICE_FROZEN_CORE)]} {
+  lassign $::env(SLICE_FROZEN_CORE) core_width core_height
+}
+
 # the margin is a multiple of both the row and the M4 pitch, so macros flush with the core sit on track
 set margin $::env(SLICE_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
