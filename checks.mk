@@ -75,3 +75,34 @@ signoff:
 	$(MAKE) -k flat-timing clock-report-slice check-slvt check-gating check-power check-xprop check-scan \
 	  check-targets || status=1; \
 	exit $$status
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+TOP_ROUTED := $(call layout_results,lovat_mbe)
+.PHONY: handoff
+handoff: $(HANDOFF)/lovat_mbe.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lovat_mbe_$(corner).lib)
+	cp build/lovat_mbe/final/lovat_mbe.gds $(TOP_ROUTED)/6_final.spef $(HANDOFF)/
+	mv $(HANDOFF)/6_final.spef $(HANDOFF)/lovat_mbe.spef
+	cp constraints/lovat_mbe.sdc constraints/lovat_mbe_shift.sdc $(HANDOFF)/
+	cp build/mbe_slice/final/mbe_slice.gds build/mbe_slice/views/mbe_slice.lef build/mbe_slice/views/mbe_slice_*.lib \
+	  $(call layout_results,mbe_slice)/6_final.v $(HANDOFF)/
+	mv $(HANDOFF)/6_final.v $(HANDOFF)/mbe_slice.v
+	cp $(call layout_results,mbe_slice)/6_final.spef $(HANDOFF)/mbe_slice.spef
+	cp constraints/mbe_slice.sdc constraints/mbe_slice_shift.sdc $(HANDOFF)/
+	ls $(HANDOFF)
+
+$(HANDOFF)/lovat_mbe.lef: $(TOP_ROUTED)/6_final.odb flow/scripts/top_handoff.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_LEF=$@ VIEW_NETLIST=$(HANDOFF)/lovat_mbe.v \
+	  $(call layout_script,flow/scripts/top_handoff.tcl) > $(HANDOFF)/lef.log 2>&1
+
+$(HANDOFF)/lovat_mbe_views.sdc: constraints/lovat_mbe.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(HANDOFF)/lovat_mbe_%.lib: $(TOP_ROUTED)/6_final.odb $(HANDOFF)/lovat_mbe_views.sdc \
+  flow/scripts/top_timing_view.tcl flow/scripts/slice_corners.tcl
+	TIMING_CORNERS=$* SCRIPTS=flow/scripts SCAN_EN_FREE=1 VIEW_ODB=$< VIEW_SPEF=$(TOP_ROUTED)/6_final.spef \
+	  VIEW_SDC=$(HANDOFF)/lovat_mbe_views.sdc VIEW_LIB=$@ VIEW_SLICE_LIB_DIR=$(BUILD)/mbe_slice/views \
+	  $(call layout_script,flow/scripts/top_timing_view.tcl) > $(HANDOFF)/lib_$*.log 2>&1

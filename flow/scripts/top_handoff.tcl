@@ -1,0 +1,4 @@
+# abstract and netlist of the routed engine
+read_db $::env(VIEW_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+write_verilog $::env(VIEW_NETLIST)
