@@ -6,6 +6,20 @@ TOP_PLACED_ODB := $(call layout_results,lovat_mbe)/3_6_place_repair_timing.odb
 .PHONY: ci check-model check-cases function-slice function-top early-top \
   check-targets check-targets-selftest check-slack
 
+# register-file and RAM views whose placeholder internal power is taken out, so that sign-off
+# counts each macro at the power that the specification states (power.macro_mw)
+MACRO_VIEWS := $(BUILD)/views
+.PHONY: macro-views macro-views-selftest
+macro-views: $(MACRO_VIEWS)/fakeregfile_128x64.lib $(MACRO_VIEWS)/fakeram7_256x256.lib
+
+$(MACRO_VIEWS)/%.lib: scripts/macro_power_views.py
+	mkdir -p $(@D)
+	python3 scripts/macro_power_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# a view that holds no internal power any more must be refused
+macro-views-selftest: macro-views
+	! python3 scripts/macro_power_views.py $(MACRO_VIEWS)/fakeregfile_128x64.lib $(MACRO_VIEWS)/selftest.lib
+
 # reference model and its generated cases
 check-model:
 	python3 model/test_model.py
@@ -58,15 +72,16 @@ check-slack: $(SLICE_FINAL_ODB) $(TOP_FINAL_ODB)
 	  SLACK_BLOCK_LIB=$(BUILD)/mbe_slice/views/mbe_slice_slow.lib \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 
-ci: check-model check-cases function-slice function-top
+ci: check-model check-cases macro-views macro-views-selftest function-slice function-top
 	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
 	$(MAKE) synth-top place-top final-top
 	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing
+	$(MAKE) equiv-final-slice equiv-final-top
 
 # every level rebuilt to GDS, then the sign-off command on each and the project's own
 # checks of the targets it does not measure; every step runs, and any failure fails
 .PHONY: signoff
-signoff:
+signoff: macro-views
 	$(MAKE) synth-slice final-slice views-final-slice
 	$(MAKE) synth-top final-top
 	status=0; \
@@ -106,3 +121,11 @@ $(HANDOFF)/lovat_mbe_%.lib: $(TOP_ROUTED)/6_final.odb $(HANDOFF)/lovat_mbe_views
 	TIMING_CORNERS=$* SCRIPTS=flow/scripts SCAN_EN_FREE=1 VIEW_ODB=$< VIEW_SPEF=$(TOP_ROUTED)/6_final.spef \
 	  VIEW_SDC=$(HANDOFF)/lovat_mbe_views.sdc VIEW_LIB=$@ VIEW_SLICE_LIB_DIR=$(BUILD)/mbe_slice/views \
 	  $(call layout_script,flow/scripts/top_timing_view.tcl) > $(HANDOFF)/lib_$*.log 2>&1
+
+# the last netlist of the flow at each level proved equal to the RTL
+.PHONY: equiv-final-slice equiv-final-top
+equiv-final-slice: $(call layout_results,mbe_slice)/6_final.v
+	$(call equivalence_final,mbe_slice,$(abspath $<),,'clk',)
+
+equiv-final-top: $(call layout_results,lovat_mbe)/6_final.v
+	$(call equivalence_final,lovat_mbe,$(abspath $<),--blackbox mbe_slice,'clk'$(comma) 'axil_clk',control_rule: off)

@@ -9,10 +9,12 @@ gds = "build/lovat_mbe/final/lovat_mbe.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/mbe_sim_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
+lib = { typical = "build/views/fakeram7_256x256.lib" }
 model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
@@ -57,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# the specification takes each macro at a fixed power; the views carry none of their own
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram7_256x256 = 8.0

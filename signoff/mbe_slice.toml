@@ -8,6 +8,7 @@ gds = "build/mbe_slice/final/mbe_slice.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/mbe_sim_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 # the bench runs the slice inside the whole engine, whose FIFO uses this macro
@@ -62,3 +63,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# the specification takes each macro at a fixed power; the views carry none of their own
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
