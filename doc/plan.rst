@@ -440,7 +440,7 @@ Slices route M1 to M6, with their supply pins on M6. The top routes signals up t
 Power and IR
 ------------
 
-The kit's Liberty for the macros carries placeholder internal power on its clock pins. Power figures therefore take each ``fakeregfile_128x64`` at 3 mW and each ``fakeram7_256x256`` at 8 mW, and they are estimates. The macros come to 4 x 16 x 3 + 2 x 8 = 208 mW, or about 1.5 W/mm2 over the 0.135 mm2 outline. Full load comes to about 3 W/mm2, about 0.4 W, half of it in the macros.
+The kit's Liberty for the macros carries placeholder internal power on its clock pins, about 7 mW for each register file at the core clock. Power figures therefore take each ``fakeregfile_128x64`` at 3 mW and each ``fakeram7_256x256`` at 8 mW, and they are estimates. For sign-off the flow writes copies of the two Liberty files without their internal power into the build folder (``make macro-views``), and the sign-off configuration adds the stated power to each instance. The macros come to 4 x 16 x 3 + 2 x 8 = 208 mW. On the outline of the frozen RTL (0.089 mm2) that is about 2.3 W/mm2, and with the standard cells at full load (about 136 mW at the typical corner, run R09) the engine draws about 3.9 W/mm2, more than the 3 W/mm2 that the first plan assumed for an outline of 0.135 mm2.
 
 The static IR limit is 3% per rail at 1.25 times full-load power. Static drop scales with current, so the limit is 2.4% at the full-load workload. The drops of the two levels add along the path from the bumps to a cell, and the budget is shared as 2.0% for the top (bumps, M9 and M8, M7 to the slices' M6 pins, and the top's cells) and 0.4% within a slice (M6 pins down to the rails and to the macros' M4 supply stripes). The top takes the larger share because it carries the whole engine's current from bumps 50 um apart, while inside a slice the M6 pins cover the slice and the path down to any rail is short. A macro column draws about 11 W/mm2 over its area, and the slice's share is spent mostly on feeding the columns from M5 and M6. The grid (strap widths on M7 to M9, feed points across each bump's pad) is designed and proven by a grid run at about 3 W/mm2 at each level before the first full pass, and sign-off checks the drop on the routed design.
 

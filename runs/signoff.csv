@@ -11,7 +11,7 @@ mbe_slice,excepted_endpoints,0
 mbe_slice,exceptions,2
 mbe_slice,hold_slack_ns,0.008811
 mbe_slice,period_ns,0.709
-mbe_slice,power_mw,136.726
+mbe_slice,power_mw,70.496
 mbe_slice,setup_slack_ns,0.010176
 mbe_slice,synth_cells,22684
 mbe_slice,timed_endpoints,31072
