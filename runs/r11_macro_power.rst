@@ -5,12 +5,12 @@ The first whole sign-off run of the top failed its static drop check at 3.49% (V
 
 Each slice counted at 136.7 mW, of which 116 mW was the register files' placeholder internal power in the kit's Liberty, about 7 mW a macro against the 3 mW that the specification states. Sign-off now reads copies of the two macro views without their internal power (``make macro-views``) and adds the stated power to each instance through ``[power]``. A copy that holds no internal power is refused (``make macro-views-selftest``).
 
-=======================================  ===========  ===========
-Slice figure                             Before       After
-=======================================  ===========  ===========
-power                                    136.7 mW     70.5 mW
-macro power                              about 116 mW 50.3 mW
-static drop in the slice                 0.29%        0.29%
-=======================================  ===========  ===========
+=======================================  =============  ===========
+Slice figure                             Before         After
+=======================================  =============  ===========
+power                                    136.7 mW       70.5 mW
+macro power                              about 116 mW   50.3 mW
+static drop in the slice                 0.29%          0.29%
+=======================================  =============  ===========
 
 The slice passed its second whole run (SIGNOFF PASS) with these views, with setup +10.2 ps at SS and hold +8.8 ps at FF, and ``runs/signoff.csv`` holds its figures. The top's second whole run follows below.
