@@ -60,7 +60,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
-# the specification takes each macro at a fixed power; the views carry none of their own
+# the specification takes each RAM at a fixed power, and its view carries none of its own; the
+# slices bring their register files' power from their own runs
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram7_256x256 = 8.0
