@@ -116,3 +116,23 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 9,342 um2 of cells
      - ``r09_top_routing.rst``
+   * - R11
+     - ``mbe_slice``
+     - whole sign-off (PASS)
+     - +10.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - slice power 70.5 mW, drop 0.29%
+     - ``r11_macro_power.rst``, ``signoff_mbe_slice.txt``
+   * - R11
+     - ``lovat_mbe``
+     - whole sign-off (FAIL: drc; power and ir rerun pass)
+     - +19.5
+     - 0
+     - +9.6
+     - 0
+     - 0 (router), 66 (deck)
+     - power 321 mW, drop 1.88%
+     - ``r11_macro_power.rst``, ``signoff_lovat_mbe.txt``
