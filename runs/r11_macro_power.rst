@@ -18,6 +18,6 @@ The slice passed its second whole run (SIGNOFF PASS) with these views, with setu
 The top's second whole run (42 minutes at six jobs, excerpt in ``runs/signoff_lovat_mbe.txt``) passed 26 checks, among them slack (setup +19.5 ps, hold +9.6 ps), clocks (mean insertion 0.368 ns, skew 47 ps), LVS, equivalence, the RTL comparison, gate-level simulation, coverage, mutants (27 of 30 and 18 of 20), levels and the throughput goal. It failed three:
 
 - ``power`` and ``ir`` did not run, because the configuration gave a macro power to the register files, which the top's layout holds only inside the slices. With that line removed, a run of those two checks alone passed: 321 mW at the typical corner and a drop of 1.88% against 2.0%.
-- ``drc`` found 14 markers of M4.S.2 and 52 of M4.W.3, all at the register files' M4 pin edges inside the slices (for example at (29.65, 120.64), on the pin edge of the macro placed at x = 29.603 um in ``u_slice0``). The deck samples 185 of the die's 924 windows, and the slice's own run drew other windows and passed, so the fault is in the slice's layout at the macro pin access. It stands in ``signoff/pending``.
+- ``drc`` found 14 markers of M4.S.2 and 52 of M4.W.3, all at the register files' M4 pin edges inside the slices (for example at (29.65, 120.64), on the pin edge of the macro placed at x = 29.603 um in ``u_slice0``). The kit has no layout for the register file, so the slice's GDS holds it as an empty cell. At the slice's level the deck takes such a cell as its LEF pins, and the slice's deck run passed on the default draw of windows and on a second draw (``--seed 2``, 36 of 160 windows). Inside the slice at the top the cell stays empty, and the slice's M4 wires end on pins that are not drawn. The remedy is a pin view of the macro merged into the slice's GDS. The item stands in ``signoff/pending``.
 
 The engine is therefore not signed off.

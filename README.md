@@ -34,7 +34,7 @@ The RTL is frozen (run R10): the slice's die is 94.338 x 157.14 um and the engin
 
 Closed: the slice `mbe_slice` passes a whole run of the sign-off command (SIGNOFF PASS, run R11, excerpt in `runs/signoff_mbe_slice.txt`). The project's own checks pass on the routed layouts: flat timing with insertion and skew, the slice's clock report, SLVT share, clock gating share, idle and blur-off power, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the equivalence of both routed netlists with the RTL.
 
-Open: the engine `lovat_mbe` is not signed off. Its whole run (R11, excerpt in `runs/signoff_lovat_mbe.txt`) passed 26 checks and failed `drc` with 66 markers at the register files' M4 pin edges inside the slices, which the slice's own run did not sample; its `power` and `ir` failed on a configuration fault and passed when rerun alone after the fix, not in a whole run. The stream port registers are held only to the insertion limit and the port budgets; a latency window around the neighbouring blocks' latency (the second review's case S1) is not checked. Both items stand in `signoff/pending`. Three mutants survive at the top, each shown to change nothing at the ports or to cost only power (run R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates.
+Open: the engine `lovat_mbe` is not signed off. Its whole run (R11, excerpt in `runs/signoff_lovat_mbe.txt`) passed 26 checks and failed `drc` with 66 markers at the register files' M4 pin edges inside the slices, where the slice's GDS holds the register files as empty cells (the kit has no layout for them) and the deck takes them as their pins only at the slice's own level; its `power` and `ir` failed on a configuration fault and passed when rerun alone after the fix, not in a whole run. The stream port registers are held only to the insertion limit and the port budgets; a latency window around the neighbouring blocks' latency (the second review's case S1) is not checked. Both items stand in `signoff/pending`. Three mutants survive at the top, each shown to change nothing at the ports or to cost only power (run R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates.
 
 ## Building and testing
 
