@@ -76,7 +76,7 @@ ci: check-model check-cases macro-views macro-views-selftest function-slice func
 	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
 	$(MAKE) synth-top place-top final-top
 	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing
-	$(MAKE) equiv-final-slice equiv-final-top
+	$(MAKE) equiv-final-slice equiv-final-top check-route check-route-selftest
 
 # every level rebuilt to GDS, then the sign-off command on each and the project's own
 # checks of the targets it does not measure; every step runs, and any failure fails
@@ -129,3 +129,19 @@ equiv-final-slice: $(call layout_results,mbe_slice)/6_final.v
 
 equiv-final-top: $(call layout_results,lovat_mbe)/6_final.v
 	$(call equivalence_final,lovat_mbe,$(abspath $<),--blackbox mbe_slice,'clk'$(comma) 'axil_clk',control_rule: off)
+
+# the router's own violations and unrouted signal nets at each level; the selftest gives
+# the check a report that lists a violation
+check_route = ROUTE_LEVEL=$(1) ROUTE_ODB=$(call layout_results,$(1))/6_final.odb \
+  ROUTE_DRC_REPORT=$(2) $(call layout_script,flow/scripts/check_route.tcl)
+route_report = $(abspath $(BUILD))/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt
+.PHONY: check-route check-route-selftest
+check-route:
+	$(call check_route,mbe_slice,$(call route_report,mbe_slice))
+	$(call check_route,lovat_mbe,$(call route_report,lovat_mbe))
+
+check-route-selftest:
+	mkdir -p $(BUILD)/checks
+	echo "violation type: Short" > $(BUILD)/checks/route_drc_bad.rpt
+	! $(call check_route,mbe_slice,$(BUILD)/checks/route_drc_bad.rpt)
+	@echo "check route: fails on a report that lists a violation"
