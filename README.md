@@ -38,7 +38,7 @@ Open: the engine `lovat_mbe` is not signed off. Its whole run (R11, excerpt in `
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-test and checks that the committed test cases are what the model generates, runs the sign-off command's lock, design, bench and mutation checks at both levels, synthesizes and lays out both levels at full size, runs the sign-off command's early checks on the placed databases, holds the placed designs to the floorplan and scan targets, and fails on placed negative slack that `signoff/pending` does not list. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It runs the reference model's self-test and checks that the committed test cases are what the model generates, runs the sign-off command's lock, design, bench, mutation and coverage checks at both levels, synthesizes both levels and takes them at full size through placement, clock tree, detailed routing and GDS, runs the sign-off command's early checks on the placed databases, holds the placed designs to the floorplan and scan targets, fails on routed negative slack or router violations that `signoff/pending` does not list and on unrouted nets, runs the flat timing check of both levels, and proves both routed netlists equal to the RTL. `make signoff` rebuilds both levels and runs the whole sign-off command on each and the project's own checks; `make handoff` gathers the hand-off views. `.ci/run` installs what it needs and calls it.
 
 The project needs these tools beyond a Debian system: the `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator and the team's synthesis, layout, simulation and equivalence tools. Which tool runs each step, with its version, is in `tools/README.rst`; every command line of those tools stands in `tools/tools.mk`.
 
