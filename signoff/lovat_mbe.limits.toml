@@ -76,3 +76,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 15.2
+
+# outline fixed at RTL freeze: 273.726 x 326.16 um, with the slices at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 89190
+max = 89370

@@ -23,3 +23,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline fixed at RTL freeze: 94.338 x 157.14 um, 63% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14810
+max = 14840
