@@ -26,7 +26,7 @@ SLICE_NETLIST := $(SLICE)/synth/mbe_slice.v
 TOP_NETLIST := $(BUILD)/lovat_mbe/synth/lovat_mbe.v
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice place-slice cts-slice route-slice final-slice \
-  views-slice views-final-slice clock-report-slice early-slice sim lint clean
+  views-slice views-final-slice clock-report-slice clock-report-slice-selftest early-slice sim lint clean
 
 all: place-slice
 
@@ -139,16 +139,48 @@ $(SLICE_VIEWS)/mbe_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/mbe_
 	  VIEW_SDC=$(SLICE_VIEWS)/mbe_slice_views.sdc VIEW_LIB=$@ \
 	  $(call layout_script,flow/scripts/slice_timing_view.tcl) > $(SLICE_VIEWS)/lib_$*.log 2>&1
 
-# clock tree of the routed slice at each corner: insertion, skew and slew
-clock-report-slice: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_clock_report.tcl flow/scripts/slice_corners.tcl
+# clock trees of the routed slice and top in each mode and corner: insertion, skew and
+# the slew at every tree pin. The slice is held to its constraints' clock path slew
+# limit in both modes, and in the functional mode to 60 ps of skew and to 300 ps of
+# insertion, its share of the engine's budget from the top's clock port. The top's
+# constraints set no slew limit, so its trees are reported against the slice's.
+# The top reads the slice's timing views by name, so that they are never rebuilt here.
+CLOCK_MODES := func shift
+CLOCK_LEVELS := mbe_slice lovat_mbe
+CLOCK_SDC_mbe_slice_func := constraints/mbe_slice.sdc
+CLOCK_SDC_mbe_slice_shift := constraints/mbe_slice_shift.sdc
+CLOCK_SDC_lovat_mbe_func := constraints/lovat_mbe.sdc
+CLOCK_SDC_lovat_mbe_shift := constraints/lovat_mbe_shift.sdc
+CLOCK_LIMITS_mbe_slice_func := CLOCK_INSERTION_LIMIT=300 CLOCK_SKEW_LIMIT=60
+CLOCK_SLEW_REFERENCE := $(shell sed -n 's/.*-clock_path \([0-9.]*\).*/\1/p' constraints/mbe_slice.sdc)
+CLOCK_LIBS_lovat_mbe = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
+  $(abspath $(SLICE_VIEWS))/mbe_slice_$(1).lib
+
+# $(call clock_report,LEVEL,MODE,CORNER,LOG)
+clock_report = TIMING_CORNERS=$(3) SCRIPTS=flow/scripts CLOCK_LEVEL=$(1) CLOCK_MODE=$(2) \
+  CLOCK_SDC=$(CLOCK_SDC_$(1)_$(2)) $(CLOCK_LIMITS_$(1)_$(2)) CLOCK_SLEW_REFERENCE=$(CLOCK_SLEW_REFERENCE) \
+  CLOCK_LIBS="$(call CLOCK_LIBS_$(1),$(3))" \
+  CLOCK_ODB=$(call layout_results,$(1))/6_final.odb CLOCK_SPEF=$(call layout_results,$(1))/6_final.spef \
+  $(call layout_script,flow/scripts/slice_clock_report.tcl) > $(4) 2>&1
+
+clock-report-slice: $(foreach level,$(CLOCK_LEVELS),$(call layout_results,$(level))/6_final.odb) \
+  flow/scripts/slice_clock_report.tcl flow/scripts/slice_corners.tcl \
+  $(foreach level,$(CLOCK_LEVELS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_SDC_$(level)_$(mode))))
+	mkdir -p $(foreach level,$(CLOCK_LEVELS),$(BUILD)/$(level)/clock)
+	@status=0; \
+	$(foreach level,$(CLOCK_LEVELS),$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(SLICE_CORNERS), \
+	  log=$(BUILD)/$(level)/clock/$(mode)_$(corner).log; \
+	  $(call clock_report,$(level),$(mode),$(corner),$$log); code=$$?; grep '^clock report' $$log; \
+	  if [ $$code -ne 0 ] || ! grep -q '^clock report $(level) $(mode) $(corner): pass$$' $$log; then \
+	    echo "clock report $(level) $(mode) $(corner): FAIL, exit $$code (see $$log)"; status=1; fi;))) \
+	exit $$status
+
+# the report must fail on a slew limit that no tree can meet
+clock-report-slice-selftest: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_clock_report.tcl
 	mkdir -p $(SLICE)/clock
-	@for corner in $(SLICE_CORNERS); do \
-	  TIMING_CORNERS=$$corner SCRIPTS=flow/scripts SLICE_SDC=constraints/mbe_slice.sdc CLOCK_PORT=clk \
-	    CLOCK_ODB=$< CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef \
-	    $(call layout_script,flow/scripts/slice_clock_report.tcl) > $(SLICE)/clock/$$corner.log 2>&1; \
-	  status=$$?; grep '^clock report' $(SLICE)/clock/$$corner.log; \
-	  if [ $$status -ne 0 ]; then echo "clock report $$corner: exit $$status (see $(SLICE)/clock/$$corner.log)"; failed=1; fi; \
-	done; test -z "$$failed"
+	! CLOCK_SLEW_LIMIT=1 $(call clock_report,mbe_slice,func,slow,$(SLICE)/clock/selftest.log)
+	grep -q '^clock report mbe_slice func slow: FAIL (slew)$$' $(SLICE)/clock/selftest.log
+	@echo "clock report: fails on a slew limit of 1 ps"
 
 $(SLICE)/mbe_slice_placed.png: $(SLICE_VIEWS)/mbe_slice_placed.def flow/scripts/slice_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \

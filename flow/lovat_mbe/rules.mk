@@ -114,20 +114,47 @@ $(TOP_FINAL)/lovat_mbe.gds: $(TOP_RESULTS)/6_final.gds
 	cp $< $@
 
 # flat timing across both levels
-# the routed netlists and parasitics of the top and of each slice copy, one
-# corner a session; the limits can be tightened from the environment
+# The routed netlists and parasitics of the top and of each slice copy are timed in
+# both modes, one mode and corner a session. Setup is judged at the slow corner and
+# hold at both; the clock tree limits hold in the functional mode and can be
+# tightened from the environment.
+FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
+FLAT_SETUP_CORNERS := slow
+FLAT_SDC_func := constraints/lovat_mbe.sdc
+FLAT_SDC_shift := constraints/lovat_mbe_shift.sdc
 FLAT_SLICE_RESULTS := $(call layout_results,mbe_slice)
+FLAT_INPUTS := $(TOP_RESULTS)/6_final.odb $(FLAT_SLICE_RESULTS)/6_final.v $(FLAT_SLICE_RESULTS)/6_final.spef \
+  flow/scripts/top_flat_timing.tcl $(timing_settings) $(FLAT_SDC_func) $(FLAT_SDC_shift)
 
-.PHONY: flat-timing
-flat-timing: $(TOP_RESULTS)/6_final.odb $(FLAT_SLICE_RESULTS)/6_final.v $(FLAT_SLICE_RESULTS)/6_final.spef \
-  flow/scripts/top_flat_timing.tcl constraints/lovat_mbe.sdc $(timing_settings)
+# $(call flat_timing,MODE,CORNER,SDC,LOG)
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_SETUP_CORNERS="$(FLAT_SETUP_CORNERS)" \
+  TIMING_SETTINGS=$(timing_settings) \
+  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
+  $(call layout_script,flow/scripts/top_flat_timing.tcl) > $(4) 2>&1
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(TOP)/flat
-	@for corner in $(FLAT_CORNERS); do \
-	  FLAT_CORNER=$$corner FLAT_SDC=constraints/lovat_mbe.sdc TIMING_SETTINGS=$(timing_settings) \
-	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    FLAT_SLICE_NETLIST=$(FLAT_SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
-	    $(call layout_script,flow/scripts/top_flat_timing.tcl) > $(TOP)/flat/$$corner.log 2>&1; \
-	  status=$$?; grep '^flat timing' $(TOP)/flat/$$corner.log; \
-	  if [ $$status -ne 0 ]; then echo "flat timing $$corner: exit $$status (see $(TOP)/flat/$$corner.log)"; failed=1; fi; \
-	done; test -z "$$failed"
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  log=$(TOP)/flat/$(mode)_$(corner).log; \
+	  $(call flat_timing,$(mode),$(corner),$(FLAT_SDC_$(mode)),$$log); code=$$?; grep '^flat timing' $$log; \
+	  if [ $$code -ne 0 ] || ! grep -q '^flat timing $(mode) $(corner): pass$$' $$log; then \
+	    echo "flat timing $(mode) $(corner): FAIL, exit $$code (see $$log)"; status=1; fi;)) \
+	exit $$status
+
+# the check must fail on a core period that the layout cannot meet, and on the
+# constraints of the other mode
+FLAT_SELFTEST := $(TOP)/flat/selftest
+flat-timing-selftest: $(FLAT_INPUTS)
+	mkdir -p $(TOP)/flat
+	sed -e 's/-period 709 /-period 650 /' -e 's/-period 1418 -waveform {0 709}/-period 1300 -waveform {0 650}/' \
+	  $(FLAT_SDC_func) > $(FLAT_SELFTEST)_period.sdc
+	grep -q -- '-period 650 ' $(FLAT_SELFTEST)_period.sdc
+	! $(call flat_timing,func,slow,$(FLAT_SELFTEST)_period.sdc,$(FLAT_SELFTEST)_period.log)
+	grep -q '^flat timing func slow: FAIL (.*setup' $(FLAT_SELFTEST)_period.log
+	! $(call flat_timing,func,slow,$(FLAT_SDC_shift),$(FLAT_SELFTEST)_mode.log)
+	grep -q '^flat timing func slow: FAIL (clocks scan_clk' $(FLAT_SELFTEST)_mode.log
+	@echo "flat timing: fails on a short core period and on the shift mode's constraints"

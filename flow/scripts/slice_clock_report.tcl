@@ -1,6 +1,13 @@
-# clock tree of the routed slice at one corner
-# Each corner is timed in a run of its own, with only its libraries loaded.
+# clock trees of a routed level in one mode and corner
+# Each mode and corner is timed in a run of its own, with only its libraries loaded.
+# The top also reads the macros and blocks that it places (CLOCK_LIBS).
 source $::env(SCRIPTS)/slice_corners.tcl
+set corner $::env(TIMING_CORNERS)
+if {[info exists ::env(CLOCK_LIBS)]} {
+  foreach lib $::env(CLOCK_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
 read_db $::env(CLOCK_ODB)
 read_spef $::env(CLOCK_SPEF)
 
@@ -18,70 +25,119 @@ proc set_max_transition {args} {
   uplevel 1 [list ::constraint_max_transition {*}$args]
 }
 set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
+read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# limits in ps, the environment can override them; the insertion limit is the
-# slice's share of the engine's budget from the top's clock port
-set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 60}]
-set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 300}]
-set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : $::clock_path_slew}]
+set run "$::env(CLOCK_LEVEL) $::env(CLOCK_MODE) $corner"
+set failed {}
 
-# tree pins, from the clock port through buffers, inverters and clock gates
-set kinds [dict create]
-proc ::cell_kind {pin kinds} {
-  upvar $kinds known
-  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-  set name [get_name $cell]
-  if {![dict exists $known $name]} {
-    set kind sink
-    if {[get_property $cell is_memory]} {
-      set kind macro
-    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      set kind buffer
-    } elseif {[get_property $cell is_clock_gate]} {
-      set kind gate
-    }
-    dict set known $name $kind
+# limits in ps
+# Insertion and skew are judged only where the environment gives a limit. The slew
+# limit is the constraints' own unless the environment overrides it. Where the
+# constraints set none, CLOCK_SLEW_REFERENCE is reported as information.
+proc limit {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+set insertion_limit [limit CLOCK_INSERTION_LIMIT]
+set skew_limit [limit CLOCK_SKEW_LIMIT]
+set slew_limit $::clock_path_slew
+set slew_source constraints
+if {[limit CLOCK_SLEW_LIMIT] ne ""} {
+  set slew_limit $::env(CLOCK_SLEW_LIMIT)
+  set slew_source environment
+}
+
+# tree roots
+set roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend roots [get_full_name $source]
   }
-  return [dict get $known $name]
+}
+set roots [lsort -unique $roots]
+if {![llength $roots]} {
+  puts "clock report $run: FAIL (no clock with a source port)"
+  exit 1
+}
+
+# tree pins
+# From each clock port through buffers, inverters, clock gates and any other
+# combinational cell (a mux) to the clock pins of registers, macros and blocks.
+# A clock that reaches a data pin of a register ends there and is counted.
+set kinds [dict create]
+proc ::cell_kind {cell} {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  set name [get_name $lib_cell]
+  if {![dict exists $::kinds $name]} {
+    set kind logic
+    if {[get_property $lib_cell is_memory]} {
+      set kind macro
+    } elseif {[get_property $lib_cell is_macro]} {
+      set kind block
+    } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set kind buffer
+    } elseif {[get_property $lib_cell is_clock_gate]} {
+      set kind gate
+    } elseif {[llength [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]]} {
+      set kind register
+    }
+    dict set ::kinds $name $kind
+  }
+  return [dict get $::kinds $name]
 }
 
 set tree_pins {}
 set sinks {}
-set pending [get_nets -of_objects [get_ports $::env(CLOCK_PORT)]]
-set seen [dict create]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $seen [get_full_name $net]]} continue
-  dict set seen [get_full_name $net] 1
-  foreach pin [get_pins -of_objects $net] {
-    lappend tree_pins $pin
-    if {[get_property $pin direction] ne "input"} continue
-    set kind [::cell_kind $pin kinds]
-    if {$kind in {sink macro}} {
-      lappend sinks [list $pin $kind]
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      set next [get_nets -quiet -of_objects $output]
-      if {$next ne ""} {
-        lappend pending $next
+set data_pins {}
+foreach root $roots {
+  set pending [get_nets -of_objects [get_ports $root]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -of_objects $net] {
+      lappend tree_pins [list $pin $root]
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      set kind [::cell_kind $cell]
+      if {$kind in {register macro block}} {
+        if {[get_property $pin is_clock]} {
+          lappend sinks [list $pin $kind]
+        } else {
+          lappend data_pins [get_full_name $pin]
+        }
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend pending $next
+        }
       }
     }
   }
 }
+puts "clock report $run: [llength $tree_pins] pins in the trees of [join $roots {, }]"
+if {[llength $data_pins]} {
+  puts "clock report $run: [llength $data_pins] data pins on a clock net, first [lindex $data_pins 0]"
+}
 
 # insertion and skew at the sinks
-# Arrivals are the late ones, with the late derate, at the rising edge.
-set corner $::env(TIMING_CORNERS)
+# Arrivals are the late ones, with the late derate, at the rising edge. The clock
+# pin of a block is reported apart, since its tree goes on inside the block.
 set ranges [dict create]
+set unreached 0
 foreach entry $sinks {
   lassign $entry pin kind
   set arrival [get_property $pin arrival_max_rise]
-  foreach group [list all $kind] {
+  if {$arrival eq ""} {
+    incr unreached
+    continue
+  }
+  set groups [expr {$kind eq "block" ? "block" : [list all $kind]}]
+  foreach group $groups {
     if {![dict exists $ranges $group]} {
       dict set ranges $group [list $arrival $arrival 0.0 0 "" ""]
     }
@@ -98,48 +154,85 @@ foreach entry $sinks {
       $earliest_pin $latest_pin]
   }
 }
-puts "clock report $corner: [llength $tree_pins] pins in the tree"
-foreach {group label} {sink "register clock pins" macro "macro clock pins" all "all sinks"} {
+if {$unreached} {
+  puts "clock report $run: $unreached clock sinks without an arrival"
+  lappend failed "unclocked sinks"
+}
+if {![dict exists $ranges all]} {
+  puts "clock report $run: FAIL (no clock sinks found)"
+  exit 1
+}
+foreach {group label} {register "register clock pins" macro "macro clock pins" \
+  block "block clock pins" all "register and macro clock pins"} {
   if {![dict exists $ranges $group]} continue
   lassign [dict get $ranges $group] earliest latest total count
   puts [format "clock report %s: %d %s, insertion %.1f to %.1f ps, mean %.1f ps" \
-    $corner $count $label $earliest $latest [expr {$total / $count}]]
+    $run $count $label $earliest $latest [expr {$total / $count}]]
 }
 lassign [dict get $ranges all] earliest latest total count earliest_pin latest_pin
 set skew [expr {$latest - $earliest}]
-puts "clock report $corner: earliest $earliest_pin, latest $latest_pin"
-puts [format "clock report %s: insertion limit %s ps, skew %.1f ps, limit %s ps" \
-  $corner $insertion_limit $skew $skew_limit]
-
-# slew at every tree pin
-set worst_slew 0.0
-set over 0
-foreach pin $tree_pins {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
-  }
-  if {$slew_limit ne "" && $slew > $slew_limit} {
-    incr over
-  }
-}
-puts [format "clock report %s: worst slew %.1f ps at %s, limit %s" $corner $worst_slew $worst_pin \
-  [expr {$slew_limit eq "" ? "none set" : "$slew_limit ps, $over pins over it"}]]
-
-# verdict
-set failed {}
-if {$skew > $skew_limit} {
+puts "clock report $run: earliest $earliest_pin, latest $latest_pin"
+puts [format "clock report %s: skew %.1f ps, limits insertion %s, skew %s" $run $skew \
+  [expr {$insertion_limit eq "" ? "not judged" : "$insertion_limit ps"}] \
+  [expr {$skew_limit eq "" ? "not judged" : "$skew_limit ps"}]]
+if {$skew_limit ne "" && $skew > $skew_limit} {
   lappend failed skew
 }
-if {$latest > $insertion_limit} {
+if {$insertion_limit ne "" && $latest > $insertion_limit} {
   lappend failed insertion
 }
-if {$over > 0} {
-  lappend failed slew
+
+# slew at every tree pin
+set reference $slew_limit
+if {$reference eq "" && [limit CLOCK_SLEW_REFERENCE] ne ""} {
+  set reference $::env(CLOCK_SLEW_REFERENCE)
 }
+set worst [dict create]
+set over {}
+set unmeasured 0
+foreach entry $tree_pins {
+  lassign $entry pin root
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    incr unmeasured
+    continue
+  }
+  set slew [expr {max($rise, $fall)}]
+  if {![dict exists $worst $root] || $slew > [lindex [dict get $worst $root] 0]} {
+    dict set worst $root [list $slew [get_full_name $pin]]
+  }
+  if {$reference ne "" && $slew > $reference} {
+    lappend over [list $slew [get_full_name $pin]]
+  }
+}
+if {$unmeasured} {
+  puts "clock report $run: $unmeasured tree pins without a slew"
+  lappend failed "unmeasured slew"
+}
+dict for {root entry} $worst {
+  lassign $entry slew pin
+  puts [format "clock report %s: tree of %s, worst slew %.1f ps at %s" $run $root $slew $pin]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+  lassign $entry slew pin
+  puts [format "clock report %s: slew %.1f ps at %s" $run $slew $pin]
+}
+if {$slew_limit ne ""} {
+  puts "clock report $run: slew limit $slew_limit ps from the $slew_source, [llength $over] pins over it"
+  if {[llength $over]} {
+    lappend failed slew
+  }
+} elseif {$reference ne ""} {
+  puts "clock report $run: the constraints set no clock path slew limit;\
+    [llength $over] pins over the reference of $reference ps (information)"
+} else {
+  puts "clock report $run: the constraints set no clock path slew limit"
+}
+
+# verdict
 if {[llength $failed]} {
-  puts "clock report $corner: FAIL ([join $failed {, }])"
+  puts "clock report $run: FAIL ([join $failed {, }])"
   exit 1
 }
-puts "clock report $corner: pass"
+puts "clock report $run: pass"

@@ -1,7 +1,9 @@
 # libraries of one corner
-# Each corner is timed in a session of its own. The macros have a typical view
-# alone, which every corner takes; the constraints derate them.
+# Each mode and corner is timed in a session of its own. The macros have a typical
+# view alone, which every corner takes; the constraints derate them.
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set run "$mode $corner"
 set code [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT} {
@@ -24,7 +26,7 @@ foreach inst [get_cells -filter "ref_name == mbe_slice" *] {
 }
 set slices [lsort $slices]
 if {[llength $slices] != 4} {
-  puts "FAIL flat timing: [llength $slices] slice instances linked, expected 4"
+  puts "flat timing $run: FAIL ([llength $slices] slice instances linked, expected 4)"
   exit 1
 }
 
@@ -33,7 +35,7 @@ foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
-# functional constraints, after the tree
+# constraints of the mode, after the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -47,6 +49,63 @@ if {[info exists ::env(TIMING_SETTINGS)] && $::env(TIMING_SETTINGS) ne ""} {
   source $::env(TIMING_SETTINGS)
 }
 
+# clocks of the mode
+# Constraints of the other mode, or of the slice, define other clocks; timing them
+# here would pass on paths that the mode does not have.
+set failed {}
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
+}
+set clocks [lsort $clocks]
+set expected [dict get {func {axil_clk core_clk} shift {scan_clk}} $mode]
+puts "flat timing $run: clocks $clocks"
+if {$clocks ne $expected} {
+  puts "flat timing $run: FAIL (clocks $clocks, expected $expected)"
+  exit 1
+}
+
+# slack
+# setup is judged only at the corners in FLAT_SETUP_CORNERS
+foreach clock $clocks {
+  foreach side {max min} {
+    if {![llength [find_timing_paths -path_group $clock -path_delay $side]]} {
+      puts "flat timing $run: no $side paths timed on $clock"
+      lappend failed "$clock untimed"
+    }
+  }
+}
+set slack [dict create]
+foreach {check side} {setup max hold min} {
+  set worst [sta::format_time [sta::worst_slack_cmd $side] 3]
+  set total [sta::format_time [sta::total_negative_slack_cmd $side] 3]
+  if {![string is double -strict $worst] || ![string is double -strict $total] || abs($worst) > 1e6} {
+    puts "flat timing $run: no $check slack was computed"
+    lappend failed "$check untimed"
+    continue
+  }
+  dict set slack $check $worst
+  puts [format "flat timing %s: %s WNS %.1f ps, TNS %.1f ps" $run $check $worst $total]
+}
+set setup_judged [expr {$corner in $::env(FLAT_SETUP_CORNERS)}]
+if {$setup_judged && [dict exists $slack setup] && [dict get $slack setup] < 0} {
+  lappend failed setup
+}
+if {[dict exists $slack hold] && [dict get $slack hold] < 0} {
+  lappend failed hold
+}
+if {!$setup_judged} {
+  puts "flat timing $run: setup reported only, judged at $::env(FLAT_SETUP_CORNERS)"
+}
+
+# worst paths
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout net} \
+  -group_path_count 3 -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout net} \
+  -group_path_count 3 -digits 1
+
 # limits in ps; the environment can override them
 proc limit {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -54,16 +113,6 @@ proc limit {name default} {
 set insertion_limit [limit FLAT_INSERTION_LIMIT 640]
 set engine_skew_limit [limit FLAT_ENGINE_SKEW_LIMIT 120]
 set slice_skew_limit [limit FLAT_SLICE_SKEW_LIMIT 60]
-
-# slack
-set setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]
-set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
-set hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]
-set hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 3]
-puts [format "flat timing %s: setup WNS %.1f ps, TNS %.1f ps" $corner $setup_wns $setup_tns]
-puts [format "flat timing %s: hold WNS %.1f ps, TNS %.1f ps" $corner $hold_wns $hold_tns]
-report_checks -path_delay max -format end -group_path_count 5
-report_checks -path_delay min -format end -group_path_count 5
 
 # core clock tree
 # From the clk port through buffers, inverters and clock gates, and into the
@@ -98,7 +147,7 @@ while {[llength $pending]} {
     if {[get_property $cell is_hierarchical]} {
       set inner [get_nets -quiet [get_full_name $pin]]
       if {$inner eq ""} {
-        puts "FAIL flat timing: no net inside [get_full_name $pin]"
+        puts "flat timing $run: FAIL (no net inside [get_full_name $pin])"
         exit 1
       }
       lappend pending [list $inner $engine]
@@ -125,10 +174,14 @@ foreach slice $slices {
   dict set groups $slice {}
 }
 set memories 0
+set unreached 0
 foreach sink $sinks {
   lassign $sink pin kind engine
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq ""} continue
+  if {$arrival eq ""} {
+    incr unreached
+    continue
+  }
   set name [get_full_name $pin]
   set entry [list $arrival $name]
   dict lappend groups all $entry
@@ -145,11 +198,18 @@ foreach sink $sinks {
   }
 }
 
-set failed {}
+# the limits hold for the core clock, so the shift mode only reports the tree
+set tree_judged [expr {$mode eq "func"}]
+if {$unreached} {
+  puts "flat timing $run: $unreached clock sinks without an arrival"
+  if {$tree_judged} {
+    lappend failed "unclocked sinks"
+  }
+}
 set spread {}
 dict for {group entries} $groups {
   if {![llength $entries]} {
-    puts "flat timing $corner: no clock sinks found in $group"
+    puts "flat timing $run: no clock sinks found in $group"
     lappend failed "$group sinks"
     continue
   }
@@ -158,36 +218,34 @@ dict for {group entries} $groups {
   lassign [lindex $sorted end] latest latest_pin
   dict set spread $group [expr {$latest - $earliest}]
   puts [format "flat timing %s: %s, %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" \
-    $corner $group [llength $entries] $earliest $latest [dict get $spread $group]]
-  puts "flat timing $corner: $group earliest $earliest_pin, latest $latest_pin"
+    $run $group [llength $entries] $earliest $latest [dict get $spread $group]]
+  puts "flat timing $run: $group earliest $earliest_pin, latest $latest_pin"
 }
-puts "flat timing $corner: $memories memory clock pins among [llength $sinks] sinks"
+puts "flat timing $run: $memories memory clock pins among [llength $sinks] sinks"
 
 # verdict
-if {$setup_wns < 0} {
-  lappend failed setup
-}
-if {$hold_wns < 0} {
-  lappend failed hold
-}
-foreach entry [dict get $groups all] {
-  if {[lindex $entry 0] > $insertion_limit} {
-    lappend failed insertion
-    break
+if {$tree_judged} {
+  foreach entry [dict get $groups all] {
+    if {[lindex $entry 0] > $insertion_limit} {
+      lappend failed insertion
+      break
+    }
   }
-}
-if {[dict exists $spread engine] && [dict get $spread engine] > $engine_skew_limit} {
-  lappend failed "engine skew"
-}
-foreach slice $slices {
-  if {[dict exists $spread $slice] && [dict get $spread $slice] > $slice_skew_limit} {
-    lappend failed "$slice skew"
+  if {[dict exists $spread engine] && [dict get $spread engine] > $engine_skew_limit} {
+    lappend failed "engine skew"
   }
+  foreach slice $slices {
+    if {[dict exists $spread $slice] && [dict get $spread $slice] > $slice_skew_limit} {
+      lappend failed "$slice skew"
+    }
+  }
+  puts [format "flat timing %s: limits insertion %s ps, engine skew %s ps, slice skew %s ps" \
+    $run $insertion_limit $engine_skew_limit $slice_skew_limit]
+} else {
+  puts "flat timing $run: clock tree reported only, its limits hold in the functional mode"
 }
-puts [format "flat timing %s: limits insertion %s ps, engine skew %s ps, slice skew %s ps" \
-  $corner $insertion_limit $engine_skew_limit $slice_skew_limit]
 if {[llength $failed]} {
-  puts "flat timing $corner: FAIL ([join $failed {, }])"
+  puts "flat timing $run: FAIL ([join $failed {, }])"
   exit 1
 }
-puts "flat timing $corner: pass"
+puts "flat timing $run: pass"
