@@ -54,10 +54,12 @@ check-gating-selftest:
 	@$(call own_selftest,gating_selftest,^FAIL gating: .* limit 100%,GATING_LIMIT=100 $(own_gating))
 	@echo "check-gating-selftest: the check fails on a limit of 100%"
 
-# standard-cell power at idle and with blur off, against full load
+# standard-cell power at idle and with blur off, against full load, with the macros
+# reported beside it at their stated power
 # A level placed without a clock tree takes 60 ps at every clock pin, the sign-off
 # limit of clock slew at the typical corner.
-own_power = $(own_check) SLICE_ODB=$(OWN_SLICE_ODB) SLICE_SPEF=$(call own_spef,$(OWN_SLICE_ODB)) \
+OWN_MACRO_MW := fakeregfile_128x64 3 fakeram7_256x256 8
+own_power = $(own_check) POWER_MACRO_MW='$(OWN_MACRO_MW)' SLICE_ODB=$(OWN_SLICE_ODB) SLICE_SPEF=$(call own_spef,$(OWN_SLICE_ODB)) \
   TOP_ODB=$(OWN_TOP_ODB) TOP_SPEF=$(call own_spef,$(OWN_TOP_ODB)) \
   SLICE_LIB=$(BUILD)/mbe_slice/views/mbe_slice_typical.lib POWER_CLOCK_PORTS='clk axil_clk' POWER_CLOCK_SLEW=60 \
   BENCH_FILES='tb/mbe_tb_pkg.sv tb/mbe_tb.sv tests/power_window.sv' python3 scripts/power_ratio.py
@@ -98,3 +100,15 @@ check-scan:
 check-scan-selftest:
 	@$(call own_selftest,scan_selftest,^FAIL scan: .* chains do not shift,$(own_scan) +expect_offset=1)
 	@echo "check-scan-selftest: the check fails when each chain is expected one flop longer"
+
+# static drop of each rail at 1.25 times full load, over the whole outline, from the
+# databases and full-load reports of the last power check; a slice's own drop adds to
+# the top's drop where the slice is fed
+IR_DIR ?= $(BUILD)/ir
+OWN_BUMPS = $(shell sed -n 's/^export BUMP_$(1) = //p' flow/lovat_mbe/config.mk)
+
+.PHONY: ir-map
+ir-map:
+	@$(own_check) POWER_DIR=$(CHECKS_DIR)/power IR_DIR=$(IR_DIR) IR_SCALE=1.25 IR_SUPPLY=0.70 IR_LIMIT=3.0 \
+	  IR_MACRO_MW='$(OWN_MACRO_MW)' IR_BUMP_PITCH=$(call OWN_BUMPS,PITCH) IR_BUMP_PAD=$(call OWN_BUMPS,PAD) \
+	  python3 scripts/ir_map.py

@@ -136,3 +136,33 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (router), 66 (deck)
      - power 321 mW, drop 1.88%
      - ``r11_macro_power.rst``, ``signoff_lovat_mbe.txt``
+   * - R15
+     - both
+     - flat timing, both modes
+     - +6.7
+     - 0
+     - +8.7 (func), +7.8 (shift)
+     - 
+     - 
+     - 
+     - ``r15_flat_timing.rst``
+   * - R16
+     - both
+     - power report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full load 135.7 mW of cells and 104.0 mW of macros; idle 1.29%, blur off 39.67%
+     - ``r16_power_reports.rst``
+   * - R17
+     - both
+     - drop map at 1.25 times full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 1.86% (VDD), 2.10% (VSS)
+     - ``r17_ir_map.rst``, ``lovat_mbe_ir_vdd.png``, ``lovat_mbe_ir_vss.png``

@@ -1,8 +1,10 @@
 # typical corner, every threshold voltage, then the macros
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cell_libs {}
 foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]] 0]
+    lappend cell_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]] 0]
+    read_liberty [lindex $cell_libs end]
   }
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -152,6 +154,7 @@ proc read_scopes {file scopes} {
 }
 
 set result [open $::env(POWER_RESULT) w]
+puts $result "corner [lindex $cell_libs 0]"
 foreach {run saif} $::env(POWER_RUNS) {
   set scopes [dict values $::env(POWER_SCOPES)]
   if {[catch {read_scopes $saif $scopes} parsed]} {

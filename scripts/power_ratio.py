@@ -1,3 +1,4 @@
+import gzip
 import os
 import re
 import sys
@@ -33,7 +34,7 @@ def windows(work, files):
             start, end = figure(text, "accept_first_ns"), figure(text, "accept_last_ns") + period
         if not 0 < start < end:
             raise CheckFailure(f"the {name} run gives no window ({start} to {end} ns)")
-        found[name] = (start, end)
+        found[name] = (start, end, period)
         print(f"power: {name} window {start:.3f} to {end:.3f} ns, {round((end - start) / period)} cycles, "
               f"run in {seconds:.0f} s", flush=True)
     return found
@@ -41,21 +42,41 @@ def windows(work, files):
 
 def activities(work, files, found):
     saifs = {}
-    for name, (start, end) in found.items():
+    enables = {}
+    for name, (start, end, _) in found.items():
         saif = work / f"{name}.saif"
         saif.unlink(missing_ok=True)
         fields = {"file": saif, "scope": "power_window.bench.dut",
                   "start_ps": round(start * 1000), "end_ps": round(end * 1000)}
+        plusargs = [f"+test={name}", "+seed=1", f"+enables_from_ps={fields['start_ps']}",
+                    f"+enables_to_ps={fields['end_ps']}"]
         # The run is cut at the end of the window, so its exit status tells nothing.
-        command = simulation("power_window", files, [f"+test={name}", "+seed=1"], netlist=True, activity=fields)
-        _, seconds, _ = run(command, work / f"{name}_activity.log", f"the {name} activity run", allowed=range(256))
+        command = simulation("power_window", files, plusargs, netlist=True, activity=fields)
+        log, seconds, _ = run(command, work / f"{name}_activity.log", f"the {name} activity run", allowed=range(256))
         text = need_file(saif, f"activity of the {name} run").read_text(errors="replace")
         duration = re.search(r"^\(DURATION (\d+)\)", text, re.M)
         if not duration or abs(int(duration.group(1)) - (fields["end_ps"] - fields["start_ps"])) > 1:
             raise CheckFailure(f"{saif} does not cover the window of {fields['end_ps'] - fields['start_ps']} ps")
         saifs[name] = saif
+        enables[name] = [(path.removesuffix(".power_enables"), macro, int(cycles))
+                         for path, macro, cycles in re.findall(r"^ENABLES (\S+) (\S+) (\d+)$", log, re.M)]
+        if not enables[name]:
+            raise CheckFailure(f"the {name} activity run counted no macro enables (see {work / name}_activity.log)")
         print(f"power: {name} activity written in {seconds:.0f} s", flush=True)
-    return saifs
+    return saifs, enables
+
+
+def corner_of(library):
+    library = need_file(library, "cell library")
+    opener = gzip.open if library.suffix == ".gz" else open
+    with opener(library, "rt", errors="replace") as handle:
+        head = handle.read(20000)
+    voltage = re.search(r"voltage_map\s*\(\s*VDD\s*,\s*([\d.]+)", head)
+    temperature = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", head)
+    corner = re.search(r"_(TT|SS|FF)_", library.name)
+    if not (voltage and temperature and corner):
+        raise CheckFailure(f"no corner in the head of {library}")
+    return f"{corner.group(1)}, {float(voltage.group(1)):.2f} V, {float(temperature.group(1)):g} C"
 
 
 def level_power(work, level, database, parasitics, scopes, saifs, block_lib=None):
@@ -80,12 +101,17 @@ def level_power(work, level, database, parasitics, scopes, saifs, block_lib=None
     rows = {}
     for line in need_file(result, f"power of {level}").read_text().splitlines():
         words = line.split()
+        if len(words) == 2 and words[0] == "corner":
+            rows["corner"] = corner_of(words[1])
+            continue
         if len(words) != 12 or words[0] != "power":
             raise CheckFailure(f"unparsed line in {result}: {line}")
         label, name = words[1], words[2]
         internal, switching, leakage, macros, pin_share, x_share = map(float, words[3:9])
         rows[label, name] = {"cells": internal + switching + leakage, "macros": macros,
                              "pins": pin_share, "x": x_share, "missing": int(words[10])}
+    if "corner" not in rows:
+        raise CheckFailure(f"{result} names no library")
     for label, _ in scopes:
         for name in RUNS:
             if (label, name) not in rows:
@@ -120,12 +146,15 @@ def main():
              + [need_file(path, "bench file") for path in environment("BENCH_FILES").split()])
 
     found = windows(work, files)
-    saifs = activities(work, files, found)
+    saifs, enables = activities(work, files, found)
 
     top = level_power(work, "lovat_mbe", top_files[0], top_files[1] if len(top_files) > 1 else None,
                       [("lovat_mbe", "power_window/bench/dut")], saifs, block_lib)
     slices = level_power(work, "mbe_slice", slice_files[0], slice_files[1] if len(slice_files) > 1 else None,
                          [(copy, f"power_window/bench/dut/{copy}") for copy in copies], saifs)
+    corner = top.pop("corner")
+    if slices.pop("corner") != corner:
+        raise CheckFailure("the two levels were measured at different corners")
     rows = {**top, **slices}
 
     # Nearly every pin must carry simulated activity. A few nets are renamed where the
@@ -135,17 +164,60 @@ def main():
             raise CheckFailure(f"{label} in the {name} run: {100 * row['pins']:.1f}% of pins annotated, "
                                f"{row['missing']} nets of the simulation not in the database")
 
+    # macros at their stated power in each enabled cycle
+    words = environment("POWER_MACRO_MW").split()
+    stated = {macro: float(mw) for macro, mw in zip(words[::2], words[1::2])}
+    texts = [netlist.read_text() for netlist in netlists]
+    expected = {}
+    for label, text in (("lovat_mbe", texts[1]), *((copy, texts[0]) for copy in copies)):
+        expected[label] = {}
+        for macro in stated:
+            instances = len(re.findall(rf"^\s*{macro}\s", text, re.M))
+            if instances:
+                expected[label][macro] = instances
+    macros = {}
+    for name, (start, end, period) in found.items():
+        cycles = round((end - start) / period)
+        counted = {label: {} for label in expected}
+        for path, macro, enabled in enables[name]:
+            parts = path.split(".")
+            if parts[:3] != ["power_window", "bench", "dut"] or macro not in stated:
+                raise CheckFailure(f"macro {path} ({macro}) in the {name} run lies outside the design")
+            label = parts[3] if parts[3] in copies else "lovat_mbe"
+            if enabled > cycles:
+                raise CheckFailure(f"{path} enabled in {enabled} of {cycles} cycles in the {name} run")
+            counted[label].setdefault(macro, []).append(enabled)
+        for label, macros_of_label in expected.items():
+            for macro, count in macros_of_label.items():
+                if len(counted[label].get(macro, [])) != count:
+                    raise CheckFailure(f"{len(counted[label].get(macro, []))} of the {count} {macro} in {label} "
+                                       f"counted their enables in the {name} run")
+        for label, by_macro in counted.items():
+            enabled = sum(sum(values) for values in by_macro.values())
+            slots = sum(len(values) for values in by_macro.values()) * cycles
+            mw = sum(stated[macro] * sum(values) / cycles for macro, values in by_macro.items())
+            macros[label, name] = {"mw": mw, "enabled": enabled, "slots": slots}
+
     power = {}
     for name in RUNS:
-        top_mw = 1e3 * rows["lovat_mbe", name]["cells"]
-        slices_mw = 1e3 * sum(rows[copy, name]["cells"] for copy in copies)
-        power[name] = {"lovat_mbe": top_mw, "mbe_slice": slices_mw, "engine": top_mw + slices_mw}
-    if min(power["workload"].values()) <= 0:
+        cells = {"lovat_mbe": 1e3 * rows["lovat_mbe", name]["cells"],
+                 "mbe_slice": 1e3 * sum(rows[copy, name]["cells"] for copy in copies)}
+        memories = {"lovat_mbe": macros["lovat_mbe", name]["mw"],
+                    "mbe_slice": sum(macros[copy, name]["mw"] for copy in copies)}
+        cells["engine"] = cells["lovat_mbe"] + cells["mbe_slice"]
+        memories["engine"] = memories["lovat_mbe"] + memories["mbe_slice"]
+        power[name] = {"cells": cells, "macros": memories}
+    if min(power["workload"]["cells"].values()) <= 0:
         raise CheckFailure("a level draws no power at full load")
 
-    print("power: method: gate-level simulation of the netlists written from the databases, with the kit's cell "
-          "models and the project's macro models, then report_power at the typical corner, standard cells only")
-    print("power: the figures are estimates, since the macros' views are the kit's placeholders")
+    print(f"power: method: gate-level simulation of the netlists written from the databases, with the kit's cell "
+          f"models and the project's macro models, then report_power at the typical corner ({corner}) for the "
+          f"standard cells")
+    print("power: macros count at their stated power (" + ", ".join(f"{macro} {mw:g} mW" for macro, mw in stated.items())
+          + ") in each cycle in which any of their ports is enabled at the rising edge, counted in the simulation, "
+          "so each takes its stated power times its enabled share of the window's cycles")
+    print("power: every figure is an estimate, since the macros' views are the kit's placeholders; those marked * "
+          "also rest on the stated macro power")
     for level, files in (("lovat_mbe", top_files), ("mbe_slice", slice_files)):
         if len(files) > 1:
             print(f"power: {level} from {files[0].name} with the parasitics of {files[1].name}")
@@ -154,19 +226,38 @@ def main():
                   f"built, so its clock pins take {limit('POWER_CLOCK_SLEW', '60'):g} ps and no tree buffer counts")
     print(f"power: {len(copies)} slices, each with its own activity; X time is the largest share of net time "
           "in X at any level, taken as steady")
-    print(f"{'run':<10}{'window ns':>11}{'top mW':>10}{'slices mW':>11}{'engine mW':>11}"
-          f"{'top %':>8}{'slices %':>10}{'engine %':>10}{'X time %':>10}")
+
     for name in RUNS:
-        start, end = found[name]
-        shares = [100 * power[name][key] / power["workload"][key] for key in ("lovat_mbe", "mbe_slice", "engine")]
+        start, end, period = found[name]
         x_share = 100 * max(row["x"] for (label, run_name), row in rows.items() if run_name == name)
-        print(f"{name:<10}{end - start:>11.1f}{power[name]['lovat_mbe']:>10.3f}{power[name]['mbe_slice']:>11.3f}"
-              f"{power[name]['engine']:>11.3f}{shares[0]:>8.1f}{shares[1]:>10.1f}{shares[2]:>10.1f}{x_share:>10.2f}")
+        print(f"power: {name} run, {round((end - start) / period)} cycles, {end - start:.3f} ns "
+              f"({start:.3f} to {end:.3f} ns), corner {corner}, {x_share:.2f}% of net time in X")
+        print(f"  {'level':<12}{'cells mW':>10}{'macros mW*':>12}{'total mW*':>11}{'pins annotated':>16}"
+              f"{'macros enabled':>16}")
+        for level, labels in (("lovat_mbe", ["lovat_mbe"]), ("mbe_slice", copies), ("engine", ["lovat_mbe"] + copies)):
+            pins = 100 * min(rows[label, name]["pins"] for label in labels)
+            enabled = sum(macros[label, name]["enabled"] for label in labels)
+            slots = sum(macros[label, name]["slots"] for label in labels)
+            cells = power[name]["cells"][level]
+            memories = power[name]["macros"][level]
+            print(f"  {level:<12}{cells:>10.3f}{memories:>12.3f}{cells + memories:>11.3f}{pins:>15.2f}%"
+                  f"{100 * enabled / max(1, slots):>15.2f}%")
+
+    idle_enabled = sum(macros[label, "idle"]["enabled"] for label in expected)
+    print(f"power: macro enables in the idle window: {idle_enabled} cycles of "
+          f"{sum(macros[label, 'idle']['slots'] for label in expected)}")
+
+    print(f"  {'share of full load':<20}{'cells':>8}{'cells and macros*':>19}{'limit (cells)':>15}")
+    for name in LIMITS:
+        cell_share = 100 * power[name]["cells"]["engine"] / power["workload"]["cells"]["engine"]
+        total_share = 100 * ((power[name]["cells"]["engine"] + power[name]["macros"]["engine"])
+                             / (power["workload"]["cells"]["engine"] + power["workload"]["macros"]["engine"]))
+        print(f"  {name:<20}{cell_share:>7.2f}%{total_share:>18.2f}%{limit(*LIMITS[name]):>14g}%")
 
     failed = False
     for name, (variable, default) in LIMITS.items():
         bound = limit(variable, default)
-        share = 100 * power[name]["engine"] / power["workload"]["engine"]
+        share = 100 * power[name]["cells"]["engine"] / power["workload"]["cells"]["engine"]
         verdict = "pass" if share <= bound else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict} power {name}: {share:.2f}% of full-load standard-cell power, limit {bound:g}%")
