@@ -31,6 +31,10 @@ timing_settings = tools/timing_settings.tcl
 # simulator: $(call simulate,RUN,LOG)
 simulate = $(POPPY) sim --timescale 1ns/1ps $(SIM_FILES) --top $(SIM_TOP) +test=$(1) +seed=1 > $(2) 2>&1
 
+# the same from random flop values in the engine: $(call simulate_random_start,RUN,SEED,PLUSARGS,LOG)
+simulate_random_start = $(POPPY) sim --timescale 1ns/1ps $(SIM_FILES) --top $(SIM_TOP) +test=$(1) +seed=$(2) $(3) \
+  --two-state=random:$(2) --two-state-module lovat_mbe > $(4) 2>&1
+
 # lint of both levels, with the macro and clock gate models taken as given
 lint_rtl = $(GATESYN) lint --rules chip --top lovat_mbe --top mbe_slice \
   $(foreach model,$(LINT_MODELS),--ours $(model)) $(RTL)
