@@ -198,6 +198,21 @@ sim:
 	    echo "$$run: pass"; else echo "$$run: FAIL (see $(BUILD)/sim/$$run.log)"; failed=1; fi; \
 	done; test -z "$$failed"
 
+# the minimum-length resets from random flop values in the design: odd seeds assert both
+# resets together, even seeds the core reset and then the register-file reset
+RESET_START_SEEDS := 1 2 3 4 5 6
+.PHONY: sim-reset-start
+sim-reset-start:
+	$(if $(value simulate_random_start),,$(error simulate_random_start is not defined in tools/tools.mk))
+	mkdir -p $(BUILD)/sim
+	@for seed in $(RESET_START_SEEDS); do \
+	  if [ $$((seed % 2)) -eq 1 ]; then order=together; else order=core_first; fi; \
+	  log=$(BUILD)/sim/reset_start_$$seed.log; \
+	  $(call simulate_random_start,reset_start,$$seed,+order=$$order,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q 'BENCH PASS' $$log; then \
+	    echo "reset_start seed $$seed ($$order): pass"; else echo "reset_start seed $$seed ($$order): FAIL (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
 lint:
 	$(lint_rtl)
 

@@ -207,6 +207,7 @@ module mbe_tb;
   longint tiles_received = 0;
   longint tile_start_cycle = -1;
   bit sink_random = 1'b0;
+  bit sink_hold = 1'b0;
   int unsigned sink_state = 32'h2;
   int stall_left = 0;
   int stall_pixel = -1;
@@ -262,7 +263,7 @@ module mbe_tb;
       stall_left--;
       m_axis_tready <= 1'b0;
     end else begin
-      m_axis_tready <= 1'b1;
+      m_axis_tready <= !sink_hold;
     end
   end
 
@@ -342,9 +343,11 @@ module mbe_tb;
   bit b_waiting = 1'b0;
   logic [33:0] r_held = '0;
   logic [1:0] b_held = '0;
+  bit axil_known = 1'b1;
 
+  // the register file answers nothing meaningful before its first reset
   always @(posedge axil_clk) begin : axil_protocol_monitor
-    if (!axil_rst_n) begin
+    if (!axil_rst_n || !axil_known) begin
       aw_taken = 0;
       w_taken = 0;
       reads_open = 0;
@@ -1467,6 +1470,928 @@ module mbe_tb;
     expect_register(ADDR_ERR, 32'h0, "at the end");
   endtask
 
+  // resets across the clock crossings
+  localparam int AXIL_RESET_WINDOW = 5;
+  localparam int TRANSFER_TIMEOUT = 400;
+  localparam logic [7:0] ADDR_MARKER = ADDR_P_A0 + 8'd8;
+  localparam logic [31:0] MARKER = 32'h0000_5A5A;
+  localparam logic [31:0] STATUS_AFTER_BOTH = 32'h0000_000A;
+
+  int crossing_failures = 0;
+  int crossing_trials = 0;
+  string trial_name = "";
+  longint reset_fall_cycle = 0;
+  realtime reset_fall_time = 0;
+  longint reset_rise_cycle = 0;
+  longint reset_rise_axil = 0;
+  bit reset_applied = 1'b0;
+  bit engine_synced = 1'b0;
+  bit tiles_held = 1'b0;
+  bit registers_defaulted = 1'b0;
+  bit tready_watch = 1'b0;
+
+  // commit outcomes that the interface leaves open, counted for the log
+  int commit_taken_before = 0;
+  int commit_dropped = 0;
+  int commit_taken_after = 0;
+
+  // a mismatch here is logged and the sweep goes on, so that one run lists every failing case
+  function automatic void expect_outcome(bit condition, string message);
+    checks++;
+    if (!condition) begin
+      crossing_failures++;
+      $display("reset crossing mismatch at %0.3f ns (cycle %0d), %s: %s", $realtime / 1ns, cycle, trial_name,
+               message);
+    end
+  endfunction
+
+  always @(negedge clk) begin : tready_watch_monitor
+    if (tready_watch) begin
+      expect_outcome(s_axis_tready === 1'b0,
+                     "s_axis_tready is high more than 5 axil_clk cycles after axil_rst_n fell, before ENABLE was written");
+      if (s_axis_tready !== 1'b0)
+        tready_watch = 1'b0;
+    end
+  end
+
+  function automatic void release_master();
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endfunction
+
+  // both inputs fall and rise at the same falling edge of clk, which gives rst_n its 8 clk cycles and
+  // axil_rst_n its 4 axil_clk cycles. The master is reset with the register file and drops its requests.
+  task automatic pulse_reset(input reset_kind_t kind);
+    reset_fall_cycle = cycle;
+    reset_fall_time = $realtime;
+    reset_applied = 1'b1;
+    if (resets_core(kind)) begin
+      rst_n = 1'b0;
+      engine_synced = 1'b0;
+      tiles_held = 1'b0;
+    end
+    if (resets_regs(kind)) begin
+      axil_rst_n = 1'b0;
+      release_master();
+      registers_defaulted = 1'b1;
+      ctrl_value = '0;
+    end
+    wait_clk(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    reset_rise_axil = axil_cycle;
+  endtask
+
+  // the handshake cycles are read at the rising edge, before the cycle counters advance
+  task automatic try_write(input logic [7:0] address, input logic [31:0] data, output bit answered,
+                           output logic [1:0] response, output longint taken_cycle, output longint taken_axil);
+    bit taken;
+    int waited;
+    answered = 1'b0;
+    response = '1;
+    taken = 1'b0;
+    taken_cycle = -1;
+    taken_axil = -1;
+    waited = 0;
+    if (axil_rst_n) begin
+      s_axil_awaddr = address;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+    end
+    while (axil_rst_n && !answered) begin
+      @(posedge axil_clk);
+      waited++;
+      if (waited > AXIL_TIMEOUT)
+        fail($sformatf("write to %s got no response", register_name(address)));
+      if (axil_rst_n) begin
+        if (taken && s_axil_bvalid === 1'b1) begin
+          answered = 1'b1;
+          response = s_axil_bresp;
+        end
+        if (!taken && s_axil_awready === 1'b1) begin
+          taken = 1'b1;
+          taken_cycle = cycle;
+          taken_axil = axil_cycle;
+        end
+        @(negedge clk);
+        if (taken) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_awaddr = '0;
+          s_axil_wvalid = 1'b0;
+          s_axil_wdata = '0;
+          s_axil_wstrb = '0;
+        end
+        if (answered)
+          s_axil_bready = 1'b0;
+      end
+    end
+    if (!axil_rst_n)
+      release_master();
+  endtask
+
+  task automatic try_read(input logic [7:0] address, output bit answered, output logic [31:0] data,
+                          output logic [1:0] response, output longint taken_cycle, output longint taken_axil);
+    bit taken;
+    int waited;
+    answered = 1'b0;
+    data = '0;
+    response = '1;
+    taken = 1'b0;
+    taken_cycle = -1;
+    taken_axil = -1;
+    waited = 0;
+    if (axil_rst_n) begin
+      s_axil_araddr = address;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b1;
+    end
+    while (axil_rst_n && !answered) begin
+      @(posedge axil_clk);
+      waited++;
+      if (waited > AXIL_TIMEOUT)
+        fail($sformatf("read of %s got no response", register_name(address)));
+      if (axil_rst_n) begin
+        if (taken && s_axil_rvalid === 1'b1) begin
+          answered = 1'b1;
+          data = s_axil_rdata;
+          response = s_axil_rresp;
+        end
+        if (!taken && s_axil_arready === 1'b1) begin
+          taken = 1'b1;
+          taken_cycle = cycle;
+          taken_axil = axil_cycle;
+        end
+        @(negedge clk);
+        if (taken) begin
+          s_axil_arvalid = 1'b0;
+          s_axil_araddr = '0;
+        end
+        if (answered)
+          s_axil_rready = 1'b0;
+      end
+    end
+    if (!axil_rst_n)
+      release_master();
+  endtask
+
+  task automatic expect_reading(input logic [7:0] address, input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    read_register(address, value);
+    expect_outcome(value === expected,
+                   $sformatf("%s reads %h %s, expected %h", register_name(address), value, when, expected));
+  endtask
+
+  task automatic expect_irq_outcome(input logic expected, input string when);
+    repeat (IRQ_DELAY) @(posedge axil_clk);
+    @(negedge clk);
+    expect_outcome(irq === expected, $sformatf("irq is %b %s, expected %b", irq, when, expected));
+  endtask
+
+  function automatic int push_beat(beat_t beat);
+    source_beats.push_back(beat);
+    send_limit = source_beats.size();
+    return source_beats.size();
+  endfunction
+
+  task automatic wait_beats(input int count);
+    int waited;
+    waited = 0;
+    while (source_position < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > TRANSFER_TIMEOUT)
+        fail($sformatf("%s: source beat %0d was not taken (s_axis_tready %b)", trial_name, count - 1, s_axis_tready));
+    end
+  endtask
+
+  task automatic enable_source();
+    tready_watch = 1'b0;
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    ctrl_value = CTRL_ENABLE;
+  endtask
+
+  // a core reset at the minimum length drops the tiles whose output is held back
+  task automatic flush_engine();
+    @(posedge axil_clk);
+    @(negedge clk);
+    pulse_reset(RESET_CORE);
+    wait_clear_done();
+  endtask
+
+  // STREAM is raised by an invalid header outside a tile, which needs a tile header since the last core reset
+  task automatic arm_stream(input bit idle);
+    logic [31:0] flags;
+    int count;
+    read_register(ADDR_ERR, flags);
+    if (!flags[2]) begin
+      if (ctrl_value != CTRL_ENABLE)
+        enable_source();
+      if (!engine_synced) begin
+        void'(push_beat(tile_header(1, 1, 1'b0, 1'b0)));
+        tiles_held = 1'b1;
+        engine_synced = 1'b1;
+      end
+      count = push_beat(invalid_header(1'b1));
+      wait_beats(count);
+      wait_stream_flag();
+    end
+    if (idle && tiles_held)
+      flush_engine();
+  endtask
+
+  // GO back at 0 and blur off in the active set
+  task automatic restore_commit();
+    logic [31:0] status;
+    int count;
+    read_register(ADDR_STATUS, status);
+    if (status[STATUS_PENDING] === 1'b0 && status[STATUS_BLUR] === 1'b0)
+      return;
+    write_register(ADDR_P_CTRL, 32'h0);
+    write_register(ADDR_COMMIT, 32'h1);
+    count = push_beat(tile_header(2, 0, 1'b1, 1'b1));
+    tiles_held = 1'b1;
+    engine_synced = 1'b1;
+    wait_beats(count);
+    wait_status(STATUS_PENDING, 1'b0, "COMMIT_PENDING clear");
+    flush_engine();
+    read_register(ADDR_STATUS, status);
+    check(status[STATUS_BLUR] === 1'b0 && status[STATUS_PENDING] === 1'b0,
+          $sformatf("STATUS reads %h after committing blur off", status));
+  endtask
+
+  // a tile run to the end before a read, so that TILES is not 0 when the core reset meets its read
+  bit counted_tile = 1'b0;
+  longint tiles_read_start = 0;
+  longint tiles_read_end = 0;
+
+  task automatic complete_tile();
+    beat_t zeros[$];
+    int count;
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      zeros.push_back({pixel == 0, pixel == TILE_PIXELS - 1, 40'h0});
+    case_name = "empty tile before a read";
+    expect_tiles(zeros, empty_tiles);
+    empty_tiles++;
+    sink_hold = 1'b0;
+    count = push_beat(tile_header(6, 1, 1'b0, 1'b1));
+    engine_synced = 1'b1;
+    wait_beats(count);
+    wait (expected_position == expected_beats.size());
+    settle();
+    sink_hold = 1'b1;
+    wait_status(STATUS_BUSY, 1'b0, "BUSY clear");
+  endtask
+
+  // state before a transfer, and what the judgement compares with
+  logic [31:0] status_before;
+  logic [31:0] tiles_before;
+  logic [31:0] err_before;
+  bit synced_before;
+  int transfer_beat;
+
+  task automatic prepare_transfer(input transfer_t transfer);
+    if (registers_defaulted) begin
+      write_register(ADDR_IRQ_EN, ERR_STREAM);
+      write_register(ADDR_MARKER, MARKER);
+      registers_defaulted = 1'b0;
+    end
+    case (transfer)
+      TRANSFER_ERR_CLEAR: begin
+        arm_stream(1'b0);
+        if (ctrl_value != CTRL_ENABLE)
+          enable_source();
+      end
+      TRANSFER_ENABLE: begin
+        write_register(ADDR_ERR, 32'h7);
+        tready_watch = 1'b0;
+        write_register(ADDR_CTRL, 32'h0);
+        ctrl_value = '0;
+        wait_clk(6);
+        check(s_axis_tready === 1'b0, "s_axis_tready is high after ENABLE was cleared");
+        transfer_beat = push_beat(invalid_header(1'b0));
+        wait_clk(6);
+        check(source_position == transfer_beat - 1, "a beat was taken with ENABLE clear");
+        synced_before = engine_synced;
+      end
+      TRANSFER_READ: begin
+        arm_stream(1'b1);
+        if (ctrl_value != CTRL_ENABLE)
+          enable_source();
+        if (counted_tile)
+          complete_tile();
+        read_register(ADDR_STATUS, status_before);
+        read_register(ADDR_TILES, tiles_before);
+        read_register(ADDR_ERR, err_before);
+        check(status_before[STATUS_BUSY] === 1'b0 && status_before[STATUS_MAP_IDLE] === 1'b1 &&
+              status_before[STATUS_CLEARING] === 1'b0,
+              $sformatf("STATUS reads %h before a read transfer, the engine is not idle", status_before));
+      end
+      default: begin
+        if (tiles_held)
+          flush_engine();
+        if (ctrl_value != CTRL_ENABLE)
+          enable_source();
+        restore_commit();
+        write_register(ADDR_P_CTRL, 32'h1);
+      end
+    endcase
+  endtask
+
+  // the transfer itself; it ends early when the register-file reset makes the master drop it
+  bit answered[3];
+  logic [31:0] read_data[3];
+  logic [1:0] responses[3];
+  longint taken_cycles[3];
+  longint answer_cycles[3];
+  longint end_cycle;
+
+  task automatic run_transfer(input transfer_t transfer, input bit measure);
+    longint taken_axil;
+    int waited;
+    logic [7:0] addresses[3];
+    foreach (answered[i]) begin
+      answered[i] = 1'b0;
+      taken_cycles[i] = -1;
+    end
+    case (transfer)
+      TRANSFER_ERR_CLEAR: begin
+        try_write(ADDR_ERR, ERR_STREAM, answered[0], responses[0], taken_cycles[0], taken_axil);
+        // the clear has crossed once irq falls
+        waited = 0;
+        while (measure && irq !== 1'b0 && waited < TRANSFER_TIMEOUT) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      TRANSFER_ENABLE: begin
+        try_write(ADDR_CTRL, CTRL_ENABLE, answered[0], responses[0], taken_cycles[0], taken_axil);
+        if (measure)
+          wait_beats(transfer_beat);
+      end
+      TRANSFER_READ: begin
+        addresses = '{ADDR_STATUS, ADDR_TILES, ADDR_ERR};
+        for (int i = 0; i < 3; i++) begin
+          if (i == 0 || answered[i - 1]) begin
+            try_read(addresses[i], answered[i], read_data[i], responses[i], taken_cycles[i], taken_axil);
+            answer_cycles[i] = cycle;
+          end
+        end
+      end
+      default: begin
+        try_write(ADDR_COMMIT, 32'h1, answered[0], responses[0], taken_cycles[0], taken_axil);
+        if (answered[0]) begin
+          transfer_beat = push_beat(tile_header(3, 0, 1'b1, 1'b1));
+          tiles_held = 1'b1;
+          waited = 0;
+          do begin
+            try_read(ADDR_COMMIT, answered[1], read_data[1], responses[1], taken_cycles[1], taken_axil);
+            waited++;
+            if (waited > 50)
+              fail($sformatf("%s: COMMIT.GO did not return to 0", trial_name));
+          end while (answered[1] && read_data[1][0] && !reset_applied);
+        end
+      end
+    endcase
+    end_cycle = cycle;
+  endtask
+
+  task automatic judge_err_clear(input reset_kind_t kind);
+    if (answered[0] || kind == RESET_CORE)
+      expect_outcome(answered[0] && responses[0] === RESP_OKAY,
+                     $sformatf("the ERR write was answered %0b with %b", answered[0], responses[0]));
+    expect_reading(ADDR_ERR, 32'h0, "after the clear");
+    expect_irq_outcome(1'b0, "after the clear");
+  endtask
+
+  task automatic judge_enable(input reset_kind_t kind);
+    longint accepted;
+    logic [31:0] flags;
+    if (kind == RESET_CORE) begin
+      expect_outcome(answered[0] && responses[0] === RESP_OKAY,
+                     $sformatf("the CTRL write was answered %0b with %b under the core reset", answered[0], responses[0]));
+      ctrl_value = CTRL_ENABLE;
+      wait_clk(4);
+      expect_outcome(source_position == transfer_beat && s_axis_tready === 1'b1,
+                     $sformatf("after the clear sweep with ENABLE set, the beat is %0staken and s_axis_tready is %b",
+                               source_position == transfer_beat ? "" : "not ", s_axis_tready));
+      wait_beats(transfer_beat);
+      accepted = last_accept_cycle;
+      expect_reading(ADDR_CTRL, CTRL_ENABLE, "after a CTRL write that met a core reset");
+      read_register(ADDR_ERR, flags);
+      // taken after the reset the beat precedes any tile header, so it goes without an error
+      if (accepted >= reset_rise_cycle || !synced_before)
+        expect_outcome(flags === 32'h0, $sformatf("ERR reads %h, the beat was taken at cycle %0d after the reset",
+                                                  flags, accepted));
+      else
+        expect_outcome(flags === 32'h0 || flags === ERR_STREAM,
+                       $sformatf("ERR reads %h for a beat taken at cycle %0d before the reset", flags, accepted));
+      return;
+    end
+
+    // register-file reset: ENABLE is 0 and the source waits for software
+    expect_reading(ADDR_CTRL, 32'h0, "after a register-file reset");
+    wait_clk(24);
+    read_register(ADDR_ERR, flags);
+    if (source_position == transfer_beat) begin
+      accepted = last_accept_cycle;
+      expect_outcome(accepted < reset_rise_cycle,
+                     $sformatf("the beat was taken at cycle %0d, after the reset and before ENABLE was written",
+                               accepted));
+      if (kind == RESET_BOTH || !synced_before)
+        expect_outcome(flags === 32'h0, $sformatf("ERR reads %h after the reset", flags));
+      else
+        expect_outcome(flags === 32'h0 || flags === ERR_STREAM,
+                       $sformatf("ERR reads %h for a beat taken before the reset", flags));
+      enable_source();
+    end else begin
+      expect_outcome(flags === 32'h0, $sformatf("ERR reads %h with the beat still waiting", flags));
+      enable_source();
+      wait_beats(transfer_beat);
+      wait_clk(8);
+      // after both resets no tile header came before the beat, so it goes without an error
+      expect_reading(ADDR_ERR, (kind == RESET_REGS && synced_before) ? ERR_STREAM : 32'h0,
+                     "after the waiting beat was taken");
+    end
+  endtask
+
+  function automatic logic [31:0] status_in_core_reset(logic [31:0] status);
+    logic [31:0] value;
+    value = status;
+    value[STATUS_BUSY] = 1'b0;
+    value[STATUS_CLEARING] = 1'b1;
+    value[STATUS_MAP_IDLE] = 1'b1;
+    return value;
+  endfunction
+
+  task automatic judge_read(input reset_kind_t kind);
+    logic [31:0] previous[3];
+    logic [31:0] during[3];
+    bit in_reset;
+    string names[3];
+    previous = '{status_before, tiles_before, err_before};
+    during = '{status_in_core_reset(status_before), 32'h0, err_before};
+    names = '{"STATUS", "TILES", "ERR"};
+    for (int i = 0; i < 3; i++) begin
+      if (kind == RESET_CORE) begin
+        expect_outcome(answered[i] && responses[i] === RESP_OKAY,
+                       $sformatf("the %s read was answered %0b with %b under a core reset", names[i], answered[i],
+                                 responses[i]));
+        // an address taken from the third clk edge of the reset on is read during it
+        in_reset = taken_cycles[i] >= reset_fall_cycle + RESET_LATENCY;
+        if (in_reset)
+          expect_outcome(read_data[i] === during[i],
+                         $sformatf("%s read %h with its address taken at cycle %0d in the core reset from %0.3f ns (cycle %0d), expected %h",
+                                   names[i], read_data[i], taken_cycles[i], reset_fall_time / 1ns, reset_fall_cycle,
+                                   during[i]));
+        else
+          expect_outcome(read_data[i] === previous[i] || read_data[i] === during[i],
+                         $sformatf("%s read %h with its address taken at cycle %0d and rst_n low from %0.3f ns (cycle %0d), expected %h or %h",
+                                   names[i], read_data[i], taken_cycles[i], reset_fall_time / 1ns, reset_fall_cycle,
+                                   previous[i], during[i]));
+      end else if (answered[i]) begin
+        expect_outcome(responses[i] === RESP_OKAY && read_data[i] === previous[i],
+                       $sformatf("%s read %h (%b) before the reset, expected %h", names[i], read_data[i],
+                                 responses[i], previous[i]));
+      end
+    end
+  endtask
+
+  // which commit outcomes the interface allows depends on when the start-of-field header was taken
+  task automatic judge_commit(input reset_kind_t kind);
+    logic [31:0] go;
+    logic [31:0] status;
+    longint accepted;
+    bit taken_after;
+    bit blur_new;
+    int count;
+    blur_new = kind == RESET_CORE;
+    if (kind == RESET_CORE)
+      expect_outcome(answered[0] && responses[0] === RESP_OKAY,
+                     $sformatf("the GO write was answered %0b with %b under a core reset", answered[0], responses[0]));
+    if (kind == RESET_BOTH) begin
+      expect_reading(ADDR_COMMIT, 32'h1, "after both resets");
+      expect_reading(ADDR_STATUS, STATUS_AFTER_BOTH, "after both resets");
+    end
+    if (resets_regs(kind))
+      enable_source();
+    if (!answered[0] && kind != RESET_CORE)
+      transfer_beat = push_beat(tile_header(3, 0, 1'b1, 1'b1));
+    wait_beats(transfer_beat);
+    accepted = last_accept_cycle;
+    taken_after = accepted >= reset_rise_cycle;
+    if (taken_after) begin
+      engine_synced = 1'b1;
+      tiles_held = 1'b1;
+    end
+    wait_map_idle();
+    read_register(ADDR_COMMIT, go);
+    read_register(ADDR_STATUS, status);
+    expect_outcome(status[STATUS_PENDING] === go[0],
+                   $sformatf("STATUS.COMMIT_PENDING %b differs from COMMIT.GO %b", status[STATUS_PENDING], go[0]));
+    if (taken_after) begin
+      expect_outcome(go === 32'h0 && status[STATUS_BLUR] === blur_new,
+                     $sformatf("GO %0d, BLUR_ACTIVE %b after the header was taken at cycle %0d after the reset",
+                               go, status[STATUS_BLUR], accepted));
+      commit_taken_after++;
+    end else begin
+      case (kind)
+        RESET_CORE:
+          expect_outcome((go === 32'h0 && status[STATUS_BLUR] === 1'b1) || (go === 32'h1 && status[STATUS_BLUR] === 1'b0),
+                         $sformatf("GO %0d, BLUR_ACTIVE %b after the header was taken at cycle %0d before the core reset",
+                                   go, status[STATUS_BLUR], accepted));
+        RESET_REGS:
+          expect_outcome(go === 32'h1 || status[STATUS_BLUR] === 1'b0,
+                         $sformatf("GO %0d, BLUR_ACTIVE %b after the header was taken at cycle %0d before the reset",
+                                   go, status[STATUS_BLUR], accepted));
+        default:
+          expect_outcome(go === 32'h1 && status[STATUS_BLUR] === 1'b0,
+                         $sformatf("GO %0d, BLUR_ACTIVE %b after the header was taken at cycle %0d before both resets",
+                                   go, status[STATUS_BLUR], accepted));
+      endcase
+      if (go === 32'h0)
+        commit_taken_before++;
+      else
+        commit_dropped++;
+    end
+
+    // a commit still pending is taken at the next start-of-field header, from the set the reset left
+    if (go === 32'h1) begin
+      count = push_beat(tile_header(4, 0, 1'b1, 1'b1));
+      tiles_held = 1'b1;
+      engine_synced = 1'b1;
+      wait_beats(count);
+      wait_map_idle();
+      read_register(ADDR_STATUS, status);
+      expect_outcome(status[STATUS_PENDING] === 1'b0 && status[STATUS_BLUR] === blur_new,
+                     $sformatf("STATUS reads %h after the next start-of-field header, expected BLUR_ACTIVE %b",
+                               status, blur_new));
+    end
+  endtask
+
+  // registers of the reset table that the transfer does not decide
+  task automatic judge_registers(input transfer_t transfer, input reset_kind_t kind);
+    string when;
+    when = $sformatf("after %s", reset_kind_name(kind));
+    if (transfer != TRANSFER_ENABLE && transfer != TRANSFER_COMMIT)
+      expect_reading(ADDR_CTRL, resets_regs(kind) ? 32'h0 : CTRL_ENABLE, when);
+    expect_reading(ADDR_IRQ_EN, resets_regs(kind) ? 32'h0 : ERR_STREAM, when);
+    expect_reading(ADDR_MARKER, resets_regs(kind) ? 32'h0 : MARKER, when);
+    if (transfer == TRANSFER_READ) begin
+      case (kind)
+        RESET_CORE: begin
+          expect_reading(ADDR_STATUS, status_before, when);
+          expect_reading(ADDR_TILES, 32'h0, when);
+          expect_reading(ADDR_ERR, err_before, when);
+        end
+        RESET_REGS: begin
+          expect_reading(ADDR_STATUS, status_before | (32'h1 << STATUS_PENDING), when);
+          expect_reading(ADDR_TILES, tiles_before, when);
+          expect_reading(ADDR_ERR, 32'h0, when);
+        end
+        default: begin
+          expect_reading(ADDR_STATUS, STATUS_AFTER_BOTH, when);
+          expect_reading(ADDR_TILES, 32'h0, when);
+          expect_reading(ADDR_ERR, 32'h0, when);
+        end
+      endcase
+    end else if (transfer == TRANSFER_ERR_CLEAR && kind != RESET_REGS) begin
+      expect_reading(ADDR_TILES, 32'h0, when);
+    end
+    if (kind != RESET_CORE && transfer != TRANSFER_COMMIT)
+      expect_reading(ADDR_COMMIT, 32'h1, when);
+  endtask
+
+  // one transfer with one reset asserted offset clk cycles after it starts, or none for an offset below 0
+  task automatic crossing_trial(input transfer_t transfer, input reset_kind_t kind, input int offset,
+                                output int window);
+    longint start;
+    if (offset < 0)
+      trial_name = $sformatf("%s without a reset", transfer_name(transfer));
+    else
+      trial_name = $sformatf("%s, %s at +%0d", transfer_name(transfer), reset_kind_name(kind), offset);
+    counted_tile = transfer == TRANSFER_READ && kind == RESET_CORE && offset >= tiles_read_start &&
+                 offset <= tiles_read_end;
+    prepare_transfer(transfer);
+    crossing_trials++;
+
+    @(posedge axil_clk);
+    @(negedge clk);
+    start = cycle;
+    reset_applied = 1'b0;
+    fork
+      run_transfer(transfer, offset < 0);
+      if (offset >= 0) begin
+        wait_clk(offset);
+        pulse_reset(kind);
+      end
+      if (offset >= 0 && resets_regs(kind)) begin
+        wait_clk(offset);
+        repeat (AXIL_RESET_WINDOW) @(posedge axil_clk);
+        @(negedge clk);
+        tready_watch = 1'b1;
+      end
+    join
+    window = int'(end_cycle - start);
+
+    if (offset < 0) begin
+      case (transfer)
+        TRANSFER_ERR_CLEAR: judge_err_clear(RESET_CORE);
+        TRANSFER_ENABLE: begin
+          check(answered[0] && responses[0] === RESP_OKAY, "a CTRL write was refused");
+          ctrl_value = CTRL_ENABLE;
+          wait_clk(8);
+          expect_reading(ADDR_ERR, synced_before ? ERR_STREAM : 32'h0, "after the beat was taken");
+        end
+        TRANSFER_READ: begin
+          tiles_read_start = answer_cycles[0] - start - CORE_RESET_CYCLES;
+          tiles_read_end = answer_cycles[1] - start;
+          check(answered[2] && read_data[0] === status_before && read_data[1] === tiles_before &&
+                read_data[2] === err_before, "reads of STATUS, TILES and ERR differ from the same reads before");
+        end
+        default: begin
+          check(answered[1] && read_data[1] === 32'h0, "COMMIT.GO did not return to 0");
+          expect_field(ADDR_STATUS, STATUS_BLUR, 1'b1, "BLUR_ACTIVE", "after the commit");
+        end
+      endcase
+      return;
+    end
+
+    if (resets_core(kind))
+      wait_clear_done();
+    else
+      wait_clk(4);
+    case (transfer)
+      TRANSFER_ERR_CLEAR: judge_err_clear(kind);
+      TRANSFER_ENABLE: judge_enable(kind);
+      TRANSFER_READ: judge_read(kind);
+      default: judge_commit(kind);
+    endcase
+    judge_registers(transfer, kind);
+  endtask
+
+  // an AXI4-Lite read and write offered in the first axil_clk cycle after the reset, released at either
+  // phase of axil_clk
+  task automatic first_cycle_access(input reset_kind_t kind, input bit late, input logic [7:0] address,
+                                    input logic [31:0] mask, input logic [31:0] expected);
+    bit read_answered;
+    bit write_answered;
+    logic [31:0] value;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    longint read_cycle;
+    longint write_cycle;
+    longint read_axil;
+    longint write_axil;
+    logic [31:0] pattern;
+    trial_name = $sformatf("access in the first cycle after %s released %s", reset_kind_name(kind),
+                           late ? "with axil_clk low" : "with axil_clk high");
+    pattern = 32'h3C00_0000 | {24'h0, address};
+    if (tiles_held)
+      flush_engine();
+    @(posedge axil_clk);
+    @(negedge clk);
+    if (late)
+      @(negedge clk);
+    pulse_reset(kind);
+    fork
+      try_read(address, read_answered, value, read_response, read_cycle, read_axil);
+      try_write(ADDR_P_A0 + 8'd4, pattern, write_answered, write_response, write_cycle, write_axil);
+      repeat (2) begin
+        @(posedge axil_clk);
+        if (resets_regs(kind))
+          expect_outcome({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} === 5'b0,
+                         "a ready or response of the register file is high in the first axil_clk cycle after the reset");
+      end
+    join
+    expect_outcome(read_answered && read_response === RESP_OKAY && (value & mask) === expected,
+                   $sformatf("%s reads %h (%b), expected %h under mask %h", register_name(address), value,
+                             read_response, expected, mask));
+    expect_outcome(write_answered && write_response === RESP_OKAY, "the write of P_A1 was refused");
+    expect_outcome(read_axil - reset_rise_axil < AXIL_RESET_WINDOW && write_axil - reset_rise_axil < AXIL_RESET_WINDOW,
+                   $sformatf("the read was taken at axil_clk edge %0d and the write at edge %0d after the release",
+                             read_axil - reset_rise_axil + 1, write_axil - reset_rise_axil + 1));
+    expect_reading(ADDR_P_A0 + 8'd4, pattern, "after a write in the first cycle after the reset");
+    write_register(ADDR_P_A0 + 8'd4, 32'h0);
+    if (resets_core(kind))
+      wait_clear_done();
+  endtask
+
+  // beats offered through the reset are taken from the first cycle after the clear sweep: an invalid
+  // header, which goes without an error, then an empty tile
+  task automatic first_beat_after_sweep(input reset_kind_t kind);
+    beat_t zeros[$];
+    longint ready_cycle;
+    int first;
+    int count;
+    trial_name = $sformatf("source beat in the first cycle after the clear sweep of %s", reset_kind_name(kind));
+    if (tiles_held)
+      flush_engine();
+    write_register(ADDR_ERR, 32'h7);
+    if (ctrl_value != CTRL_ENABLE)
+      enable_source();
+    @(posedge axil_clk);
+    @(negedge clk);
+    fork
+      pulse_reset(kind);
+      begin
+        wait_clk(RESET_LATENCY + 1);
+        first = push_beat(invalid_header(1'b1));
+        count = push_beat(tile_header(5, 1, kind == RESET_BOTH, 1'b1));
+      end
+    join
+    if (kind == RESET_BOTH) begin
+      write_register(ADDR_IRQ_EN, ERR_STREAM);
+      write_register(ADDR_MARKER, MARKER);
+      registers_defaulted = 1'b0;
+      enable_source();
+    end
+    while (s_axis_tready !== 1'b1)
+      @(negedge clk);
+    ready_cycle = cycle;
+    wait_beats(first);
+    expect_outcome(last_accept_cycle == ready_cycle,
+                   $sformatf("s_axis_tready rose at cycle %0d and the waiting beat was taken at cycle %0d",
+                             ready_cycle, last_accept_cycle));
+
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      zeros.push_back({pixel == 0, pixel == TILE_PIXELS - 1, 40'h0});
+    case_name = "empty tile after a reset";
+    expect_tiles(zeros, empty_tiles);
+    empty_tiles++;
+    sink_hold = 1'b0;
+    wait_beats(count);
+    engine_synced = 1'b1;
+    wait_output_done();
+    sink_hold = 1'b1;
+    expect_reading(ADDR_ERR, 32'h0, "after a beat ahead of the first tile header");
+    expect_reading(ADDR_TILES, 32'h1, "after the empty tile");
+    if (kind == RESET_BOTH)
+      expect_reading(ADDR_COMMIT, 32'h0, "after the start-of-field header that follows both resets");
+  endtask
+
+  task automatic test_reset_crossings();
+    transfer_t transfers[4];
+    reset_kind_t kinds[3];
+    int window;
+    int unused;
+    int points;
+    transfers = '{TRANSFER_ERR_CLEAR, TRANSFER_ENABLE, TRANSFER_READ, TRANSFER_COMMIT};
+    kinds = '{RESET_CORE, RESET_REGS, RESET_BOTH};
+    watchdog_cycles = cycle + 1000000;
+    start_clean();
+    ctrl_value = '0;
+    registers_defaulted = 1'b1;
+    engine_synced = 1'b0;
+    tiles_held = 1'b0;
+    sink_hold = 1'b1;
+    source_beats.delete();
+    source_position = 0;
+    send_limit = 0;
+
+    // every clk cycle of each transfer, which covers both clk phases of an axil_clk cycle
+    points = 0;
+    foreach (transfers[t]) begin
+      crossing_trial(transfers[t], RESET_CORE, -1, window);
+      $display("reset crossing: %s takes %0d clk cycles", transfer_name(transfers[t]), window);
+      foreach (kinds[k])
+        for (int offset = 0; offset <= window; offset++) begin
+          crossing_trial(transfers[t], kinds[k], offset, unused);
+          points++;
+        end
+    end
+    $display("reset crossing: %0d assertion points, commit headers taken before the reset %0d, dropped %0d, after it %0d",
+             points, commit_taken_before, commit_dropped, commit_taken_after);
+
+    // accesses in the first cycle after each reset
+    if (tiles_held)
+      flush_engine();
+    first_cycle_access(RESET_CORE, 1'b0, ADDR_STATUS, 32'h0000_000D, 32'h0000_000C);
+    first_cycle_access(RESET_CORE, 1'b1, ADDR_TILES, 32'hFFFF_FFFF, 32'h0);
+    first_cycle_access(RESET_REGS, 1'b0, ADDR_COMMIT, 32'hFFFF_FFFF, 32'h1);
+    first_cycle_access(RESET_REGS, 1'b1, ADDR_P_WFLOOR, 32'hFFFF_FFFF, 32'h0010_0000);
+    first_cycle_access(RESET_BOTH, 1'b0, ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    first_cycle_access(RESET_BOTH, 1'b1, ADDR_ERR, 32'hFFFF_FFFF, 32'h0);
+    registers_defaulted = 1'b0;
+    write_register(ADDR_IRQ_EN, ERR_STREAM);
+    write_register(ADDR_MARKER, MARKER);
+    first_beat_after_sweep(RESET_CORE);
+    first_beat_after_sweep(RESET_BOTH);
+    sink_hold = 1'b0;
+
+    $display("reset crossing: %0d trials, %0d mismatches", crossing_trials, crossing_failures);
+    if (crossing_failures > 0)
+      fail($sformatf("%0d reset crossing outcomes differ from the interface", crossing_failures));
+  endtask
+
+  // from random flop values, both resets at once, or the core reset and then the register-file reset
+  task automatic test_reset_start();
+    string order;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    longint taken_cycle;
+    longint taken_axil;
+    beat_t beat;
+    beat_t beats[$];
+    beat_t tile[$];
+    bit together;
+    if (!$value$plusargs("order=%s", order))
+      order = "together";
+    together = order == "together";
+    if (!together && order != "core_first")
+      fail($sformatf("unknown reset order '%s'", order));
+    trial_name = $sformatf("random start, resets %s", order);
+    watchdog_cycles = 60000;
+
+    // neither input falls here, so the synchronizers take the reset at their first edges
+    if (together) begin
+      wait_clk(CORE_RESET_CYCLES);
+      rst_n = 1'b1;
+      axil_rst_n = 1'b1;
+    end else begin
+      axil_known = 1'b0;
+      axil_rst_n = 1'b1;
+      wait_clk(CORE_RESET_CYCLES);
+      rst_n = 1'b1;
+      wait_clk(2 * CLEAR_ENTRIES);
+      @(posedge axil_clk);
+      @(negedge clk);
+      axil_latency = RESET_LATENCY;
+      axil_rst_n = 1'b0;
+      axil_known = 1'b1;
+      wait_clk(CORE_RESET_CYCLES);
+      axil_rst_n = 1'b1;
+    end
+    reset_rise_axil = axil_cycle;
+    outputs_known = 1'b1;
+
+    try_read(ADDR_COMMIT, answered, value, response, taken_cycle, taken_axil);
+    check(answered && response === RESP_OKAY && value === 32'h1,
+          $sformatf("COMMIT reads %h (%b) in the first cycle after the reset, expected GO set", value, response));
+    read_register(ADDR_STATUS, status);
+    if (together)
+      check(status === 32'h0000_000E, $sformatf("STATUS reads %h during the clear sweep, expected 0000000e", status));
+    else
+      check((status & 32'h0000_000F) === 32'h0000_000A,
+            $sformatf("STATUS reads %h after the register-file reset, expected BUSY 0, COMMIT_PENDING 1, CLEARING 0, MAP_IDLE 1",
+                      status));
+    wait_clear_done();
+
+    register_defaults_after_reset($sformatf("from a random start, resets %s", order));
+    expect_register(ADDR_CTRL, 32'h0, "from a random start");
+    expect_register(ADDR_TILES, 32'h0, "from a random start");
+    expect_register(ADDR_ID, ID_VALUE, "from a random start");
+    read_register(ADDR_STATUS, status);
+    if (together)
+      check(status === STATUS_AFTER_BOTH, $sformatf("STATUS reads %h after the clear sweep, expected 0000000a", status));
+    else
+      check((status & 32'h0000_000F) === 32'h0000_000A, $sformatf("STATUS reads %h after the clear sweep", status));
+    repeat (32) begin
+      @(negedge clk);
+      check(s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0,
+            "s_axis_tready or m_axis_tvalid is high with ENABLE clear and no tile");
+    end
+
+    // the active set after both resets is the default one; without a start-of-field header nothing is
+    // committed, so the first tile of the reset case shows it. With the resets apart the active set is
+    // kept, so the tile commits the defaults instead.
+    load_case("reset");
+    find_tiles();
+    for (int i = tile_first[0]; i <= tile_last[0]; i++) begin
+      beat = case_source[i];
+      if (i == tile_first[0])
+        beat[16] = !together;
+      beats.push_back(beat);
+    end
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      tile.push_back(case_expected[pixel]);
+    expect_tiles(tile, 0);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    @(negedge clk);
+    source_beats = beats;
+    source_position = 0;
+    send_limit = beats.size();
+    wait (source_position == beats.size());
+    settle();
+    wait_output_done();
+    expect_register(ADDR_COMMIT, together ? 32'h1 : 32'h0, "after the first tile");
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b0, "BLUR_ACTIVE", "after the first tile");
+    expect_register(ADDR_TILES, 32'h1, "after the first tile");
+    expect_register(ADDR_ERR, 32'h0, "after the first tile");
+  endtask
+
   // test selection
   initial begin : sequencer
     int unsigned seed;
@@ -1490,7 +2415,12 @@ module mbe_tb;
       "slopes": test_slopes();
       "saturate": test_saturate();
       "errors": test_errors();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_reset_crossings();
+      end
+      "reset_crossings": test_reset_crossings();
+      "reset_start": test_reset_start();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -108,6 +108,54 @@ package mbe_tb_pkg;
     endcase
   endfunction
 
+  // resets and the transfers that they can interrupt
+  typedef enum int {
+    RESET_CORE,
+    RESET_REGS,
+    RESET_BOTH
+  } reset_kind_t;
+
+  typedef enum int {
+    TRANSFER_ERR_CLEAR,
+    TRANSFER_ENABLE,
+    TRANSFER_READ,
+    TRANSFER_COMMIT
+  } transfer_t;
+
+  function automatic string reset_kind_name(reset_kind_t kind);
+    case (kind)
+      RESET_CORE: return "rst_n";
+      RESET_REGS: return "axil_rst_n";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  function automatic string transfer_name(transfer_t transfer);
+    case (transfer)
+      TRANSFER_ERR_CLEAR: return "ERR clear";
+      TRANSFER_ENABLE: return "ENABLE to s_axis_tready";
+      TRANSFER_READ: return "STATUS, TILES and ERR reads";
+      default: return "COMMIT.GO and its return";
+    endcase
+  endfunction
+
+  function automatic bit resets_core(reset_kind_t kind);
+    return kind != RESET_REGS;
+  endfunction
+
+  function automatic bit resets_regs(reset_kind_t kind);
+    return kind != RESET_CORE;
+  endfunction
+
+  function automatic beat_t invalid_header(bit last);
+    beat_t beat;
+    beat = '0;
+    beat[41] = 1'b1;
+    beat[40] = last;
+    beat[39:38] = KIND_INVALID;
+    return beat;
+  endfunction
+
   // xorshift32, one state per stream of decisions
   function automatic int unsigned next_random(ref int unsigned state);
     state ^= state << 13;
