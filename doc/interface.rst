@@ -656,6 +656,30 @@ A register-file reset in mid-traffic clears ENABLE, so ``s_axis_tready`` falls a
 
 The register file remains available during a core reset. Its reads then show TILES = 0 and CLEARING = 1, and ERR can be read and cleared, since the flags are outside the core reset.
 
+A reset can meet a transfer between the two clocks. Where it lands inside the transfer, the outcome is one of those below, and either is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Transfer
+     - Core reset alone
+     - Register-file reset alone
+   * - STATUS, TILES or ERR read
+     - A read whose address is taken from the third ``clk`` edge after ``rst_n`` falls shows the core reset's values. An earlier one shows either those or the values before the reset.
+     - The read gets no response.
+   * - ERR clear
+     - The clear takes effect, since the flags are outside the core reset.
+     - ERR is 0 either way.
+   * - Commit, with its start-of-field header near the reset
+     - Either GO is 0 and the new set is active, or GO stays 1 and the old set is active. A header taken after the reset commits.
+     - GO is 1 and either set is active, or GO is 0 and the defaults are active. The next start-of-field header commits the defaults.
+   * - A beat that breaks the beat rules, taken just before the reset
+     - STREAM is set or not.
+     - STREAM is 0 after the reset.
+
+With both resets together the outcome is that of the table of reset values above.
+
 Requests that meet
 ------------------
 

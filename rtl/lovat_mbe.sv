@@ -73,6 +73,7 @@ module lovat_mbe
   // engine clock
   logic                          engine_clk;
   logic                          engine_on;
+  logic                          engine_enable;
 
   // source path
   logic                          input_enable;
@@ -217,9 +218,13 @@ module lovat_mbe
     end
   end
 
+  // the gate opens in the first cycle of a core reset, so that the registers behind
+  // it are reset at the same edge as those on the free-running clock
+  assign engine_enable = engine_on | ~core_rst_n;
+
   mbe_icg u_engine_icg (
     .clk_in      (clk),
-    .enable      (engine_on),
+    .enable      (engine_enable),
     .test_enable (scan_en),
     .clk_out     (engine_clk)
   );
