@@ -16,6 +16,12 @@ $(MACRO_VIEWS)/%.lib: scripts/macro_power_views.py
 	mkdir -p $(@D)
 	python3 scripts/macro_power_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
+# the register file's pins and blockages from the kit's LEF, for the slice's GDS
+MACRO_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+$(MACRO_VIEWS)/fakeregfile_128x64.gds: scripts/macro_pin_gds.py
+	mkdir -p $(@D)
+	python3 scripts/macro_pin_gds.py $(MACRO_LEF_DIR)/asap7_tech_1x_201209.lef $(MACRO_LEF_DIR)/fakeregfile_128x64.lef $@
+
 # a view that holds no internal power any more must be refused
 macro-views-selftest: macro-views
 	! python3 scripts/macro_power_views.py $(MACRO_VIEWS)/fakeregfile_128x64.lib $(MACRO_VIEWS)/selftest.lib
@@ -72,55 +78,97 @@ check-slack: $(SLICE_FINAL_ODB) $(TOP_FINAL_ODB)
 	  SLACK_BLOCK_LIB=$(BUILD)/mbe_slice/views/mbe_slice_slow.lib \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 
-ci: check-model check-cases macro-views macro-views-selftest function-slice function-top
+ci: check-model check-cases macro-views macro-views-selftest sim-reset-start function-slice function-top
 	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
 	$(MAKE) synth-top place-top final-top
-	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing
+	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing \
+	  flat-timing-selftest clock-report-slice-selftest check-latency check-latency-selftest
 	$(MAKE) equiv-final-slice equiv-final-top check-route check-route-selftest
 
 # every level rebuilt to GDS, then the sign-off command on each and the project's own
 # checks of the targets it does not measure; every step runs, and any failure fails
+# six jobs keep the top's run within the machine's memory
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff: macro-views
 	$(MAKE) synth-slice final-slice views-final-slice
 	$(MAKE) synth-top final-top
 	status=0; \
-	signoff run signoff/mbe_slice.toml || status=1; \
-	signoff run signoff/lovat_mbe.toml || status=1; \
-	$(MAKE) -k flat-timing clock-report-slice check-slvt check-gating check-power check-xprop check-scan \
+	signoff run signoff/mbe_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/lovat_mbe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k flat-timing check-latency clock-report-slice check-slvt check-gating check-power ir-map check-xprop check-scan \
 	  check-targets || status=1; \
 	exit $$status
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
+# hand-off views of both levels
+# The slice is finished and its views written by one make call before the top's, because
+# the top's layout names the slice's abstract and GDS by their full paths, which no rule makes.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := mbe_slice lovat_mbe
 HANDOFF_CORNERS := slow typical fast
+handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .v .spef _func.sdc _shift.sdc _pins.rst \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+.PHONY: handoff handoff-selftest
+handoff:
+	$(MAKE) --no-print-directory $(call handoff_views,mbe_slice)
+	$(MAKE) --no-print-directory $(call handoff_views,lovat_mbe)
+	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_LEVELS)
+
+# the check must refuse a fast view that carries the slow corner's delays
+HANDOFF_BAD := $(BUILD)/checks/handoff_bad
+handoff_bad_check = python3 scripts/check_handoff.py $(HANDOFF_BAD) mbe_slice
+handoff-selftest:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	ln -s $(abspath $(HANDOFF))/mbe_slice* $(HANDOFF_BAD)/
+	rm $(HANDOFF_BAD)/mbe_slice_fast.lib
+	sed -e 's/nom_voltage : 0.63/nom_voltage : 0.77/' -e 's/mbe_slice_slow/mbe_slice_fast/' \
+	  $(HANDOFF)/mbe_slice_slow.lib > $(HANDOFF_BAD)/mbe_slice_fast.lib
+	@$(call own_selftest,handoff_selftest,FAIL handoff: mbe_slice: clock-to-output .* at fast,$(handoff_bad_check))
+	@echo "handoff-selftest: the check fails on a fast view with the slow delays"
+
+$(HANDOFF) $(HANDOFF)/logs:
+	mkdir -p $@
+
+# copies of the finished layouts, the routed netlists and parasitics, and the constraints
+define handoff_copies
+$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds | $(HANDOFF)
+	cp $$< $$@
+
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef: $(HANDOFF)/$(1).%: $(call layout_results,$(1))/6_final.odb | $(HANDOFF)
+	cp $(call layout_results,$(1))/6_final.$$* $$@
+
+$(HANDOFF)/$(1)_func.sdc: constraints/$(1).sdc | $(HANDOFF)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_shift.sdc: constraints/$(1)_shift.sdc | $(HANDOFF)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_pins.rst: $(HANDOFF)/$(1).lef scripts/pin_map.py
+	python3 scripts/pin_map.py $$< > $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+
+# the slice's abstract and timing views are the ones that the top's layout reads
+$(HANDOFF)/mbe_slice.lef: $(BUILD)/mbe_slice/views/mbe_slice.lef | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/mbe_slice_%.lib: $(BUILD)/mbe_slice/views/mbe_slice_%.lib | $(HANDOFF)
+	cp $< $@
+
+# the top's abstract, and a timing view of each corner written by a run of its own
 TOP_ROUTED := $(call layout_results,lovat_mbe)
-.PHONY: handoff
-handoff: $(HANDOFF)/lovat_mbe.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lovat_mbe_$(corner).lib)
-	cp build/lovat_mbe/final/lovat_mbe.gds $(TOP_ROUTED)/6_final.spef $(HANDOFF)/
-	mv $(HANDOFF)/6_final.spef $(HANDOFF)/lovat_mbe.spef
-	cp constraints/lovat_mbe.sdc constraints/lovat_mbe_shift.sdc $(HANDOFF)/
-	cp build/mbe_slice/final/mbe_slice.gds build/mbe_slice/views/mbe_slice.lef build/mbe_slice/views/mbe_slice_*.lib \
-	  $(call layout_results,mbe_slice)/6_final.v $(HANDOFF)/
-	mv $(HANDOFF)/6_final.v $(HANDOFF)/mbe_slice.v
-	cp $(call layout_results,mbe_slice)/6_final.spef $(HANDOFF)/mbe_slice.spef
-	cp constraints/mbe_slice.sdc constraints/mbe_slice_shift.sdc $(HANDOFF)/
-	ls $(HANDOFF)
+$(HANDOFF)/lovat_mbe.lef: $(TOP_ROUTED)/6_final.odb flow/scripts/top_handoff.tcl | $(HANDOFF)/logs
+	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/scripts/top_handoff.tcl) > $(HANDOFF)/logs/lef.log 2>&1
 
-$(HANDOFF)/lovat_mbe.lef: $(TOP_ROUTED)/6_final.odb flow/scripts/top_handoff.tcl
-	mkdir -p $(@D)
-	VIEW_ODB=$< VIEW_LEF=$@ VIEW_NETLIST=$(HANDOFF)/lovat_mbe.v \
-	  $(call layout_script,flow/scripts/top_handoff.tcl) > $(HANDOFF)/lef.log 2>&1
-
-$(HANDOFF)/lovat_mbe_views.sdc: constraints/lovat_mbe.sdc
-	mkdir -p $(@D)
+$(HANDOFF)/logs/lovat_mbe_views.sdc: constraints/lovat_mbe.sdc | $(HANDOFF)/logs
 	sed '/set_driving_cell/d' $< > $@
 
-$(HANDOFF)/lovat_mbe_%.lib: $(TOP_ROUTED)/6_final.odb $(HANDOFF)/lovat_mbe_views.sdc \
-  flow/scripts/top_timing_view.tcl flow/scripts/slice_corners.tcl
+$(HANDOFF)/lovat_mbe_%.lib: $(TOP_ROUTED)/6_final.odb $(HANDOFF)/logs/lovat_mbe_views.sdc \
+  $(BUILD)/mbe_slice/views/mbe_slice_%.lib flow/scripts/top_timing_view.tcl flow/scripts/slice_corners.tcl
 	TIMING_CORNERS=$* SCRIPTS=flow/scripts SCAN_EN_FREE=1 VIEW_ODB=$< VIEW_SPEF=$(TOP_ROUTED)/6_final.spef \
-	  VIEW_SDC=$(HANDOFF)/lovat_mbe_views.sdc VIEW_LIB=$@ VIEW_SLICE_LIB_DIR=$(BUILD)/mbe_slice/views \
-	  $(call layout_script,flow/scripts/top_timing_view.tcl) > $(HANDOFF)/lib_$*.log 2>&1
+	  VIEW_SDC=$(HANDOFF)/logs/lovat_mbe_views.sdc VIEW_LIB=$@ VIEW_SLICE_LIB_DIR=$(BUILD)/mbe_slice/views \
+	  $(call layout_script,flow/scripts/top_timing_view.tcl) > $(HANDOFF)/logs/lib_$*.log 2>&1
 
 # the last netlist of the flow at each level proved equal to the RTL
 .PHONY: equiv-final-slice equiv-final-top
@@ -145,3 +193,31 @@ check-route-selftest:
 	echo "violation type: Short" > $(BUILD)/checks/route_drc_bad.rpt
 	! $(call check_route,mbe_slice,$(BUILD)/checks/route_drc_bad.rpt)
 	@echo "check route: fails on a report that lists a violation"
+
+# latency of the stream port registers against their window, flat over both levels
+# Each corner is checked in a run of its own. Each window is the published latency of those registers
+# in ps, followed by the ps that one of them may sit before and after it.
+LATENCY_WINDOW_slow := 355 84 81
+LATENCY_WINDOW_fast := 216 62 43
+LATENCY_OUT ?= $(BUILD)/lovat_mbe/latency
+check_latency = LATENCY_CORNER=$(1) LATENCY_WINDOW='$(2)' LATENCY_SDC=constraints/lovat_mbe.sdc \
+  TIMING_SETTINGS=$(timing_settings) \
+  LATENCY_TOP_NETLIST=$(call layout_results,lovat_mbe)/6_final.v \
+  LATENCY_TOP_SPEF=$(call layout_results,lovat_mbe)/6_final.spef \
+  LATENCY_SLICE_NETLIST=$(call layout_results,mbe_slice)/6_final.v \
+  LATENCY_SLICE_SPEF=$(call layout_results,mbe_slice)/6_final.spef \
+  $(call layout_script,flow/scripts/check_latency.tcl)
+
+.PHONY: check-latency check-latency-selftest
+check-latency: $(TOP_FINAL_ODB) $(SLICE_FINAL_ODB) flow/scripts/check_latency.tcl constraints/lovat_mbe.sdc
+	mkdir -p $(LATENCY_OUT)
+	@status=0; $(foreach corner,slow fast, \
+	  $(call check_latency,$(corner),$(LATENCY_WINDOW_$(corner))) > $(LATENCY_OUT)/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(FAIL )?latency' $(LATENCY_OUT)/$(corner).log;) \
+	test $$status -eq 0
+
+# the bad input: the neighbours' latency at SS taken as the published one, as for a
+# chip that does not pad the engine's clock
+check-latency-selftest: $(TOP_FINAL_ODB) $(SLICE_FINAL_ODB)
+	@$(call own_selftest,latency_selftest,^FAIL latency slow: .* outside the window,$(call check_latency,slow,640 84 81))
+	@echo "check-latency-selftest: the check fails on a window around the neighbours' latency without padding"

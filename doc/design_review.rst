@@ -76,8 +76,8 @@ Second review
    * - S1
      - Stream port registers are bounded only by a maximum insertion. At 0.46 ns against the neighbours' 0.64 ns every check passes, yet the compositor's hold fails by more than 0.1 ns and the input's setup margin falls from 0.389 to 0.209 ns.
      - serious
-     - Open. The stream port registers need a latency window around the neighbours' latency at SS and FF, timed against a clock that carries that latency.
-     - open, to be covered by a latency window check on the port registers in the sign-off scripts, and listed among the open sign-off items
+     - The chip's clock distribution pads the engine's clock pins by the neighbours' latency less the latency that the engine publishes for its stream port registers. Those registers must lie within a window around the neighbours' latency at SS and FF, derived in Lovat-MBE integration notes, section Stream clock latency.
+     - latency check in sign-off (``make check-latency``), which also times the stream ports against the neighbours' clock at both edges, run R13
    * - S2
      - A register-file reset alone in mid-tile would return the coefficients in use to their defaults, and whether the rest of the field used the old or the default set was undefined.
      - serious

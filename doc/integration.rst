@@ -1,7 +1,7 @@
 Lovat-MBE integration notes
 ===========================
 
-The DVE processor carries four Lovat-MBE engines, one for each effects channel. An engine sits between the channel's transform unit, which drives its source stream, and the compositor, which takes its output stream. Both streams cross between the blocks without retiming. Software reaches the engine through an AXI4-Lite slave. The engine is a hard macro of 269.946 x 326.16 um (the outline before RTL freeze) with its own power grid fed from bumps. Its behaviour is specified in Lovat-MBE interface and its architecture in Lovat-MBE specification.
+The DVE processor carries four Lovat-MBE engines, one for each effects channel. An engine sits between the channel's transform unit, which drives its source stream, and the compositor, which takes its output stream. Both streams cross between the blocks without retiming. Software reaches the engine through an AXI4-Lite slave. The engine is a hard macro of 273.726 x 326.16 um with its own power grid fed from bumps. Its behaviour is specified in Lovat-MBE interface and its architecture in Lovat-MBE specification.
 
 Clocks
 ------
@@ -13,7 +13,23 @@ In the shift mode, ``scan_clk`` (10 ns) drives both clock ports with aligned edg
 Resets
 ------
 
-``rst_n`` resets the core and ``axil_rst_n`` the register file. Both are asserted low and may be asserted and released at any time, since the engine synchronizes them on its own clocks. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles. Only the two together, low over a common interval of at least 8 ``clk`` cycles, return the active coefficient set to its defaults. What each reset does alone, in mid-traffic, and what the ports do during and after it, is given in Lovat-MBE interface, section Resets. The AXI4-Lite master must be reset with ``axil_rst_n``. Both resets must be held inactive in the shift mode.
+``rst_n`` resets the core and ``axil_rst_n`` the register file. Both are asserted low and may be asserted and released at any time, because each passes a synchronizer on its own clock and is then distributed through registers. The four synchronizer flops are the only flops with an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Port
+     - Minimum low time
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Every tile in the engine is dropped without output, TILES returns to 0 and the slices clear their register files, with ``s_axis_tready`` low until they have finished. The registers, both coefficient sets and the error flags are kept.
+   * - ``axil_rst_n``
+     - 4 ``axil_clk`` cycles
+     - CTRL, IRQ_EN, ERR and the pending set return to their defaults and COMMIT.GO is raised. ENABLE falls, so the source stream waits at the port, and the work already accepted completes on the active set.
+
+The two minimum times are both 5.67 ns. Only the two resets together, low over a common interval of at least 8 ``clk`` cycles, return the active coefficient set to its defaults. Lovat-MBE interface, section Resets, gives the value of every register and the behaviour of every port during and after either reset and both. The AXI4-Lite master must be reset with ``axil_rst_n``. Both resets must be held inactive in the shift mode.
 
 Port timing
 -----------
@@ -61,44 +77,317 @@ Every output is driven from a flop and every input lands in a flop. The budgets 
      -
      -
 
-Insertion delay
-~~~~~~~~~~~~~~~
+Stream clock latency
+--------------------
 
-The engine's clock insertion delay is at most 0.640 ns to every core-clock flop and SRAM. The stream budgets above hold only if the port registers on both sides of each stream have matching insertion delay. On the output stream, a compositor whose capture registers are later than the engine's launch registers loses hold margin by the difference. On the source stream, every picosecond by which the transform unit's launch registers are later than the engine's capture registers comes off the 0.389 ns inside budget. The transform unit and the compositor must therefore be built to the same insertion delay at their stream port registers, and the chip team is asked to give their latencies at SS and FF. A window check of the engine's stream port registers against those latencies is not yet part of its sign-off, and Lovat-MBE design review, section Second review, lists it as open.
+The stream budgets hold only when the port registers on both sides of a stream take the clock at the same time. The transform unit and the compositor have their stream port registers at the chip's insertion limit of 0.640 ns at SS, and the engine's tree is shorter. The engine's tree is kept as built. The chip's clock distribution instead delays the engine's clock pins by the difference, so that the engine's stream port registers take the clock together with the neighbours'. ``axil_clk`` must be padded by the same amount as ``clk``, because their rising edges must stay aligned at the engine's ports.
+
+The stream port registers are the 133 flops and 28 register-level clock gates that capture a stream input or launch a stream output. The latency of each is taken from the ``clk`` pin to its clock pin, midway between the early and the late arrival with 5% OCV, on the routed layout timed flat over both levels. The engine publishes their mean, and the padding is the neighbours' latency less that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 22 20
+
+   * - Corner
+     - Published latency
+     - Earliest
+     - Latest
+     - Neighbours' latency
+     - Padding
+   * - SS
+     - 355 ps
+     - 327.5 ps
+     - 368.9 ps
+     - 640 ps
+     - 285 ps
+   * - FF
+     - 216 ps
+     - 198.1 ps
+     - 225.4 ps
+     - 389 ps
+     - 173 ps
+
+The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS, because their trees and the padding are built from the same kit's clock buffers as the engine's tree. The chip team must confirm both figures for the neighbours.
+
+Latency window
+~~~~~~~~~~~~~~
+
+A register that takes the clock later than the neighbours by some offset loses that much slack on input hold and output setup and gains it on input setup and output hold. Each check is therefore bounded by its slack at zero offset, which is the slack of its path when the neighbours' registers take the clock together with the engine's register. For setup this is the period less the budget outside, the path, the setup time, the uncertainty and the register's own clock variation from its mean latency to the early or late arrival that the check uses. For hold it is the path less the same terms, since the minimum delay outside is 0. An input path runs from the port to the register's data pin, and an output path from the register's clock pin to the port. The table gives the worst path of each check, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 10 12 12 12 12 28
+
+   * - Check
+     - Corner
+     - Outside
+     - Path
+     - Setup or hold
+     - Uncertainty
+     - Clock variation
+     - Slack at zero offset
+     - Register
+   * - input setup
+     - SS
+     - 320
+     - 208.5
+     - 46.6
+     - 21
+     - 27.9
+     - 85.0
+     - ``u_axis_in.entry[0][9]``
+   * - input setup
+     - FF
+     - 320
+     - 123.8
+     - 16.5
+     - 21
+     - 15.2
+     - 212.5
+     - ``u_axis_in.count[1]``
+   * - input hold
+     - SS
+     - 0
+     - 118.7
+     - 0.0
+     - 8
+     - 28.0
+     - 82.7
+     - ``u_axis_in.entry[1][8]``
+   * - input hold
+     - FF
+     - 0
+     - 67.7
+     - -0.1
+     - 8
+     - 16.0
+     - 43.8
+     - ``u_axis_in.entry[1][8]``
+   * - output setup
+     - SS
+     - 280
+     - 298.4
+     -
+     - 21
+     - 27.8
+     - 81.8
+     - ``u_merge.m_axis_tdata[19]``
+   * - output setup
+     - FF
+     - 320
+     - 126.9
+     -
+     - 21
+     - 15.2
+     - 225.9
+     - ``u_axis_in.s_axis_tready``
+   * - output hold
+     - SS
+     - 0
+     - 175.1
+     -
+     - 8
+     - 27.8
+     - 139.2
+     - ``u_merge.m_axis_tdata[20]``
+   * - output hold
+     - FF
+     - 0
+     - 86.3
+     -
+     - 8
+     - 15.8
+     - 62.5
+     - ``u_merge.m_axis_tdata[20]``
+
+A stream port register may take the clock before the neighbours by the smaller of the input setup and output hold slacks, and after them by the smaller of the input hold and output setup slacks, each rounded down to a whole ps. The window follows from these allowances around the neighbours' latency, or around the published latency when it is read from the ``clk`` pin. The chip's padding holds as long as the neighbours' latency less the padding lies between the latest register's latency less the allowance after and the earliest register's latency plus the allowance before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 22 22 26
+
+   * - Corner
+     - Before
+     - After
+     - Window after padding
+     - Window from ``clk``
+     - Neighbours' latency less padding
+   * - SS
+     - 84 ps
+     - 81 ps
+     - 556 to 721 ps
+     - 271 to 436 ps
+     - 288 to 411 ps
+   * - FF
+     - 62 ps
+     - 43 ps
+     - 327 to 432 ps
+     - 154 to 259 ps
+     - 183 to 260 ps
+
+Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check on the final layout.
+
+Pins
+----
+
+The origin of the engine is its south-west corner. Every signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M5 at the south edge and on M4 at the east and west edges. The table gives the span of each group along its edge, between the outermost pin centres. The two streams enter at the height of the channel between the north and south slices, and the south pins lie under the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 63 20
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - west
+     - M4
+     - ``s_axis_tdata[39:0]``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - y 163.88 to 168.01
+   * - east
+     - M4
+     - ``m_axis_tdata[39:0]``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - y 161.20 to 168.01
+   * - south
+     - M5
+     - the 98 ``s_axil_*`` pins and ``irq``
+     - x 95.34 to 131.82
+   * - south
+     - M5
+     - ``axil_clk``, ``axil_rst_n``, ``rst_n``, ``clk``, in this order from west to east
+     - x 132.88 to 133.16
+   * - south
+     - M5
+     - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``
+     - x 140.94 to 178.38
+
+``make handoff`` writes the full map of each level, bus by bus, beside the views (``lovat_mbe_pins.rst``, ``mbe_slice_pins.rst``). ``scripts/pin_map.py`` writes it from the abstract of the level. A slice has all its signal pins on its own east edge on M4, between y = 112.86 and 155.10 um, and the top places it so that this edge faces the spine.
 
 Scan
 ----
 
-The engine has full scan with 36 chains: ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` for the eight chains of slice k, and ``scan_in[35:32]`` and ``scan_out[35:32]`` for the four chains of the top. No chain holds more than 2,500 flops. ``scan_en`` selects shift and is also the test enable of every clock gate. The four flops of the two reset synchronizers are outside the chains.
+The engine has full scan with 36 chains, which the layout stitches by location. The RTL ties ``scan_out`` to 0, so the chains exist only in the routed netlists, and test patterns must be generated from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Chains
+     - Ports
+     - Flops a chain
+   * - 8 in the slice with ``slice_id`` = k
+     - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``
+     - 830 to 834
+   * - 4 in the top
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - at most 2,479
+
+In the shift mode ``scan_en`` is 1, ``scan_clk`` drives ``clk`` and ``axil_clk`` with aligned edges, and both resets are held inactive. ``scan_en`` is also the test enable of every clock gate, so the gates are transparent while it is high. The longest chain shifts in 24.8 us. The kit's scan flops have only an inverted output, so the data is inverted at every stage of a chain. The four flops of the two reset synchronizers are outside the chains.
 
 Power
 -----
 
-The engine has one supply, VDD, and its ground, VSS. M8 and M9 carry its grid from a bump array of 50 um pitch over the whole outline, with VDD and VSS alternating in a checkerboard, and the chip must place its bumps on that array. The engine's static IR budget of 3% per rail at 1.25 times full-load power is measured from the bumps, so the package and the bumps are outside it. Full load comes to about 3 W/mm2, about 0.4 W an engine, half of it in the SRAMs. These are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256.
+The engine has one supply, VDD, and its ground, VSS. M8 and M9 carry its grid, which is fed from a bump array over the whole outline of 6 columns and 7 rows at a 50 um pitch, with VDD and VSS alternating in a checkerboard. The bump centres are at x = 11.863 + 50i and y = 13.08 + 50j um (i = 0 to 5, j = 0 to 6), and VDD takes those where i + j is even, so the south-west bump is VDD and each net has 21 bumps. The chip must place its bumps on these points. Each bump has a 20 um pad, and the supply pins of the abstract are the parts of its net's M9 straps under the pad, four straps of 1.5 um.
+
+The static IR limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full load. It is measured from the bumps, so the package and the bumps are outside it. The drops of the two levels add along the path to a cell, and the limit is shared between them as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Level
+     - Supply pins
+     - Share at full load
+     - Share at 1.25 times full load
+   * - ``lovat_mbe``
+     - ``VDD``, ``VSS`` on M9, 21 ports each, one for each bump
+     - 2.0%
+     - 2.5%
+   * - ``mbe_slice``
+     - ``VDD``, ``VSS`` on M6, 18 straps each across the core at an 8.64 um pitch
+     - 0.4%
+     - 0.5%
+
+The top's share covers the bumps' M9 and M8, M7 down to the slices' M6 pins and the top's own cells. A slice's share covers its M6 pins down to the rails and to the register files' supply stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Load
+     - Power
+     - Limit
+   * - full load, 45-degree streaks of 16 samples
+     - about 0.4 W an engine, about 3 W/mm2, half of it in the SRAMs
+     -
+   * - blur off, one source pixel a cycle
+     - 39.7% of the full-load standard-cell power
+     - 45%
+   * - idle, clock running, no layer, no SRAM enabled
+     - 1.3% of the full-load standard-cell power
+     - 15%
+
+These figures are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout, and the run records state which of them have been built and signed off so far.
+``make handoff`` writes the views of both levels into ``build/handoff`` and checks them. On a clean checkout it first synthesizes and lays out each level, the slice before the top. Every file name begins with its level, ``lovat_mbe`` or ``mbe_slice``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 26 62
 
    * - View
-     - Content
+     - Files
+     - Content and use
    * - GDS
-     - layout of ``lovat_mbe`` with the four slices merged
+     - ``LEVEL.gds``
+     - Final layout, for the chip's GDS merge. The top holds the four slices merged. The kit draws no SRAMs, so the macro cells carry at most their pins and blockages.
    * - LEF
-     - abstract of ``lovat_mbe``: outline, pins, routing obstructions up to M7, supply on M8 and M9
+     - ``LEVEL.lef``
+     - Abstract for the chip's floorplan and routing: outline, signal pins, supply pins and obstructions. Every occupied layer is blocked over the whole outline, which is M1 to M9 for the top and M1 to M6 for a slice.
    * - Liberty
-     - timing views of ``lovat_mbe`` at SS and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models of the ports for the chip's timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's views hold the slices' views of the same corner.
    * - netlist
-     - Verilog of both levels after routing
+     - ``LEVEL.v``
+     - Verilog after routing, without fill, tap and decap cells, for gate-level simulation, scan patterns and LVS. It is the netlist that the equivalence check proves equal to the RTL. The top instantiates ``mbe_slice`` four times.
    * - SPEF
-     - extracted parasitics of both levels
+     - ``LEVEL.spef``
+     - Parasitics for flat timing, in which each slice instance reads ``mbe_slice.spef``. The flow extracts one RC corner, the nominal one of the kit's extraction rules, and the same file serves every corner.
    * - SDC
-     - constraints for the func and shift modes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the func and shift modes. They source the SDC procedures of the sign-off command, which set the port delays against the mean clock arrival at the level's registers.
+   * - pin map
+     - ``LEVEL_pins.rst``
+     - Pins by edge, layer and span, and the supply ports, as in section Pins.
+
+Each Liberty view is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast view would take the slow clock-to-output delays and hide hold misses at the chip level. The constraints are read without their ``set_driving_cell`` lines, which the model would otherwise count into every arc from a clock port. ``scan_en`` is left free, so the views hold the shift paths too. The SRAM macros have a typical view only, which takes a derate of 10% at every corner. The top's model leaves out the two-cycle path from ``scan_en`` to the core clock, so it times ``scan_en`` against one cycle.
+
+The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the current views, at the smallest slew and load of each table, are given below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Level
+     - Arcs
+     - SS
+     - TT
+     - FF
+   * - ``lovat_mbe``
+     - 122
+     - 496.5 to 829.5
+     - 355.7 to 589.7
+     - 274.7 to 464.4
+   * - ``mbe_slice``
+     - 54
+     - 381.5 to 561.0
+     - 271.4 to 404.4
+     - 211.0 to 315.5
+
+On every arc the FF delay is at most 0.60 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
 
 Programming
 -----------
@@ -112,3 +401,31 @@ After both resets, software waits until STATUS.CLEARING reads 0 and may read ID,
 5. Read TILES for the tiles finished and ERR for faults, and clear ERR by writing ones to it.
 
 For a new field, software rewrites only the pending registers that change, since a commit copies the whole pending set, and writes GO before the field's first tile header reaches the mapper. COMMIT.GO reads 0 once the set has been taken. GO written while STATUS.MAP_IDLE reads 1 is sure to be taken at the next start-of-field header that enters the stream.
+
+Open items
+----------
+
+The slice is signed off and the engine is not. The items below are open at the engine level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Figure
+     - State
+   * - clock latency of the neighbours' stream port registers
+     - 640 ps at SS and 389 ps at FF, as assumed
+     - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
+   * - DRC of the engine
+     - 66 markers, 14 of M4.S.2 and 52 of M4.W.3
+     - All lie at the register files' M4 pin edges inside the slices, where the slice's GDS held each register file as an empty cell. The remedy is a view of the macro's pins merged into the slice's GDS, and the deck must then be run on the engine again.
+   * - power and drop checks of the engine
+     - drop 1.88% at sign-off against the top's share of 2.0%
+     - Both passed when run alone after a fault in the sign-off configuration was mended, but not yet within a whole sign-off run.
+   * - power and drop figures
+     - SRAMs at 3 mW (128x64) and 8 mW (256x256)
+     - Estimates, because the kit's SRAM views are placeholders.
+   * - surviving mutants of the top
+     - 3
+     - Each was shown to change nothing at the ports or to cost only power.

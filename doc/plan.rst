@@ -362,7 +362,7 @@ The ungated flops are those that must see every cycle: the source port registers
 Clock tree
 ----------
 
-Insertion delay is at most 0.640 ns from the clock port to every core-clock flop and SRAM clock pin. The stream ports cross to the transform unit and the compositor without retiming, and their port registers have the same limit. Matching insertion keeps both sides of each stream within their port budgets (Lovat-MBE integration notes, section Port timing). Skew is at most 0.120 ns across the engine and 0.060 ns within a slice. The slice limit protects the lane loop and the bank buses, and the engine limit covers the broadcast, the readout path to the merge and the transfers between ``clk`` and ``axil_clk``.
+Insertion delay is at most 0.640 ns from the clock port to every core-clock flop and SRAM clock pin. The stream ports cross to the transform unit and the compositor without retiming, and those blocks place their stream port registers at that limit at SS. The engine's tree is not lengthened to match them. The chip's clock distribution delays both of the engine's clock pins by the neighbours' latency less the latency that the engine publishes for its stream port registers at SS and FF. Those registers must then lie within a window around the neighbours' latency, which the slack of the stream port paths bounds. Lovat-MBE integration notes, section Stream clock latency, derives the window and gives its figures, and the project's latency check holds the routed layout to it. Padding outside the engine keeps the tree as built and signed off, and leaves the match to the chip team, which knows both latencies. Skew is at most 0.120 ns across the engine and 0.060 ns within a slice. The slice limit protects the lane loop and the bank buses, and the engine limit covers the broadcast, the readout path to the merge and the transfers between ``clk`` and ``axil_clk``.
 
 The path to a lane flop runs from the clock entry in the south spine to the engine gate at the centre, to a slice's inner corner, through the slice gate across the slice to a lane gate, and through a register-level gate. That is four gates and about ten buffers. At the slow corner an RVT stage takes about 40 ps at the loads of a tree, and the path comes to about 0.56 ns before wire delay, at the limit. LVT stages are about a fifth faster, which leaves room for wire and for balancing. The trees are therefore built of LVT buffers. These are planning figures from the library tables. The slice's own insertion is fixed when it is hardened and taken into the top's tree through its timing view.
 

@@ -136,6 +136,16 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (router), 66 (deck)
      - power 321 mW, drop 1.88%
      - ``r11_macro_power.rst``, ``signoff_lovat_mbe.txt``
+   * - R13
+     - ``lovat_mbe``
+     - stream ports at the edges of the latency window, SS and FF
+     - +16.6
+     - 0
+     - +4.0
+     - 
+     - 
+     - window 271 to 436 ps (SS), 154 to 259 ps (FF) from ``clk``
+     - ``r13_latency_window.rst``
    * - R15
      - both
      - flat timing, both modes
