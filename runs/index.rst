@@ -136,6 +136,16 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (router), 66 (deck)
      - power 321 mW, drop 1.88%
      - ``r11_macro_power.rst``, ``signoff_lovat_mbe.txt``
+   * - R12
+     - both
+     - DRC and LVS of the pin view
+     - 
+     - 
+     - 
+     - 
+     - slice 178 (M4.S.2, the LEF's own)
+     - 
+     - ``r12_register_file_pins.rst``
    * - R13
      - ``lovat_mbe``
      - stream ports at the edges of the latency window, SS and FF
@@ -146,6 +156,16 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 
      - window 271 to 436 ps (SS), 154 to 259 ps (FF) from ``clk``
      - ``r13_latency_window.rst``
+   * - R14
+     - ``lovat_mbe``
+     - bench, reset sweep
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1 mismatch, then pass
+     - ``r14_reset_crossings.rst``
    * - R15
      - both
      - flat timing, both modes
