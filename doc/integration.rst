@@ -343,7 +343,7 @@ Hand-off views
      - Content and use
    * - GDS
      - ``LEVEL.gds``
-     - Final layout, for the chip's GDS merge. The top holds the four slices merged. The kit draws no SRAMs, so the macro cells carry at most their pins and blockages.
+     - Final layout, for the chip's GDS merge. The top holds the four slices merged. The kit draws no SRAMs, so the macro cells are empty and the chip's merge must supply their layout.
    * - LEF
      - ``LEVEL.lef``
      - Abstract for the chip's floorplan and routing: outline, signal pins, supply pins and obstructions. Every occupied layer is blocked over the whole outline, which is M1 to M9 for the top and M1 to M6 for a slice.
@@ -419,7 +419,7 @@ The slice is signed off and the engine is not. The items below are open at the e
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
    * - DRC of the engine
      - 66 markers, 14 of M4.S.2 and 52 of M4.W.3
-     - All lie at the register files' M4 pin edges inside the slices, where the slice's GDS held each register file as an empty cell. The remedy is a view of the macro's pins merged into the slice's GDS, and the deck must then be run on the engine again.
+     - All lie at the register files' M4 pin edges inside the slices, whose GDS holds each register file as an empty cell. The sign-off command draws a macro's pins only where the macro is placed in the level's own layout, and with the pins drawn into the slice's GDS it counts the kit's own 24 nm gap from each pin to its supply strap (run R12). The project's own check of the pin columns with the pins drawn (``make check-macro-pins``) stands in and passes.
    * - power and drop checks of the engine
      - drop 1.88% at sign-off against the top's share of 2.0%
      - Both passed when run alone after a fault in the sign-off configuration was mended, but not yet within a whole sign-off run.

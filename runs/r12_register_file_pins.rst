@@ -38,4 +38,12 @@ any other          0          would fail
 
 A marker of a counted-out rule fails the check where it touches a signal pin. ``make check-macro-pins-selftest`` moves one pin 10 nm toward its strap and passes only when the check fails on the M4.S.2 edge that this opens against the slice's wire. The top routes nothing on M1 to M6 over a slice, so the slice's windows hold all the wiring that meets the register files' pins in the engine.
 
-Not checked: the command's own run of the engine's DRC with the pin view, which was started for comparison, is recorded below when it ends.
+The command's own DRC of the engine was also run with the pin view in the slices (``--only drc``, 185 of 924 windows, 39 minutes). M4.W.3 no longer fails, since the slices' wires now end on drawn pins, and M4.S.2 gives 240 markers. Every one of them is a vertical edge 0.024 um high, in pairs 0.024 um apart, which is the LEF's gap from a pin to its strap and nothing of the slice's or the top's wiring:
+
+::
+
+  FAIL  drc          3 of 5 items passed, 2365 s
+        fail pending/rule/M4.W.3: nothing fails under the pending row lovat_mbe:drc:rule/M4.W.3: remove the row
+        fail rule/M4.S.2: 240 of 'Min. horizontal spacing between M4 : 40nm' at (227.41, 36.97) in lovat_mbe, ...
+
+The engine was not run with the pin view in a whole run, and the windows that the command did not draw were not checked by it.
