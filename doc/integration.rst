@@ -95,110 +95,65 @@ The stream port registers are the 133 flops and 28 register-level clock gates th
      - Neighbours' latency
      - Padding
    * - SS
-     - 355 ps
-     - 327.5 ps
-     - 368.9 ps
+     - 353 ps
+     - 317.7 ps
+     - 369.5 ps
      - 640 ps
-     - 285 ps
+     - 287 ps
    * - FF
-     - 216 ps
-     - 198.1 ps
-     - 225.4 ps
-     - 389 ps
-     - 173 ps
+     - 218 ps
+     - 192.5 ps
+     - 232.1 ps
+     - 395 ps
+     - 177 ps
 
 The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS, because their trees and the padding are built from the same kit's clock buffers as the engine's tree. The chip team must confirm both figures for the neighbours.
 
 Latency window
 ~~~~~~~~~~~~~~
 
-A register that takes the clock later than the neighbours by some offset loses that much slack on input hold and output setup and gains it on input setup and output hold. Each check is therefore bounded by its slack at zero offset, which is the slack of its path when the neighbours' registers take the clock together with the engine's register. For setup this is the period less the budget outside, the path, the setup time, the uncertainty and the register's own clock variation from its mean latency to the early or late arrival that the check uses. For hold it is the path less the same terms, since the minimum delay outside is 0. An input path runs from the port to the register's data pin, and an output path from the register's clock pin to the port. The table gives the worst path of each check, in ps.
+A register that takes the clock later than the neighbours by some offset loses that much slack on input hold and output setup and gains it on input setup and output hold. Each check is therefore bounded by its slack at zero offset, which is the slack of its path when the neighbours' registers take the clock together with the engine's register. That slack counts the budget outside, the path inside, the setup or hold time, the uncertainty and the register's own clock variation between its early and late arrival with OCV. An input path runs from the port to the register's data pin, and an output path from the register's clock pin to the port. The table gives the worst path of each check on the final layout, in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 10 10 12 12 12 12 28
+   :widths: 22 12 22 44
 
    * - Check
      - Corner
-     - Outside
-     - Path
-     - Setup or hold
-     - Uncertainty
-     - Clock variation
      - Slack at zero offset
      - Register
    * - input setup
      - SS
-     - 320
-     - 208.5
-     - 46.6
-     - 21
-     - 27.9
-     - 85.0
-     - ``u_axis_in.entry[0][9]``
+     - 53.3
+     - ``u_axis_in.write_slot``
    * - input setup
      - FF
-     - 320
-     - 123.8
-     - 16.5
-     - 21
-     - 15.2
-     - 212.5
-     - ``u_axis_in.count[1]``
+     - 197.2
+     - ``u_axis_in.write_slot``
    * - input hold
      - SS
-     - 0
-     - 118.7
-     - 0.0
-     - 8
-     - 28.0
-     - 82.7
-     - ``u_axis_in.entry[1][8]``
+     - 85.3
+     - ``u_axis_in.entry[0][6]``
    * - input hold
      - FF
-     - 0
-     - 67.7
-     - -0.1
-     - 8
-     - 16.0
-     - 43.8
-     - ``u_axis_in.entry[1][8]``
+     - 46.1
+     - ``u_axis_in.entry[0][9]``
    * - output setup
      - SS
-     - 280
-     - 298.4
-     -
-     - 21
-     - 27.8
-     - 81.8
-     - ``u_merge.m_axis_tdata[19]``
+     - 83.1
+     - ``u_merge.m_axis_tdata[14]``
    * - output setup
      - FF
-     - 320
-     - 126.9
-     -
-     - 21
-     - 15.2
-     - 225.9
+     - 224.2
      - ``u_axis_in.s_axis_tready``
    * - output hold
      - SS
-     - 0
-     - 175.1
-     -
-     - 8
-     - 27.8
-     - 139.2
-     - ``u_merge.m_axis_tdata[20]``
+     - 141.0
+     - ``u_merge.m_axis_tdata[5]``
    * - output hold
      - FF
-     - 0
-     - 86.3
-     -
-     - 8
-     - 15.8
-     - 62.5
-     - ``u_merge.m_axis_tdata[20]``
+     - 64.1
+     - ``u_merge.m_axis_tdata[5]``
 
 A stream port register may take the clock before the neighbours by the smaller of the input setup and output hold slacks, and after them by the smaller of the input hold and output setup slacks, each rounded down to a whole ps. The window follows from these allowances around the neighbours' latency, or around the published latency when it is read from the ``clk`` pin. The chip's padding holds as long as the neighbours' latency less the padding lies between the latest register's latency less the allowance after and the earliest register's latency plus the allowance before.
 
@@ -213,17 +168,17 @@ A stream port register may take the clock before the neighbours by the smaller o
      - Window from ``clk``
      - Neighbours' latency less padding
    * - SS
-     - 84 ps
-     - 81 ps
-     - 556 to 721 ps
-     - 271 to 436 ps
-     - 288 to 411 ps
+     - 53 ps
+     - 83 ps
+     - 587 to 723 ps
+     - 300 to 436 ps
+     - 287 to 370 ps
    * - FF
-     - 62 ps
-     - 43 ps
-     - 327 to 432 ps
-     - 154 to 259 ps
-     - 183 to 260 ps
+     - 64 ps
+     - 46 ps
+     - 331 to 441 ps
+     - 154 to 264 ps
+     - 187 to 256 ps
 
 Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check on the final layout.
 
@@ -415,7 +370,7 @@ The slice is signed off and the engine is not. The items below are open at the e
      - Figure
      - State
    * - clock latency of the neighbours' stream port registers
-     - 640 ps at SS and 389 ps at FF, as assumed
+     - 640 ps at SS and 395 ps at FF, as assumed
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
    * - DRC of the engine
      - 66 markers, 14 of M4.S.2 and 52 of M4.W.3

@@ -40,4 +40,25 @@ FF      260.1 ps        early  +177.4        +81.7       +260.9        +15.1
 
 The check was seen to fail on two bad inputs. ``make check-latency-selftest`` gives it a window around 640 ps at SS, as for a chip that does not pad the engine's clock, and it ends with ``FAIL latency slow: 161 of 161 registers outside the window``. A window at FF with 50 ps after the neighbours instead of 43 ends with ``FAIL latency fast: input_hold at the late edge, window wider than the port paths allow``, with input hold at -3.0 ps.
 
-The neighbours' latency at FF is an assumption until the chip team gives it. The variation of the padding itself, the typical corner and the register interface against the AXI4-Lite master, whose clock is padded with ``clk``, are not checked. The hand-off Liberty does not state the published latencies, and its ``clk`` pin gives the range of the clock tree over all registers. A whole sign-off run has not been made since.
+The neighbours' latency at FF is an assumption until the chip team gives it. The variation of the padding itself, the typical corner and the register interface against the AXI4-Lite master, whose clock is padded with ``clk``, are not checked. The hand-off Liberty does not state the published latencies, and its ``clk`` pin gives the range of the clock tree over all registers. 
+Final layout
+------------
+
+The engine's layout was rebuilt after the reset fix of R14, which adds one gate at the engine's clock gate. On that layout (the CI build of commit 286d266, equal to the whole run's) the check failed with the figures above, as it must when the layout moves the stream port registers:
+
+::
+
+  latency slow: input setup slack at zero offset 53.3 ps (u_axis_in.write_slot$_SDFF_PP0_)
+  latency slow: the port paths allow 53.26 ps before and 83.11 ps after the neighbours
+  FAIL latency slow: window wider than the port paths allow
+
+The input setup path into ``u_axis_in.write_slot`` had lost 32 ps at SS. The published figures were set again from that layout, and the check passed:
+
+======  ==========  ======  =====  ===================  ================================
+Corner  Published   Before  After  Window from ``clk``  Registers
+======  ==========  ======  =====  ===================  ================================
+SS      353 ps      53 ps   83 ps  300 to 436 ps        317.7 to 369.5 ps (mean 353.4)
+FF      218 ps      64 ps   46 ps  154 to 264 ps        192.5 to 232.1 ps (mean 217.7)
+======  ==========  ======  =====  ===================  ================================
+
+At the edges of the new window the smallest slacks are input hold at the late edge (+8.0 ps at SS, +4.3 ps at FF), output setup at the late edge at SS (+20.2 ps) and output hold at the early edge at FF (+16.2 ps). The neighbours' latency at FF is now taken as 395 ps (640 ps times 218/353), and the padding as 287 ps at SS and 177 ps at FF.
