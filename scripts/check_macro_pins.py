@@ -316,7 +316,7 @@ def main():
     for path, what in ((options.gds, "slice GDS"), (options.def_file, "slice DEF"), (options.pin_view, "pin view"),
                        (options.macro_lef, "macro LEF"), (options.deck, "deck")):
         need_file(path, what)
-    out = Path(options.out)
+    out = Path(options.out).resolve()
     windows_dir = out / "windows"
     windows_dir.mkdir(parents=True, exist_ok=True)
     size, pins = read_lef(options.macro_lef)
