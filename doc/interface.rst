@@ -193,6 +193,8 @@ Output stream
 
 An output tile is 2,048 pixel beats in raster order: row 0 from x = 0 to 63, then row 1, up to row 31. ``m_axis_tdata`` has the source pixel format ``{key, cr, cb, y}``. ``m_axis_tuser`` is 1 on the first beat of the tile and ``m_axis_tlast`` on the last. Output tiles leave in the order in which their tile headers arrived. The output carries no tile address, and the receiver takes it from that order. ``m_axis_tvalid`` may fall between beats of a tile, and ``m_axis_tready`` may fall at any time.
 
+At full load with ``m_axis_tready`` held high, the last output beat of a layer leaves within 4,096 cycles (two tiles' readout) of the layer's last source beat, because the FIFO and the slices hold less than one tile's readout of work when the source stream ends.
+
 Arithmetic
 ----------
 

@@ -22,3 +22,20 @@ The rasterizer's scheduling stage never holds a pending sample or end-of-tile ma
 The three gate enables only keep a clock running that the design would otherwise stop. No port shows it, and the bench may not look inside the design. The idle power script (a project script that compares standard-cell power in the bench's idle window with the full-load run) is the check that can see them.
 
 After the new tests, the top's mutation check passes with 3 survivors of 50 and the slice's with 1, against bars of 26 of 30 and 14 of 20. The twelve runs take 3.6 s of simulation at the top and 4.1 s in the slice check.
+
+Redrawn after the reset fix
+---------------------------
+
+The reset fix of R14 changed the top's RTL, so the whole run of the fix (R18) drew the top's mutants again. Two of the new draw survived where the earlier survivors had been explained, and each now has a test that kills it, checked on a hand-made copy of the mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+   * - FIFO read-out, ``out_ready`` stuck at 0 in the advance term, so that the FIFO reads out one beat every two cycles
+     - caught by ``workload``, which now requires the last output beat within 4,096 cycles of the last source beat (8,292 with the mutant, 2,232 without)
+   * - read data register loaded in every cycle, not only when a read is sampled
+     - caught by ``regs``, which now holds a read response back while the register is rewritten
+
+The FIFO mutant showed a weakness of the throughput figure itself: with it, ``updates_per_cycle`` still read 15.572, because the figure counts the run's updates over the cycles in which source beats are taken, and the 3,072-beat FIFO takes in most of the workload however slowly it is read. The other survivors of the new draw (the rasterizer's hold term and the two engine gate terms) are those explained above.

@@ -12,10 +12,11 @@ lovat_mbe,exceptions,6
 lovat_mbe,hold_slack_ns,0.009638
 lovat_mbe,max_delays_ns,0.709
 lovat_mbe,period_ns,0.709
+lovat_mbe,power_mw,320.337
 lovat_mbe,setup_slack_ns,0.019533
 lovat_mbe,synth_cells,52537
 lovat_mbe,timed_endpoints,45456
-lovat_mbe,wire_length_um,471338
+lovat_mbe,wire_length_um,484012
 mbe_slice,bench_bluroff_pixels_per_cycle,0.984
 mbe_slice,bench_idle_end_ns,1751.94
 mbe_slice,bench_idle_start_ns,333.939

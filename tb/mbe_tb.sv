@@ -9,6 +9,7 @@ module mbe_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXIL_RESET_CYCLES = 4;
   localparam int AXIL_TIMEOUT = 20000;
+  localparam int FULL_LOAD_DRAIN_CYCLES = 2 * TILE_PIXELS;
   localparam int IRQ_DELAY = 4;
 
   // clocks and resets
@@ -206,6 +207,7 @@ module mbe_tb;
   int expected_position = 0;
   longint tiles_received = 0;
   longint tile_start_cycle = -1;
+  longint last_output_cycle = -1;
   bit sink_random = 1'b0;
   bit sink_hold = 1'b0;
   int unsigned sink_state = 32'h2;
@@ -243,6 +245,7 @@ module mbe_tb;
       end else begin
         checks++;
         expected_position++;
+        last_output_cycle = cycle;
         if (got[41])
           tile_start_cycle = cycle;
         if (got[40])
@@ -791,6 +794,12 @@ module mbe_tb;
     rate = real'(case_meta["updates"]) / real'(window_cycles());
     $display("FIGURE updates_per_cycle %0.3f", rate);
     check(rate >= 15.2, $sformatf("updates_per_cycle %0.3f is below 15.2", rate));
+
+    // the FIFO can hide a slow core behind a short run, so the last tile must also leave in time
+    $display("workload: last output beat %0d cycles after the last source beat", last_output_cycle - last_accept_cycle);
+    check(last_output_cycle - last_accept_cycle <= FULL_LOAD_DRAIN_CYCLES,
+          $sformatf("the last output beat left %0d cycles after the last source beat, more than %0d",
+                    last_output_cycle - last_accept_cycle, FULL_LOAD_DRAIN_CYCLES));
   endtask
 
   task automatic test_layer11();
@@ -1175,6 +1184,42 @@ module mbe_tb;
     write_register(ADDR_IRQ_EN, 32'h0);
   endtask
 
+  // a read response held back by the master keeps its data while the register is rewritten
+  task automatic check_read_held();
+    logic [31:0] held;
+    int waited;
+    write_register(ADDR_P_A0, 32'h1357_9BDF);
+    s_axil_araddr = ADDR_P_A0;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge axil_clk);
+      waited++;
+      if (waited > AXIL_TIMEOUT)
+        fail("a read of P_A0 was never taken");
+    end while (s_axil_arready !== 1'b1);
+    @(negedge clk);
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    do
+      @(posedge axil_clk);
+    while (s_axil_rvalid !== 1'b1);
+    @(negedge clk);
+
+    write_register(ADDR_P_A0, 32'h2468_ACE0);
+    repeat (4) @(posedge axil_clk);
+    @(negedge clk);
+    held = s_axil_rdata;
+    check(s_axil_rvalid === 1'b1 && held === 32'h1357_9BDF,
+          $sformatf("a held read of P_A0 shows %h after the register was rewritten, expected 13579bdf", held));
+    s_axil_rready = 1'b1;
+    @(posedge axil_clk);
+    @(negedge clk);
+    s_axil_rready = 1'b0;
+    expect_register(ADDR_P_A0, 32'h2468_ACE0, "after the write behind a held read");
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     start_clean();
@@ -1195,6 +1240,7 @@ module mbe_tb;
     check_unmapped();
     check_write_with_read();
     check_channel_order();
+    check_read_held();
     check_commit();
 
     // flags set by traffic
