@@ -247,3 +247,13 @@ check-latency: $(TOP_FINAL_ODB) $(SLICE_FINAL_ODB) flow/scripts/check_latency.tc
 check-latency-selftest: $(TOP_FINAL_ODB) $(SLICE_FINAL_ODB)
 	@$(call own_selftest,latency_selftest,^FAIL latency slow: .* outside the window,$(call check_latency,slow,640 84 81))
 	@echo "check-latency-selftest: the check fails on a window around the neighbours' latency without padding"
+
+# layout pictures of both finished levels for runs/, drawn full size and then reduced
+.PHONY: pictures
+pictures: $(BUILD)/lovat_mbe/final/lovat_mbe.def $(BUILD)/mbe_slice/final/mbe_slice.def
+	mkdir -p $(BUILD)/pictures
+	$(call top_image,$(BUILD)/lovat_mbe/final/lovat_mbe.def,$(BUILD)/pictures/lovat_mbe_final.png,)
+	IMAGE_DEF=$(BUILD)/mbe_slice/final/mbe_slice.def IMAGE_FILE=$(BUILD)/pictures/mbe_slice_final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/slice_image.tcl > $(BUILD)/pictures/slice.log 2>&1
+	convert $(BUILD)/pictures/lovat_mbe_final.png -resize 480x -colors 64 runs/lovat_mbe_final.png
+	convert $(BUILD)/pictures/mbe_slice_final.png -resize 300x -colors 64 runs/mbe_slice_final.png

@@ -273,16 +273,16 @@ The top's share covers the bumps' M9 and M8, M7 down to the slices' M6 pins and 
      - Power
      - Limit
    * - full load, 45-degree streaks of 16 samples
-     - about 0.4 W an engine, about 3 W/mm2, half of it in the SRAMs
+     - 239 mW an engine at TT (135 mW of standard cells and 104 mW of SRAMs at their enabled share), 2.7 W/mm2
      -
    * - blur off, one source pixel a cycle
-     - 39.7% of the full-load standard-cell power
+     - 39.4% of the full-load standard-cell power (53 mW)
      - 45%
    * - idle, clock running, no layer, no SRAM enabled
-     - 1.3% of the full-load standard-cell power
+     - 1.0% of the full-load standard-cell power (1.4 mW)
      - 15%
 
-These figures are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256.
+These figures come from the project's power check on the final layout (run R18) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.86% on VDD and 2.10% on VSS, the top's and a slice's drops added (run R17, which the final layout repeats). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.29% in a slice against 0.4%.
 
 Hand-off views
 --------------
@@ -375,9 +375,6 @@ The slice is signed off and the engine is not. The items below are open at the e
    * - DRC of the engine
      - 66 markers, 14 of M4.S.2 and 52 of M4.W.3
      - All lie at the register files' M4 pin edges inside the slices, whose GDS holds each register file as an empty cell. The sign-off command draws a macro's pins only where the macro is placed in the level's own layout, and with the pins drawn into the slice's GDS it counts the kit's own 24 nm gap from each pin to its supply strap (run R12). The project's own check of the pin columns with the pins drawn (``make check-macro-pins``) stands in and passes.
-   * - power and drop checks of the engine
-     - drop 1.88% at sign-off against the top's share of 2.0%
-     - Both passed when run alone after a fault in the sign-off configuration was mended, but not yet within a whole sign-off run.
    * - power and drop figures
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
      - Estimates, because the kit's SRAM views are placeholders.
