@@ -373,7 +373,7 @@ The slice is signed off and the engine is not. The items below are open at the e
      - 640 ps at SS and 395 ps at FF, as assumed
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
    * - DRC of the engine
-     - 66 markers, 14 of M4.S.2 and 52 of M4.W.3
+     - 26 markers of M4.W.3 in the whole run R18
      - All lie at the register files' M4 pin edges inside the slices, whose GDS holds each register file as an empty cell. The sign-off command draws a macro's pins only where the macro is placed in the level's own layout, and with the pins drawn into the slice's GDS it counts the kit's own 24 nm gap from each pin to its supply strap (run R12). The project's own check of the pin columns with the pins drawn (``make check-macro-pins``) stands in and passes.
    * - power and drop figures
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)

@@ -196,3 +196,13 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 
      - drop 1.86% (VDD), 2.10% (VSS)
      - ``r17_ir_map.rst``, ``lovat_mbe_ir_vdd.png``, ``lovat_mbe_ir_vss.png``
+   * - R18
+     - both
+     - whole run from a clean checkout, GDS and sign-off
+     - +10.2 (slice), +21.6 (top); flat +6.7
+     - 0
+     - +8.8 (slice), +6.4 (top)
+     - 0
+     - slice 0, top 26 (M4.W.3, listed)
+     - slice die 14,824 um2, top die 89,278 um2
+     - ``r18_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
