@@ -182,7 +182,8 @@ $(HANDOFF)/mbe_slice.lef: $(BUILD)/mbe_slice/views/mbe_slice.lef | $(HANDOFF)
 $(HANDOFF)/mbe_slice_%.lib: $(BUILD)/mbe_slice/views/mbe_slice_%.lib | $(HANDOFF)
 	cp $< $@
 
-# the top's abstract, and a timing view of each corner written by a run of its own
+# the top's abstract, and a timing view of each corner written by a run of its own; the
+# slow and fast views also carry the published latency of the stream port registers
 TOP_ROUTED := $(call layout_results,lovat_mbe)
 $(HANDOFF)/lovat_mbe.lef: $(TOP_ROUTED)/6_final.odb flow/scripts/top_handoff.tcl | $(HANDOFF)/logs
 	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/scripts/top_handoff.tcl) > $(HANDOFF)/logs/lef.log 2>&1
@@ -191,10 +192,12 @@ $(HANDOFF)/logs/lovat_mbe_views.sdc: constraints/lovat_mbe.sdc | $(HANDOFF)/logs
 	sed '/set_driving_cell/d' $< > $@
 
 $(HANDOFF)/lovat_mbe_%.lib: $(TOP_ROUTED)/6_final.odb $(HANDOFF)/logs/lovat_mbe_views.sdc \
-  $(BUILD)/mbe_slice/views/mbe_slice_%.lib flow/scripts/top_timing_view.tcl flow/scripts/slice_corners.tcl
+  $(BUILD)/mbe_slice/views/mbe_slice_%.lib flow/scripts/top_timing_view.tcl flow/scripts/slice_corners.tcl \
+  scripts/liberty_latency.py
 	TIMING_CORNERS=$* SCRIPTS=flow/scripts SCAN_EN_FREE=1 VIEW_ODB=$< VIEW_SPEF=$(TOP_ROUTED)/6_final.spef \
 	  VIEW_SDC=$(HANDOFF)/logs/lovat_mbe_views.sdc VIEW_LIB=$@ VIEW_SLICE_LIB_DIR=$(BUILD)/mbe_slice/views \
 	  $(call layout_script,flow/scripts/top_timing_view.tcl) > $(HANDOFF)/logs/lib_$*.log 2>&1
+	$(if $(LATENCY_WINDOW_$*),python3 scripts/liberty_latency.py $@ $(firstword $(LATENCY_WINDOW_$*)))
 
 # the last netlist of the flow at each level proved equal to the RTL
 .PHONY: equiv-final-slice equiv-final-top

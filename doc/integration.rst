@@ -82,7 +82,7 @@ Stream clock latency
 
 The stream budgets hold only when the port registers on both sides of a stream take the clock at the same time. The transform unit and the compositor have their stream port registers at the chip's insertion limit of 0.640 ns at SS, and the engine's tree is shorter. The engine's tree is kept as built. The chip's clock distribution instead delays the engine's clock pins by the difference, so that the engine's stream port registers take the clock together with the neighbours'. ``axil_clk`` must be padded by the same amount as ``clk``, because their rising edges must stay aligned at the engine's ports.
 
-The stream port registers are the 133 flops and 28 register-level clock gates that capture a stream input or launch a stream output. The latency of each is taken from the ``clk`` pin to its clock pin, midway between the early and the late arrival with 5% OCV, on the routed layout timed flat over both levels. The engine publishes their mean, and the padding is the neighbours' latency less that figure.
+The stream port registers are the 133 flops and 28 register-level clock gates that capture a stream input or launch a stream output. The latency of each is taken from the ``clk`` pin to its clock pin, midway between the early and the late arrival with 5% OCV, on the routed layout timed flat over both levels. The engine publishes their mean, here and in its SS and FF Liberty views, and the padding is the neighbours' latency less that figure.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ Hand-off views
      - Abstract for the chip's floorplan and routing: outline, signal pins, supply pins and obstructions. Every occupied layer is blocked over the whole outline, which is M1 to M9 for the top and M1 to M6 for a slice.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing models of the ports for the chip's timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's views hold the slices' views of the same corner.
+     - Timing models of the ports for the chip's timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's views hold the slices' views of the same corner. The top's SS and FF views carry the published latency of the stream port registers in ps, as the cell attribute ``stream_port_latency`` (section Stream clock latency).
    * - netlist
      - ``LEVEL.v``
      - Verilog after routing, without fill, tap and decap cells, for gate-level simulation, scan patterns and LVS. It is the netlist that the equivalence check proves equal to the RTL. The top instantiates ``mbe_slice`` four times.
@@ -320,7 +320,7 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast view would take the slow clock-to-output delays and hide hold misses at the chip level. The constraints are read without their ``set_driving_cell`` lines, which the model would otherwise count into every arc from a clock port. ``scan_en`` is left free, so the views hold the shift paths too. The SRAM macros have a typical view only, which takes a derate of 10% at every corner. The top's model leaves out the two-cycle path from ``scan_en`` to the core clock, so it times ``scan_en`` against one cycle.
 
-The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the current views, at the smallest slew and load of each table, are given below in ps.
+The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the views of the whole run R18, at the smallest slew and load of each table, are given below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -333,16 +333,16 @@ The check fails unless every view is present, non-empty and names its level, eac
      - FF
    * - ``lovat_mbe``
      - 122
-     - 496.5 to 829.5
-     - 355.7 to 589.7
-     - 274.7 to 464.4
+     - 497.7 to 804.8
+     - 355.4 to 576.0
+     - 273.9 to 448.8
    * - ``mbe_slice``
      - 54
      - 381.5 to 561.0
      - 271.4 to 404.4
      - 211.0 to 315.5
 
-On every arc the FF delay is at most 0.60 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
+On every arc the FF delay is at most 0.61 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
 
 Programming
 -----------
