@@ -206,3 +206,13 @@ Each run that decided something has a record beside this table. Slack is at the 
      - slice 0, top 26 (M4.W.3, listed)
      - slice die 14,824 um2, top die 89,278 um2
      - ``r18_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
+   * - R19
+     - both
+     - release runs (``--release``)
+     - +10.2 (slice), +21.6 (top)
+     - 0
+     - +8.8 (slice), +6.4 (top)
+     - 0
+     - slice 0, top 26 (M4.W.3, listed)
+     - slice PASS, top FAIL on the listed DRC item
+     - ``r19_release.rst``
