@@ -6,7 +6,7 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.0 is built from commit 0a982e3; later commits add records and documents, the hand-off Liberty's published latency attribute, and take a pending row out. The slice `mbe_slice` is signed off, and passes the sign-off command's release run. The engine `lovat_mbe` is not signed off: its only open item is the sign-off command's DRC of the register files' pins inside the slices, a fault of the command that the project's own check stands in for, and its release run fails on that item (run R19).
+Release 1.0 is built from commit 0a982e3. Later commits add run records, documents and the layout pictures of that build, put the published stream port latency into the hand-off Liberty, and take out a pending row under which nothing failed. The slice `mbe_slice` is signed off, and passes the sign-off command's release run. The engine `lovat_mbe` is not signed off: its only open item is the sign-off command's DRC of the register files' pins inside the slices, a fault of the command that the project's own check stands in for, and its release run fails on that item (run R19).
 
 ## Targets and results
 
