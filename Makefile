@@ -59,7 +59,7 @@ SLICE_CONFIG := flow/mbe_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,slice_pre_floorplan.tcl common_dont_use.tcl \
   slice_outline.tcl slice_pins.tcl \
   slice_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl common_rc.tcl \
-  slice_macros.tcl slice_pdn.tcl slice_fastroute.tcl)
+  slice_macros.tcl slice_pdn.tcl slice_pdn_vias.tcl slice_fastroute.tcl)
 SLICE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb

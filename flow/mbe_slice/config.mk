@@ -42,6 +42,8 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export SLICE_CHANNEL_DENSITY = 0.60
 export PDN_TCL = $(SCRIPTS)/slice_pdn.tcl
+# the grid's M4 enclosures on the register files' straps, trimmed to stand alone
+export POST_PDN_TCL = $(SCRIPTS)/slice_pdn_vias.tcl
 
 # placement
 # the floorplan leaves the free rows about 47% full; a fifth of the rest on top gives
