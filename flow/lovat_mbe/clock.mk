@@ -7,3 +7,7 @@ export TOP_SDC = $(PROJECT_DIR)/constraints/lovat_mbe.sdc
 # after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Flat timing counts the slices' registers into the mean arrival that the port budgets
+# start from, which comes later than the top's own: on the stream ports' paths into
+# the top's clock gates it read 19 ps under the top alone
+export SETUP_SLACK_MARGIN = 20

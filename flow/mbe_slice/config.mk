@@ -65,6 +65,9 @@ export SLICE_SDC = $(PROJECT_DIR)/constraints/mbe_slice.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # the top's flat timing reads hold inside a block a few ps worse than the block alone
 export HOLD_SLACK_MARGIN = 10
+# the slice's register paths limit the engine's flat setup slack, and a repair that
+# stops at zero left them at +1.9 ps there
+export SETUP_SLACK_MARGIN = 10
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
