@@ -79,4 +79,9 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay -min 0 {*}$core_outside [get_ports scan_en]
   set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks core_clk]
   set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks core_clk]
+  # The shift mode times every output against scan_clk's mean arrival over all
+  # registers, which comes later than the register clock's, whose tree is shorter.
+  # The core clock's mean arrival stands for scan_clk's here, so that the register
+  # interface's outputs get their hold repaired against it too.
+  set_output_delay -min 0 -add_delay {*}$core_outside $axil_outputs
 }
