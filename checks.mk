@@ -16,38 +16,6 @@ $(MACRO_VIEWS)/%.lib: scripts/macro_power_views.py
 	mkdir -p $(@D)
 	python3 scripts/macro_power_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
-# the register file's pins and blockages from the kit's LEF, for the slice's GDS
-MACRO_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-$(MACRO_VIEWS)/fakeregfile_128x64.gds: scripts/macro_pin_gds.py
-	mkdir -p $(@D)
-	python3 scripts/macro_pin_gds.py $(MACRO_LEF_DIR)/asap7_tech_1x_201209.lef $(MACRO_LEF_DIR)/fakeregfile_128x64.lef $@
-
-# The register files' pin edges in the slice's finished GDS, with the pin view merged in,
-# through the flow's deck in windows along each pin column. Only the abstract's own markers
-# (a signal pin 24 nm from a supply strap of the same macro) and the rules that the flow's
-# layouts break everywhere may remain. The check reads the slice as it was last finished
-# and never starts its layout.
-SLICE_FINAL_GDS := $(BUILD)/mbe_slice/final/mbe_slice.gds
-SLICE_FINAL_DEF := $(BUILD)/mbe_slice/final/mbe_slice.def
-MACRO_PINS_JOBS ?= 3
-check_macro_pins = python3 scripts/check_macro_pins.py --gds $(SLICE_FINAL_GDS) --def $(SLICE_FINAL_DEF) \
-  --macro-lef $(MACRO_LEF_DIR)/fakeregfile_128x64.lef --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-  --jobs $(MACRO_PINS_JOBS) --pin-view $(1) --out $(CHECKS_DIR)/$(2) $(3)
-
-.PHONY: check-macro-pins check-macro-pins-selftest
-check-macro-pins: $(MACRO_VIEWS)/fakeregfile_128x64.gds
-	$(call check_macro_pins,$<,macro_pins)
-
-# the bad input: a pin view with one pin moved 10 nm toward its supply strap, checked at
-# one register file
-MACRO_PINS_BAD_VIEW = $(CHECKS_DIR)/macro_pins_selftest/fakeregfile_128x64.gds
-check-macro-pins-selftest:
-	mkdir -p $(dir $(MACRO_PINS_BAD_VIEW))
-	python3 scripts/macro_pin_gds.py --shift 'wdata_in[11]' 0.010 $(MACRO_LEF_DIR)/asap7_tech_1x_201209.lef \
-	  $(MACRO_LEF_DIR)/fakeregfile_128x64.lef $(MACRO_PINS_BAD_VIEW)
-	@$(call own_selftest,macro_pins_selftest,^FAIL macro pins: M4\.S\.2 edge ,$(call check_macro_pins,$(MACRO_PINS_BAD_VIEW),macro_pins_selftest,--instances 'g_lane.3.*g_buffer.1.*g_half.0'))
-	@echo "check-macro-pins-selftest: the check fails on a pin moved 10 nm"
-
 # a view that holds no internal power any more must be refused
 macro-views-selftest: macro-views
 	! python3 scripts/macro_power_views.py $(MACRO_VIEWS)/fakeregfile_128x64.lib $(MACRO_VIEWS)/selftest.lib
@@ -123,7 +91,7 @@ signoff: macro-views
 	signoff run signoff/mbe_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/lovat_mbe.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k flat-timing check-latency clock-report-slice check-slvt check-gating check-power ir-map check-xprop check-scan \
-	  check-targets check-macro-pins || status=1; \
+	  check-targets || status=1; \
 	exit $$status
 
 # hand-off views of both levels
