@@ -175,11 +175,12 @@ clock-report-slice: $(foreach level,$(CLOCK_LEVELS),$(call layout_results,$(leve
 	    echo "clock report $(level) $(mode) $(corner): FAIL, exit $$code (see $$log)"; status=1; fi;))) \
 	exit $$status
 
-# the report must fail on a slew limit that no tree can meet
+# the report must fail on a slew limit that no tree can meet, with slew among its reasons
+# (the slice's tree also misses its insertion share, which the report names first)
 clock-report-slice-selftest: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_clock_report.tcl
 	mkdir -p $(SLICE)/clock
 	! CLOCK_SLEW_LIMIT=1 $(call clock_report,mbe_slice,func,slow,$(SLICE)/clock/selftest.log)
-	grep -q '^clock report mbe_slice func slow: FAIL (slew)$$' $(SLICE)/clock/selftest.log
+	grep -Eq '^clock report mbe_slice func slow: FAIL \((.*, )?slew\)$$' $(SLICE)/clock/selftest.log
 	@echo "clock report: fails on a slew limit of 1 ps"
 
 $(SLICE)/mbe_slice_placed.png: $(SLICE_VIEWS)/mbe_slice_placed.def flow/scripts/slice_image.tcl
