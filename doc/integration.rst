@@ -95,17 +95,17 @@ The stream port registers are the 133 flops and 28 register-level clock gates th
      - Neighbours' latency
      - Padding
    * - SS
-     - 353 ps
-     - 317.7 ps
-     - 369.5 ps
+     - 372 ps
+     - 332.8 ps
+     - 393.8 ps
      - 640 ps
-     - 287 ps
+     - 268 ps
    * - FF
-     - 218 ps
-     - 192.5 ps
-     - 232.1 ps
-     - 395 ps
-     - 177 ps
+     - 229 ps
+     - 198.8 ps
+     - 247.0 ps
+     - 394 ps
+     - 165 ps
 
 The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS, because their trees and the padding are built from the same kit's clock buffers as the engine's tree. The chip team must confirm both figures for the neighbours.
 
@@ -124,36 +124,36 @@ A register that takes the clock later than the neighbours by some offset loses t
      - Register
    * - input setup
      - SS
-     - 53.3
-     - ``u_axis_in.write_slot``
+     - 47.3
+     - ``u_axis_in.count[1]``
    * - input setup
      - FF
-     - 197.2
-     - ``u_axis_in.write_slot``
+     - 183.3
+     - ``u_axis_in.count[1]``
    * - input hold
      - SS
-     - 85.3
-     - ``u_axis_in.entry[0][6]``
+     - 111.1
+     - ``u_axis_in.entry[0][11]``
    * - input hold
      - FF
-     - 46.1
-     - ``u_axis_in.entry[0][9]``
+     - 52.0
+     - ``u_merge.m_axis_tvalid``
    * - output setup
      - SS
-     - 83.1
-     - ``u_merge.m_axis_tdata[14]``
+     - 141.9
+     - ``u_axis_in.s_axis_tready``
    * - output setup
      - FF
-     - 224.2
+     - 236.0
      - ``u_axis_in.s_axis_tready``
    * - output hold
      - SS
-     - 141.0
-     - ``u_merge.m_axis_tdata[5]``
+     - 111.9
+     - ``u_merge.m_axis_tdata[2]``
    * - output hold
      - FF
-     - 64.1
-     - ``u_merge.m_axis_tdata[5]``
+     - 45.7
+     - ``u_merge.m_axis_tdata[2]``
 
 A stream port register may take the clock before the neighbours by the smaller of the input setup and output hold slacks, and after them by the smaller of the input hold and output setup slacks, each rounded down to a whole ps. The window follows from these allowances around the neighbours' latency, or around the published latency when it is read from the ``clk`` pin. The chip's padding holds as long as the neighbours' latency less the padding lies between the latest register's latency less the allowance after and the earliest register's latency plus the allowance before.
 
@@ -168,19 +168,19 @@ A stream port register may take the clock before the neighbours by the smaller o
      - Window from ``clk``
      - Neighbours' latency less padding
    * - SS
-     - 53 ps
-     - 83 ps
-     - 587 to 723 ps
-     - 300 to 436 ps
-     - 287 to 370 ps
+     - 47 ps
+     - 111 ps
+     - 593 to 751 ps
+     - 325 to 483 ps
+     - 283 to 380 ps
    * - FF
-     - 64 ps
-     - 46 ps
-     - 331 to 441 ps
-     - 154 to 264 ps
-     - 187 to 256 ps
+     - 45 ps
+     - 51 ps
+     - 349 to 445 ps
+     - 184 to 280 ps
+     - 196 to 244 ps
 
-Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check on the final layout.
+Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R21 the figures above, which were set again from the layout of run R20.
 
 Pins
 ----
@@ -276,13 +276,13 @@ The top's share covers the bumps' M9 and M8, M7 down to the slices' M6 pins and 
      - 239 mW an engine at TT (135 mW of standard cells and 104 mW of SRAMs at their enabled share), 2.7 W/mm2
      -
    * - blur off, one source pixel a cycle
-     - 39.4% of the full-load standard-cell power (53 mW)
+     - 39.6% of the full-load standard-cell power (53 mW)
      - 45%
    * - idle, clock running, no layer, no SRAM enabled
-     - 1.0% of the full-load standard-cell power (1.4 mW)
+     - 1.5% of the full-load standard-cell power (2.0 mW)
      - 15%
 
-These figures come from the project's power check on the final layout (run R18) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.86% on VDD and 2.10% on VSS, the top's and a slice's drops added (run R17, which the final layout repeats). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.29% in a slice against 0.4%.
+These figures come from the project's power check on the final layout (run R21) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.83% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R21). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.30% in a slice against 0.4% (runs R21 and R22).
 
 Hand-off views
 --------------
@@ -360,7 +360,7 @@ For a new field, software rewrites only the pending registers that change, since
 Open items
 ----------
 
-The slice is signed off and the engine is not. The items below are open at the engine level.
+Both levels are signed off (run R21). The items below remain open.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +370,11 @@ The slice is signed off and the engine is not. The items below are open at the e
      - Figure
      - State
    * - clock latency of the neighbours' stream port registers
-     - 640 ps at SS and 395 ps at FF, as assumed
+     - 640 ps at SS and 394 ps at FF, as assumed
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
-   * - DRC of the engine
-     - 26 markers of M4.W.3 in the whole run R18
-     - All lie at the register files' M4 pin edges inside the slices, whose GDS holds each register file as an empty cell. The sign-off command draws a macro's pins only where the macro is placed in the level's own layout, and with the pins drawn into the slice's GDS it counts the kit's own 24 nm gap from each pin to its supply strap (run R12). The project's own check of the pin columns with the pins drawn (``make check-macro-pins``) stands in and passes.
+   * - the slice's share of the insertion delay
+     - 310.4 ps at SS against the project's own 300 ps
+     - The share is the project's split of the engine's 640 ps, which holds flat at 442.9 ps. The padding and the latency window are taken from the routed layout and are not affected (run R20).
    * - power and drop figures
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
      - Estimates, because the kit's SRAM views are placeholders.

@@ -444,6 +444,8 @@ The kit's Liberty for the macros carries placeholder internal power on its clock
 
 The static IR limit is 3% per rail at 1.25 times full-load power. Static drop scales with current, so the limit is 2.4% at the full-load workload. The drops of the two levels add along the path from the bumps to a cell, and the budget is shared as 2.0% for the top (bumps, M9 and M8, M7 to the slices' M6 pins, and the top's cells) and 0.4% within a slice (M6 pins down to the rails and to the macros' M4 supply stripes). The top takes the larger share because it carries the whole engine's current from bumps 50 um apart, while inside a slice the M6 pins cover the slice and the path down to any rail is short. A macro column draws about 11 W/mm2 over its area, and the slice's share is spent mostly on feeding the columns from M5 and M6. The grid (strap widths on M7 to M9, feed points across each bump's pad) is designed and proven by a grid run at about 3 W/mm2 at each level before the first full pass, and sign-off checks the drop on the routed design.
 
+Inside a slice, M5 straps 0.504 um wide cross every register file and land V4 arrays on its M4 supply stripes. The engine's GDS holds each register file as an empty cell inside the slice, so the slice's own metal must be legal without the macro's shapes: the arrays' M4 enclosures are 72 nm high inside the 96 nm stripes, and keep 40 nm from the macro's signal pins, which end 24 nm before a stripe (run R20).
+
 Budgets
 -------
 

@@ -216,3 +216,33 @@ Each run that decided something has a record beside this table. Slack is at the 
      - slice 0, top 26 (M4.W.3, listed)
      - slice PASS, top FAIL on the listed DRC item
      - ``r19_release.rst``
+   * - R20
+     - both
+     - grid vias on the register files, trial builds, engine DRC
+     - +21.3 (slice); flat +16.8
+     - 0
+     - +9.7 (slice); flat +6.8
+     - 0
+     - slice 0, top 0 (``--only drc``)
+     - 5,270 enclosures trimmed, 210 cut back
+     - ``r20_register_file_vias.rst``
+   * - R21
+     - both
+     - whole run from a clean checkout, GDS and sign-off
+     - +21.3 (slice), +29.6 (top); flat +16.8
+     - 0
+     - +9.7 (slice), +7.5 (top)
+     - 0
+     - slice 0, top 0
+     - SIGNOFF PASS at both levels
+     - ``r21_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
+   * - R22
+     - both
+     - release runs (``--release``)
+     - +21.3 (slice), +29.6 (top)
+     - 0
+     - +9.7 (slice), +7.5 (top)
+     - 0
+     - slice 0, top 0
+     - release 1.1: SIGNOFF PASS at both levels
+     - ``r22_release.rst``

@@ -53,7 +53,7 @@ Figures set again from the last build
 -------------------------------------
 
 - Stream port latency. The rebuilt top takes its stream port registers later (332.8 to 393.8 ps at SS, 198.8 to 247.0 ps at FF), and the input setup path into ``u_axis_in.count[1]`` has 47.3 ps at zero offset, so ``make check-latency`` failed the window of R13. As the integration notes describe, the published latency is the mean over the registers and each allowance the port paths' slack at zero offset rounded down: 372 ps with 47 ps before and 111 ps after at SS, and 229 ps with 45 ps before and 51 ps after at FF (commit 2451e7c). The neighbours' latency at FF becomes 394 ps (640 ps times 229/372). The check then passed at both corners, with at least +7.7 ps at the window's edges.
-- Recorded figures. The engine's cell area rose 3.7%, past the 2% of the command's ``record`` check, so the figures of both levels were renewed from runs of the same layouts with ``--only`` and ``--record`` (commit 82ebbf7). A first whole run, at commit 8317c69, was stopped after the slice had passed (SIGNOFF PASS, record included) for that reason.
+- Recorded figures. The engine's cell area rose 3.7%, past the 2% of the command's ``record`` check, so the figures of both levels were renewed from runs of the same layouts with ``--only`` and ``--record`` (commit 82ebbf7). A first whole run, at commit 8317c69, was stopped after the slice had passed (SIGNOFF PASS, record included) for that reason, and a second, at commit 82ebbf7, was stopped in its first minutes once the latency check had failed on the trial build.
 
 The slice's insertion share
 ---------------------------

@@ -6,43 +6,44 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.0 is built from commit 0a982e3. Later commits add run records, documents and the layout pictures of that build, put the published stream port latency into the hand-off Liberty, and take out a pending row under which nothing failed. The slice `mbe_slice` is signed off, and passes the sign-off command's release run. The engine `lovat_mbe` is not signed off: its only open item is the sign-off command's DRC of the register files' pins inside the slices, a fault of the command that the project's own check stands in for, and its release run fails on that item (run R19).
+Release 1.1 is built from commit 2451e7c, and both levels are signed off: `make signoff` from a clean checkout gives SIGNOFF PASS for the slice `mbe_slice` and for the engine `lovat_mbe` (run R21), and so do the sign-off command's release runs of both levels (run R22). `signoff/pending` is empty. One of the project's own checks fails: the slice's clock tree takes 310.4 ps at SS against the 300 ps that the project gave the slice out of the engine's 640 ps (see Status). Later commits add run records, documents and the layout pictures of that build, and a selftest fix for CI (commit 2aae244). Release 1.0, from commit 0a982e3, left the engine open on its DRC (run R19).
 
 ## Targets and results
 
-Figures come from the whole run R18 (`make signoff` from a clean checkout of commit 0a982e3) and the runs named in the last column, whose records are in `runs/`. Power and IR figures rest on the fake SRAM views and are estimates.
+Figures come from the whole run R21 (`make signoff` from a clean checkout of commit 2451e7c) and the runs named in the last column, whose records are in `runs/`. Power and IR figures rest on the fake SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +10.2 ps, top +21.6 ps (sign-off); flat +6.7 ps | R18 |
-| Hold at SS and FF, both modes | slack >= 0 | slice +8.8 ps, top +6.4 ps (sign-off); flat +8.7 ps at FF in both modes | R18 |
-| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R18 |
+| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +21.3 ps, top +29.6 ps (sign-off); flat +16.8 ps | R21 |
+| Hold at SS and FF, both modes | slack >= 0 | slice +9.7 ps, top +7.5 ps (sign-off); flat +6.8 ps at FF in both modes | R21 |
+| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R21 |
 | 1:1 layer (stated, not a limit) | | 0.986 source pixels a cycle | bench `layer11` |
-| Insertion to every core-clock flop and SRAM | <= 0.640 ns | 0.418 ns at SS | R18, `make flat-timing` |
-| Skew across the engine / within a slice | <= 0.120 / 0.060 ns | 0.049 / 0.021 ns at SS | R18, `make flat-timing` |
-| Stream port registers against the neighbours' latency | within the published window | 317.7 to 369.5 ps in 300 to 436 ps (SS), 192.5 to 232.1 ps in 154 to 264 ps (FF) | R13, R18 |
-| Clock path slew in the slice | <= 60 ps | 48.4 ps at SS, both modes | R15, R18 |
-| SLVT share | <= 32% of cells | 0% | R18 |
-| Flops behind clock gates | >= 90% | 99.8% | R18 |
-| Idle standard-cell power | <= 15% of full load | 1.0% (estimate) | R18 |
-| Blur off at one pixel a cycle | <= 45% of full load | 39.4% (estimate) | R18 |
-| SRAM enabled in an idle cycle | none | none in 2,000 idle cycles | bench `idle`, R16 |
-| Static IR drop at the workload's power | top 2.0%, slice 0.4% | top 1.88%, slice 0.29% (estimates) | R18 |
-| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.86%, VSS 2.10% (estimates) | R17 |
-| DRC | no class beyond a stock block's | slice clean; top open on the register files' pins (a fault of the command), own check clean | R12, R18 |
-| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels | R18 |
-| Slice utilization | 63% | 63.0% at the floorplan, 67.3% placed | R10, `make check-targets` |
+| Insertion to every core-clock flop and SRAM | <= 0.640 ns | 0.443 ns at SS | R21, `make flat-timing` |
+| Skew across the engine / within a slice | <= 0.120 / 0.060 ns | 0.065 / 0.036 ns at SS | R21, `make flat-timing` |
+| Slice's share of the insertion (the project's own budget) | <= 300 ps | 310.4 ps at SS: missed | R20, R21, `make clock-report-slice` |
+| Stream port registers against the neighbours' latency | within the published window | 332.8 to 393.8 ps in 325 to 483 ps (SS), 198.8 to 247.0 ps in 184 to 280 ps (FF) | R20, R21 |
+| Clock path slew in the slice | <= 60 ps | 53.5 ps at SS, both modes | R21 |
+| SLVT share | <= 32% of cells | 0% | R21 |
+| Flops behind clock gates | >= 90% | 99.8% | R21 |
+| Idle standard-cell power | <= 15% of full load | 1.5% (estimate) | R21 |
+| Blur off at one pixel a cycle | <= 45% of full load | 39.6% (estimate) | R21 |
+| SRAM enabled in an idle cycle | none | none in 2,000 idle cycles | bench `idle`, R21 |
+| Static IR drop at the workload's power | top 2.0%, slice 0.4% | top 1.88%, slice 0.30% (estimates) | R21, R22 |
+| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.83%, VSS 2.09% (estimates) | R21 |
+| DRC | no class beyond a stock block's | clean at both levels | R20, R21 |
+| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels | R21 |
+| Slice utilization | 63% | 63.0% at the floorplan, 67.6% placed | R10, `make check-targets` |
 | Channels between slices | <= 12 um | 11.86 um | `make check-targets` |
-| Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of up to 2,479, each shifted | R18, `make check-scan` |
-| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells, 142,999 over all levels | R01, R18 |
+| Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of up to 2,479, each shifted | R21, `make check-scan` |
+| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells, 142,999 over all levels | R01, R21 |
 
 ## Status
 
 The RTL is frozen (run R10), with one change since, the engine clock gate's enable under a core reset, which a reset test found (run R14). The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both levels are built from this repository to GDS at full size, and CI (`make ci`) runs both flows through detailed routing and GDS.
 
-Closed: the slice `mbe_slice` passes the sign-off command's whole run (SIGNOFF PASS, run R18, excerpt in `runs/signoff_mbe_slice.txt`). The engine passes every check of its whole run but DRC, among them setup and hold in both modes, power and IR, LVS, equivalence, gate-level simulation, mutants and the levels check. The project's own checks pass on the routed layouts: flat timing of both modes at SS and FF with insertion and skew, the stream port latency window, clock path slew, SLVT share, clock gating share, idle and blur-off power, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, the register files' pin columns, and the equivalence of both routed netlists with the RTL.
+Closed: both levels pass the sign-off command's whole run (SIGNOFF PASS, run R21, excerpts in `runs/signoff_mbe_slice.txt` and `runs/signoff_lovat_mbe.txt`) and its release run (run R22). The engine's DRC, open until release 1.0, was a fault of the slice's layout, not of the command: the grid's vias on the register files' supply straps had M4 enclosures that were legal only together with the register file's own straps, which the engine's view of the slice does not hold. They are now legal on their own (run R20). The project's own checks pass on the routed layouts: flat timing of both modes at SS and FF with insertion and skew, the stream port latency window, clock path slew, SLVT share, clock gating share, idle and blur-off power, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the equivalence of both routed netlists with the RTL.
 
-Open: the engine `lovat_mbe` is not signed off. The sign-off command draws a macro's pins only where the macro is placed in the level's own layout, so at the engine's level the register files inside the slices stay empty cells, and the slices' wires that end on their pins read as M4 width markers (26 of M4.W.3 in run R18). Drawing the pins into the slice's GDS from the kit's LEF makes the command count the LEF's own 24 nm gap from each pin to its supply strap as M4.S.2, at both levels (run R12). The rule stands in `signoff/pending` as a fault of the command, and `make check-macro-pins`, which runs the flow's deck along every register file's pin column with the pins drawn, stands in for it and passes. The neighbours' clock latency at FF (395 ps) is an assumption that the chip team must confirm. The remaining surviving mutants are shown to change nothing at the ports or to cost only power (run R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates.
+Open: the slice's own clock report fails the project's share of 300 ps of insertion for the slice, at 310.4 ps at SS; the engine's limit of 640 ps holds flat at 442.9 ps. One attempt, a bound on the tree's skew, moved the whole tree later (run R20). The neighbours' clock latency at FF (394 ps) is an assumption that the chip team must confirm. The remaining surviving mutants are shown to change nothing at the ports or to cost only power (run R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates.
 
 ## Building and testing
 
