@@ -42,7 +42,7 @@ lint_rtl = $(GATESYN) lint --rules chip --top lovat_mbe --top mbe_slice \
 # equivalence of a synthesized netlist with the RTL; eqcheck refuses paths through links
 # and inputs in its own folder, so it runs in the real folder with its inputs in in/
 # $(call equivalence,DESIGN)
-EQCHECK_LIBS = $(foreach vt,RVT LVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+EQCHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 equiv_dir = $(realpath $(BUILD))/$(1)/equiv
