@@ -87,8 +87,14 @@ final-slice: $(SLICE_FINAL)/mbe_slice.gds $(SLICE_FINAL)/mbe_slice.def
 
 # the DC clock gates need about 80 ps of setup at SS against 45 for the plain ones,
 # which the slice gate's enable, clocked at the root of the tree, cannot spare
-SLICE_DONT_USE := $(LAYOUT_DONT_USE) ICG*DC_ASAP7*
+# In the slice, SLVT is kept to the clock tree: its clock gates, and its buffers, which
+# only the tree builder may take (the clock tree step lifts the bar on them until the
+# tree is built)
+SLICE_SLVT_CELLS := A BUF C D F H INV M N O S T X
+SLICE_DONT_USE := $(LAYOUT_DONT_USE) ICG*DC_ASAP7* ICG*_L $(addsuffix *_ASAP7_75t_SL,$(SLICE_SLVT_CELLS))
+SLICE_CTS_DONT_USE := $(filter-out BUF*_ASAP7_75t_SL,$(SLICE_DONT_USE))
 $(SLICE_RESULTS)/%: LAYOUT_DONT_USE = $(SLICE_DONT_USE)
+$(SLICE_RESULTS)/4_cts.odb: LAYOUT_DONT_USE = $(SLICE_CTS_DONT_USE)
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_SCRIPTS)
 	$(call layout,mbe_slice,do-cts)
@@ -176,7 +182,7 @@ clock-report-slice: $(foreach level,$(CLOCK_LEVELS),$(call layout_results,$(leve
 	exit $$status
 
 # the report must fail on a slew limit that no tree can meet, with slew among its reasons
-# (the slice's tree also misses its insertion share, which the report names first)
+# (other reasons may come first)
 clock-report-slice-selftest: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_clock_report.tcl
 	mkdir -p $(SLICE)/clock
 	! CLOCK_SLEW_LIMIT=1 $(call clock_report,mbe_slice,func,slow,$(SLICE)/clock/selftest.log)

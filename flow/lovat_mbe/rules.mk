@@ -13,6 +13,7 @@ TOP_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_LEF)/fakeram7_256x256.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
 include flow/grid/settings.mk

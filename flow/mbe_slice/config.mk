@@ -9,10 +9,18 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# SLVT for the clock tree alone, its buffers and clock gates (see clock tree); the
+# logic may not take it (SLICE_DONT_USE)
+SLVT_LIBS = $(foreach group,AO_SLVT_$(1)_nldm_211120.lib.gz INVBUF_SLVT_$(1)_nldm_220122.lib.gz \
+  OA_SLVT_$(1)_nldm_211120.lib.gz SIMPLE_SLVT_$(1)_nldm_211120.lib.gz SEQ_SLVT_$(1)_nldm_220123.lib, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# the filler placer fills beside SLVT cells with SLVT fillers alone; the platform adds the LVT ones
+export FILL_CELLS = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_LIBS,SS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_LIBS,FF) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # netlist and constraints
@@ -56,8 +64,12 @@ export SCAN_CHAIN_LIMIT = 2500
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree
-# LVT buffers, since an RVT tree comes to the insertion limit
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# SLVT buffers and clock gates: in LVT the path to a lane register (three gates and six
+# buffers) took up to 310 ps at SS, over the slice's 300 ps share of the insertion
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_GATE_VT = SL
+# barred again once the tree stands, so that repair buffers no data path in SLVT
+export CLOCK_TREE_ONLY_CELLS = BUF*_ASAP7_75t_SL
 export POST_CTS_TCL = $(SCRIPTS)/slice_post_cts.tcl
 export SLICE_SDC = $(PROJECT_DIR)/constraints/mbe_slice.sdc
 # the port delays follow the built tree, so timing is repaired in POST_CTS_TCL

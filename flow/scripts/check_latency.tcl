@@ -4,7 +4,7 @@
 set corner $::env(LATENCY_CORNER)
 set code [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_${date}.lib.gz
   }

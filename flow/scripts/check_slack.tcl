@@ -3,7 +3,7 @@ set stage $::env(SLACK_STAGE)
 
 # libraries of the slow corner, then the macros
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }

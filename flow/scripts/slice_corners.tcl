@@ -7,7 +7,7 @@ set corners $::env(TIMING_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
   set code [dict get $corner_codes $corner]
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_${date}.lib.gz
     }

@@ -26,6 +26,8 @@ report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
 # timing repair and legalization
+# the buffers kept for the tree are barred from repair
+set_dont_use $::env(CLOCK_TREE_ONLY_CELLS)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
