@@ -95,17 +95,17 @@ The stream port registers are the 133 flops and 28 register-level clock gates th
      - Neighbours' latency
      - Padding
    * - SS
-     - 372 ps
-     - 332.8 ps
-     - 393.8 ps
+     - 366 ps
+     - 338.9 ps
+     - 380.1 ps
      - 640 ps
-     - 268 ps
+     - 274 ps
    * - FF
-     - 229 ps
-     - 198.8 ps
-     - 247.0 ps
-     - 394 ps
-     - 165 ps
+     - 224 ps
+     - 204.1 ps
+     - 235.6 ps
+     - 392 ps
+     - 168 ps
 
 The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS, because their trees and the padding are built from the same kit's clock buffers as the engine's tree. The chip team must confirm both figures for the neighbours.
 
@@ -124,36 +124,36 @@ A register that takes the clock later than the neighbours by some offset loses t
      - Register
    * - input setup
      - SS
-     - 47.3
-     - ``u_axis_in.count[1]``
+     - 75.8
+     - ``u_axis_in.write_slot``
    * - input setup
      - FF
-     - 183.3
-     - ``u_axis_in.count[1]``
+     - 195.9
+     - ``u_axis_in.write_slot``
    * - input hold
      - SS
-     - 111.1
-     - ``u_axis_in.entry[0][11]``
+     - 87.5
+     - ``u_axis_in.entry[1][37]``
    * - input hold
-     - FF
-     - 52.0
-     - ``u_merge.m_axis_tvalid``
-   * - output setup
-     - SS
-     - 141.9
-     - ``u_axis_in.s_axis_tready``
-   * - output setup
-     - FF
-     - 236.0
-     - ``u_axis_in.s_axis_tready``
-   * - output hold
-     - SS
-     - 111.9
-     - ``u_merge.m_axis_tdata[2]``
-   * - output hold
      - FF
      - 45.7
-     - ``u_merge.m_axis_tdata[2]``
+     - ``u_merge.m_axis_tdata[27]``
+   * - output setup
+     - SS
+     - 92.9
+     - ``u_axis_in.s_axis_tready``
+   * - output setup
+     - FF
+     - 211.3
+     - ``u_axis_in.s_axis_tready``
+   * - output hold
+     - SS
+     - 109.1
+     - ``u_merge.m_axis_tdata[17]``
+   * - output hold
+     - FF
+     - 45.0
+     - ``u_merge.m_axis_tdata[17]``
 
 A stream port register may take the clock before the neighbours by the smaller of the input setup and output hold slacks, and after them by the smaller of the input hold and output setup slacks, each rounded down to a whole ps. The window follows from these allowances around the neighbours' latency, or around the published latency when it is read from the ``clk`` pin. The chip's padding holds as long as the neighbours' latency less the padding lies between the latest register's latency less the allowance after and the earliest register's latency plus the allowance before.
 
@@ -168,19 +168,19 @@ A stream port register may take the clock before the neighbours by the smaller o
      - Window from ``clk``
      - Neighbours' latency less padding
    * - SS
-     - 47 ps
-     - 111 ps
-     - 593 to 751 ps
-     - 325 to 483 ps
-     - 283 to 380 ps
+     - 75 ps
+     - 87 ps
+     - 565 to 727 ps
+     - 291 to 453 ps
+     - 293 to 414 ps
    * - FF
      - 45 ps
-     - 51 ps
-     - 349 to 445 ps
-     - 184 to 280 ps
-     - 196 to 244 ps
+     - 45 ps
+     - 347 to 437 ps
+     - 179 to 269 ps
+     - 191 to 249 ps
 
-Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R21 the figures above, which were set again from the layout of run R20.
+Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R24 the figures above, which were set again from the layout of run R23.
 
 Pins
 ----
@@ -370,7 +370,7 @@ Both levels are signed off (run R21). The items below remain open.
      - Figure
      - State
    * - clock latency of the neighbours' stream port registers
-     - 640 ps at SS and 394 ps at FF, as assumed
+     - 640 ps at SS and 392 ps at FF, as assumed
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
    * - the slice's share of the insertion delay
      - 310.4 ps at SS against the project's own 300 ps
