@@ -276,13 +276,13 @@ The top's share covers the bumps' M9 and M8, M7 down to the slices' M6 pins and 
      - 239 mW an engine at TT (135 mW of standard cells and 104 mW of SRAMs at their enabled share), 2.7 W/mm2
      -
    * - blur off, one source pixel a cycle
-     - 39.6% of the full-load standard-cell power (53 mW)
+     - 39.5% of the full-load standard-cell power (53 mW)
      - 45%
    * - idle, clock running, no layer, no SRAM enabled
-     - 1.5% of the full-load standard-cell power (2.0 mW)
+     - 1.1% of the full-load standard-cell power (1.5 mW)
      - 15%
 
-These figures come from the project's power check on the final layout (run R21) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.83% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R21). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.30% in a slice against 0.4% (runs R21 and R22).
+These figures come from the project's power check on the final layout (run R24) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.87% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R24). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.28% in a slice against 0.4% (run R24).
 
 Hand-off views
 --------------
@@ -360,7 +360,7 @@ For a new field, software rewrites only the pending registers that change, since
 Open items
 ----------
 
-Both levels are signed off (run R21). The items below remain open.
+Both levels are signed off (run R24). The items below remain open.
 
 .. list-table::
    :header-rows: 1
@@ -372,9 +372,6 @@ Both levels are signed off (run R21). The items below remain open.
    * - clock latency of the neighbours' stream port registers
      - 640 ps at SS and 392 ps at FF, as assumed
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
-   * - the slice's share of the insertion delay
-     - 310.4 ps at SS against the project's own 300 ps
-     - The share is the project's split of the engine's 640 ps, which holds flat at 442.9 ps. The padding and the latency window are taken from the routed layout and are not affected (run R20).
    * - power and drop figures
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
      - Estimates, because the kit's SRAM views are placeholders.

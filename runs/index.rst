@@ -246,3 +246,23 @@ Each run that decided something has a record beside this table. Slack is at the 
      - slice 0, top 0
      - release 1.1: SIGNOFF PASS at both levels
      - ``r22_release.rst``
+   * - R23
+     - both
+     - the slice's clock tree in SLVT, trial builds
+     - +27.8 (slice); flat +18.4
+     - 0
+     - +5.4 (slice); flat +8.8
+     - 0
+     - 
+     - slice insertion 224.0 to 251.8 ps at SS
+     - ``r23_slice_tree_slvt.rst``
+   * - R24
+     - both
+     - whole run from a clean checkout, GDS and sign-off
+     - +27.8 (slice), +33.3 (top); flat +18.4
+     - 0
+     - +5.4 (slice), +9.2 (top)
+     - 0
+     - slice 0, top 0
+     - SIGNOFF PASS at both levels, every own check passed
+     - ``r24_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
