@@ -364,7 +364,7 @@ Clock tree
 
 Insertion delay is at most 0.640 ns from the clock port to every core-clock flop and SRAM clock pin. The stream ports cross to the transform unit and the compositor without retiming, and those blocks place their stream port registers at that limit at SS. The engine's tree is not lengthened to match them. The chip's clock distribution delays both of the engine's clock pins by the neighbours' latency less the latency that the engine publishes for its stream port registers at SS and FF. Those registers must then lie within a window around the neighbours' latency, which the slack of the stream port paths bounds. Lovat-MBE integration notes, section Stream clock latency, derives the window and gives its figures, and the project's latency check holds the routed layout to it. Padding outside the engine keeps the tree as built and signed off, and leaves the match to the chip team, which knows both latencies. Skew is at most 0.120 ns across the engine and 0.060 ns within a slice. The slice limit protects the lane loop and the bank buses, and the engine limit covers the broadcast, the readout path to the merge and the transfers between ``clk`` and ``axil_clk``.
 
-The path to a lane flop runs from the clock entry in the south spine to the engine gate at the centre, to a slice's inner corner, through the slice gate across the slice to a lane gate, and through a register-level gate. That is four gates and about ten buffers. At the slow corner an RVT stage takes about 40 ps at the loads of a tree, and the path comes to about 0.56 ns before wire delay, at the limit. LVT stages are about a fifth faster, which leaves room for wire and for balancing. The top's trees are therefore built of LVT buffers and gates. These are planning figures from the library tables. The slice's own insertion is fixed when it is hardened and taken into the top's tree through its timing view. The slice has 300 ps of the 640 ps, and in LVT its tree took up to 310 ps at SS: the path to a lane flop passes three gates and six buffers, and about 40 ps of it is wire. The slice's buffers and clock gates are therefore SLVT, about 20% faster again, while its logic keeps RVT and LVT. They are 1,237 cells a slice, 2.8% of the engine's placed cells, well within the SLVT budget (run R23).
+The path to a lane flop runs from the clock entry in the south spine to the engine gate at the centre, to a slice's inner corner, through the slice gate across the slice to a lane gate, and through a register-level gate. That is four gates and about ten buffers. At the slow corner an RVT stage takes about 40 ps at the loads of a tree, and the path comes to about 0.56 ns before wire delay, at the limit. LVT stages are about a fifth faster, which leaves room for wire and for balancing. The top's trees are therefore built of LVT buffers and gates. These are planning figures from the library tables. The slice's own insertion is fixed when it is hardened and taken into the top's tree through its timing view. The slice has 300 ps of the 640 ps, and in LVT its tree took up to 310 ps at SS: the path to a lane flop passes three gates and six buffers, and about 40 ps of it is wire. The slice's buffers and clock gates are therefore SLVT, about 20% faster again, while its logic keeps RVT and LVT. They are 1,237 cells a slice, 2.8% of the engine's placed cells, well within the SLVT budget (run R23). The top's tree builder balances the FIFO macros against the slices' clock pins rather than the registers behind them, so each macro's clock pin is moved to a leaf of the register tree that arrives near the mean (run R25). The engine's skew limit covers every core-clock sink, the macros included.
 
 Floorplan
 ---------

@@ -117,10 +117,10 @@ $(TOP_FINAL)/lovat_mbe.gds: $(TOP_RESULTS)/6_final.gds
 # flat timing across both levels
 # The routed netlists and parasitics of the top and of each slice copy are timed in
 # both modes, one mode and corner a session. Setup is judged at the slow corner and
-# hold at both; the clock tree limits hold in the functional mode and can be
+# hold at all three; the clock tree limits hold in the functional mode and can be
 # tightened from the environment.
 FLAT_MODES := func shift
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typical fast
 FLAT_SETUP_CORNERS := slow
 FLAT_SDC_func := constraints/lovat_mbe.sdc
 FLAT_SDC_shift := constraints/lovat_mbe_shift.sdc
@@ -147,7 +147,7 @@ flat-timing: $(FLAT_INPUTS)
 	exit $$status
 
 # the check must fail on a core period that the layout cannot meet, and on the
-# constraints of the other mode
+# constraints of the other mode, and on an engine skew limit that no tree meets
 FLAT_SELFTEST := $(TOP)/flat/selftest
 flat-timing-selftest: $(FLAT_INPUTS)
 	mkdir -p $(TOP)/flat
@@ -158,4 +158,6 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	grep -q '^flat timing func slow: FAIL (.*setup' $(FLAT_SELFTEST)_period.log
 	! $(call flat_timing,func,slow,$(FLAT_SDC_shift),$(FLAT_SELFTEST)_mode.log)
 	grep -q '^flat timing func slow: FAIL (clocks scan_clk' $(FLAT_SELFTEST)_mode.log
-	@echo "flat timing: fails on a short core period and on the shift mode's constraints"
+	! FLAT_ENGINE_SKEW_LIMIT=20 $(call flat_timing,func,slow,$(FLAT_SDC_func),$(FLAT_SELFTEST)_skew.log)
+	grep -q '^flat timing func slow: FAIL (.*engine skew' $(FLAT_SELFTEST)_skew.log
+	@echo "flat timing: fails on a short core period, on the shift mode's constraints and on a 20 ps engine skew limit"

@@ -117,7 +117,8 @@ set slice_skew_limit [limit FLAT_SLICE_SKEW_LIMIT 60]
 # core clock tree
 # From the clk port through buffers, inverters and clock gates, and into the
 # slices by the nets of their clock ports, to the clock pins of registers and
-# memories. A sink behind the engine gate belongs to the engine; a sink inside a
+# memories. Every sink belongs to the engine, whose skew limit counts them all;
+# those behind the engine gate are also reported as a group, and a sink inside a
 # slice also belongs to that slice.
 proc cell_kind {cell} {
   set lib_cell [get_lib_cells -of_objects $cell]
@@ -137,7 +138,7 @@ set pending [list [list [get_nets -of_objects [get_ports clk]] 0]]
 set seen {}
 set sinks {}
 while {[llength $pending]} {
-  lassign [lindex $pending 0] net engine
+  lassign [lindex $pending 0] net gated
   set pending [lrange $pending 1 end]
   if {[dict exists $seen [get_full_name $net]]} continue
   dict set seen [get_full_name $net] 1
@@ -150,15 +151,15 @@ while {[llength $pending]} {
         puts "flat timing $run: FAIL (no net inside [get_full_name $pin])"
         exit 1
       }
-      lappend pending [list $inner $engine]
+      lappend pending [list $inner $gated]
       continue
     }
     set kind [cell_kind $cell]
     if {$kind ne "pass"} {
-      lappend sinks [list $pin $kind $engine]
+      lappend sinks [list $pin $kind $gated]
       continue
     }
-    set behind_gate [expr {$engine || [string match u_engine_icg* [get_full_name $cell]]}]
+    set behind_gate [expr {$gated || [string match u_engine_icg* [get_full_name $cell]]}]
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
       set next [get_nets -quiet -of_objects $output]
       if {$next ne ""} {
@@ -169,14 +170,14 @@ while {[llength $pending]} {
 }
 
 # insertion and skew, by the late rising arrival at each sink
-set groups [dict create all {} engine {}]
+set groups [dict create engine {} gated {}]
 foreach slice $slices {
   dict set groups $slice {}
 }
 set memories 0
 set unreached 0
 foreach sink $sinks {
-  lassign $sink pin kind engine
+  lassign $sink pin kind gated
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq ""} {
     incr unreached
@@ -184,9 +185,9 @@ foreach sink $sinks {
   }
   set name [get_full_name $pin]
   set entry [list $arrival $name]
-  dict lappend groups all $entry
-  if {$engine} {
-    dict lappend groups engine $entry
+  dict lappend groups engine $entry
+  if {$gated} {
+    dict lappend groups gated $entry
   }
   foreach slice $slices {
     if {[string match $slice/* $name]} {
@@ -225,7 +226,7 @@ puts "flat timing $run: $memories memory clock pins among [llength $sinks] sinks
 
 # verdict
 if {$tree_judged} {
-  foreach entry [dict get $groups all] {
+  foreach entry [dict get $groups engine] {
     if {[lindex $entry 0] > $insertion_limit} {
       lappend failed insertion
       break

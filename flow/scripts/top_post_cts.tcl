@@ -14,6 +14,95 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FIFO macros on the register tree
+# The tree builder gives each FIFO macro a leaf of its own and may balance it
+# against the slices' clock pins rather than the registers behind them, which
+# once left the macros 100 ps early and the engine's skew over 120 ps. Each
+# macro's clock pin therefore moves to the nearest leaf of the core clock whose
+# registers arrive within 10 ps of the mean over all such leaves at the slow
+# corner, and a leaf buffer left without loads goes.
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} continue
+  set arrivals {}
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals]} {
+    dict set leaf_arrivals $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+}
+if {![dict size $leaf_arrivals]} {
+  error "top clock tree: no leaf of the core clock drives registers"
+}
+set leaf_target [expr {[tcl::mathop::+ {*}[dict values $leaf_arrivals]] / [dict size $leaf_arrivals]}]
+
+set fifo_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(FIFO_CELL)} {
+    lappend fifo_macros $inst
+  }
+}
+set orphans {}
+foreach inst $fifo_macros {
+  set clock_pin [$inst findITerm clk]
+  set old_net [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach {net mean} $leaf_arrivals {
+    if {abs($mean - $leaf_target) > 10} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance $mean]
+    }
+  }
+  if {$best eq ""} {
+    error "top clock tree: no leaf near the mean arrival for [$inst getName]"
+  }
+  lassign $best net distance mean
+  set old_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts [format "fifo clock: %s from %s (%.1f ps) to %s (registers at %.1f ps, mean of leaves %.1f ps, %.1f um away)" \
+    [$inst getName] [$old_net getName] $old_arrival [$net getName] $mean $leaf_target \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+
+  set loads 0
+  set old_driver ""
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old_driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {!$loads && $old_driver ne ""} {
+    lappend orphans $old_driver $old_net
+  }
+}
+foreach {driver net} $orphans {
+  puts "fifo clock: [$driver getName] has no loads left and goes"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+estimate_parasitics -placement
+foreach inst $fifo_macros {
+  puts [format "fifo clock: %s at %.1f ps" [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
+}
+
 # register clock against the core clock
 # Both ports rise together, but the core clock's registers wait for the slices'
 # own trees while the register clock's tree is shallow. A chain of tree buffers
