@@ -194,8 +194,8 @@ check-route-selftest:
 # latency of the stream port registers against their window, flat over both levels
 # Each corner is checked in a run of its own. Each window is the published latency of those registers
 # in ps, followed by the ps that one of them may sit before and after it.
-LATENCY_WINDOW_slow := 366 75 87
-LATENCY_WINDOW_fast := 224 45 45
+LATENCY_WINDOW_slow := 360 85 83
+LATENCY_WINDOW_fast := 220 45 39
 LATENCY_OUT ?= $(BUILD)/lovat_mbe/latency
 check_latency = LATENCY_CORNER=$(1) LATENCY_WINDOW='$(2)' LATENCY_SDC=constraints/lovat_mbe.sdc \
   TIMING_SETTINGS=$(timing_settings) \

@@ -95,19 +95,19 @@ The stream port registers are the 133 flops and 28 register-level clock gates th
      - Neighbours' latency
      - Padding
    * - SS
-     - 366 ps
-     - 338.9 ps
-     - 380.1 ps
+     - 360 ps
+     - 336.4 ps
+     - 371.1 ps
      - 640 ps
-     - 274 ps
+     - 280 ps
    * - FF
-     - 224 ps
-     - 204.1 ps
-     - 235.6 ps
-     - 392 ps
-     - 168 ps
+     - 220 ps
+     - 203.3 ps
+     - 228.8 ps
+     - 391 ps
+     - 171 ps
 
-The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS, because their trees and the padding are built from the same kit's clock buffers as the engine's tree. The chip team must confirm both figures for the neighbours.
+The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS, which is that of the top's LVT tree, on the assumption that the neighbours' trees and the padding are built of the same kit's LVT clock buffers. With the padding above, the window accepts neighbours' latencies from 361 to 419 ps at FF (section Latency window). A tree that scales like the slice's SLVT tree (0.64 times its SS latency at FF) would come near the upper end. The chip team must confirm both figures for the neighbours.
 
 Latency window
 ~~~~~~~~~~~~~~
@@ -124,35 +124,35 @@ A register that takes the clock later than the neighbours by some offset loses t
      - Register
    * - input setup
      - SS
-     - 75.8
-     - ``u_axis_in.write_slot``
+     - 85.8
+     - ``u_merge.m_axis_tlast``
    * - input setup
      - FF
-     - 195.9
-     - ``u_axis_in.write_slot``
+     - 211.6
+     - ``u_axis_in.count[0]``
    * - input hold
      - SS
-     - 87.5
-     - ``u_axis_in.entry[1][37]``
+     - 83.4
+     - ``u_axis_in.entry[0][4]``
    * - input hold
      - FF
-     - 45.7
-     - ``u_merge.m_axis_tdata[27]``
+     - 39.9
+     - ``u_merge.tile_done``
    * - output setup
      - SS
-     - 92.9
+     - 108.6
      - ``u_axis_in.s_axis_tready``
    * - output setup
      - FF
-     - 211.3
+     - 222.7
      - ``u_axis_in.s_axis_tready``
    * - output hold
      - SS
-     - 109.1
+     - 109.8
      - ``u_merge.m_axis_tdata[17]``
    * - output hold
      - FF
-     - 45.0
+     - 45.4
      - ``u_merge.m_axis_tdata[17]``
 
 A stream port register may take the clock before the neighbours by the smaller of the input setup and output hold slacks, and after them by the smaller of the input hold and output setup slacks, each rounded down to a whole ps. The window follows from these allowances around the neighbours' latency, or around the published latency when it is read from the ``clk`` pin. The chip's padding holds as long as the neighbours' latency less the padding lies between the latest register's latency less the allowance after and the earliest register's latency plus the allowance before.
@@ -168,19 +168,19 @@ A stream port register may take the clock before the neighbours by the smaller o
      - Window from ``clk``
      - Neighbours' latency less padding
    * - SS
-     - 75 ps
-     - 87 ps
-     - 565 to 727 ps
-     - 291 to 453 ps
-     - 293 to 414 ps
+     - 85 ps
+     - 83 ps
+     - 555 to 723 ps
+     - 275 to 443 ps
+     - 288.1 to 421.4 ps
    * - FF
      - 45 ps
-     - 45 ps
-     - 347 to 437 ps
-     - 179 to 269 ps
-     - 191 to 249 ps
+     - 39 ps
+     - 346 to 430 ps
+     - 175 to 259 ps
+     - 189.8 to 248.3 ps
 
-Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R24 the figures above, which were set again from the layout of run R23.
+Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R26 the figures above, which were set again from the layout of run R25.
 
 Pins
 ----
@@ -287,7 +287,7 @@ These figures come from the project's power check on the final layout (run R24) 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` and checks them. On a clean checkout it first synthesizes and lays out each level, the slice before the top. Every file name begins with its level, ``lovat_mbe`` or ``mbe_slice``.
+``make handoff`` writes the views of both levels into ``build/handoff`` and checks them. On a clean checkout it first synthesizes and lays out each level, the slice before the top. Every file name begins with its level, ``lovat_mbe`` or ``mbe_slice``. The views use the kit's RVT, LVT and SLVT cells, the SLVT ones only in the slice's clock tree, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS beside the others.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast view would take the slow clock-to-output delays and hide hold misses at the chip level. The constraints are read without their ``set_driving_cell`` lines, which the model would otherwise count into every arc from a clock port. ``scan_en`` is left free, so the views hold the shift paths too. The SRAM macros have a typical view only, which takes a derate of 10% at every corner. The top's model leaves out the two-cycle path from ``scan_en`` to the core clock, so it times ``scan_en`` against one cycle.
 
-The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the views of the whole run R18, at the smallest slew and load of each table, are given below in ps.
+The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the views of the whole run R26, at the smallest slew and load of each table, are given below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -333,16 +333,16 @@ The check fails unless every view is present, non-empty and names its level, eac
      - FF
    * - ``lovat_mbe``
      - 122
-     - 497.7 to 804.8
-     - 355.4 to 576.0
-     - 273.9 to 448.8
+     - 508.8 to 837.0
+     - 366.3 to 601.0
+     - 285.6 to 478.1
    * - ``mbe_slice``
      - 54
-     - 381.5 to 561.0
-     - 271.4 to 404.4
-     - 211.0 to 315.5
+     - 340.1 to 505.2
+     - 252.8 to 369.6
+     - 202.9 to 296.8
 
-On every arc the FF delay is at most 0.61 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
+On every arc the FF delay is at most 0.62 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
 
 Programming
 -----------
@@ -370,7 +370,7 @@ Both levels are signed off (run R24). The items below remain open.
      - Figure
      - State
    * - clock latency of the neighbours' stream port registers
-     - 640 ps at SS and 392 ps at FF, as assumed
+     - 640 ps at SS and 391 ps at FF, as assumed
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
    * - power and drop figures
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
