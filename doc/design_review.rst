@@ -1,7 +1,7 @@
 Lovat-MBE design review
 =======================
 
-The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run in the whole sign-off run R18. A second review of the plan later found five further cases (S1 to S5). Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
+The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run with the run that gave it. A second review of the plan later found five further cases (S1 to S5). A third review read the change of the slice's clock tree to SLVT (R23) against the requirements and the plan, and found four cases (T1 to T4). Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
 
 First review
 ------------
@@ -114,3 +114,41 @@ Second review
      - A commit is a copy. The pending registers keep their values and read back as written.
      - commit (its third field follows a pan that rewrites only A2 and A5), regs
      - passes (R24)
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - T1
+     - With the slice's shorter tree the top's tree builder clocked the two FIFO macros at 292.7 ps at SS, against 439.3 ps at the latest slice register. Skew over every core-clock sink was 146.6 ps, over the engine's 120 ps, while the flat check judged only the sinks behind the engine gate (55.7 ps).
+     - serious
+     - The top's clock tree step moves each FIFO macro's clock pin to the nearest register leaf that arrives near the mean, and the flat check judges the engine's skew over every core-clock sink.
+     - flat timing, whose selftest now also fails on a 20 ps skew limit
+     - 58.8 ps at SS, 51.8 ps at TT, 54.7 ps at FF (R25, R26)
+   * - T2
+     - SLVT and LVT scale differently between corners: the slice's tree is 0.64 times as long at FF as at SS, the top's 0.61. Skew between the top's and the slices' registers then moves with the corner, and the flat check ran at SS and FF only.
+     - minor
+     - Flat timing also runs at TT, with hold and the tree limits judged there.
+     - flat timing at SS, TT and FF
+     - hold +16.8 ps and skew 51.8 ps at TT (R25, R26)
+   * - T3
+     - The neighbours' latency at FF is taken from the engine's own ratio of FF to SS latency, which is that of the top's LVT tree. A neighbour whose tree scales like the slice's SLVT tree would sit near the edge of the FF window.
+     - minor
+     - The integration notes give the range of neighbours' latency at FF that the window accepts with the published padding, for the chip team to confirm against.
+     - latency check
+     - 361 to 419 ps at FF, against 391 ps assumed (R25, R26)
+   * - T4
+     - The integration notes did not say that the slice's netlist and GDS hold SLVT cells, stated the FF delay of the hand-off views as at most 0.61 times SS where it is now up to 0.62, and rounded the range of neighbours' latency less padding outward.
+     - minor
+     - Notes corrected.
+     - integration notes
+     - corrected (R26)

@@ -64,3 +64,8 @@ The top's ``clk`` tree reaches 69.8 ps of slew at SS at ``clkbuf_leaf_0_clk/A``;
 Power and drop figures rest on the fake SRAM views and are estimates. At TT the engine draws 238.7 mW at full load (134.7 mW of standard cells, 104.0 mW of SRAMs in their enabled cycles), 1.5 mW idle and 53.3 mW of standard cells with blur off; no SRAM is enabled in the 2,000 idle cycles. The drop maps ``runs/lovat_mbe_ir_vdd.png`` and ``runs/lovat_mbe_ir_vss.png`` and the layout pictures ``runs/lovat_mbe_final.png`` and ``runs/mbe_slice_final.png`` were drawn from this run's build (``make pictures``).
 
 Not run: the typical corner in the project's own timing checks, and the engine's DRC on the windows that the command did not draw.
+
+Found after the run
+-------------------
+
+A review of the change after this run (the third review, case T1) found that the flat check judged the engine's skew only over the sinks behind the engine gate. Over every core-clock sink the skew was 146.6 ps at SS, over the engine's 120 ps: the top's tree builder had clocked the two FIFO macros at 292.7 ps, against 414.7 ps in R21. The check now judges every core-clock sink, the macros are moved onto the register tree, and R25 and R26 record the fix. The engine's skew in the table above is that of the gated sinks alone.
