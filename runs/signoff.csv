@@ -4,19 +4,19 @@ lovat_mbe,bench_idle_end_ns,1751.94
 lovat_mbe,bench_idle_start_ns,333.939
 lovat_mbe,bench_source_pixels_per_cycle,0.986
 lovat_mbe,bench_updates_per_cycle,15.746
-lovat_mbe,cell_area_um2,9443.79
+lovat_mbe,cell_area_um2,9528.72
 lovat_mbe,core_area_um2,89278.5
 lovat_mbe,die_area_um2,89278.5
 lovat_mbe,excepted_endpoints,16
 lovat_mbe,exceptions,6
-lovat_mbe,hold_slack_ns,0.009219
+lovat_mbe,hold_slack_ns,0.009764
 lovat_mbe,max_delays_ns,0.709
 lovat_mbe,period_ns,0.709
 lovat_mbe,power_mw,320.15
-lovat_mbe,setup_slack_ns,0.033319
+lovat_mbe,setup_slack_ns,0.035852
 lovat_mbe,synth_cells,52815
 lovat_mbe,timed_endpoints,45456
-lovat_mbe,wire_length_um,477299
+lovat_mbe,wire_length_um,479282
 mbe_slice,bench_bluroff_pixels_per_cycle,0.984
 mbe_slice,bench_idle_end_ns,1751.94
 mbe_slice,bench_idle_start_ns,333.939
