@@ -21,19 +21,19 @@ First review
      - serious
      - Full load is 45-degree 16-sample streaks inside their tile, at least 2,048 source pixels a tile and runs of at least 32. The specification states the 1:1 figure beside it.
      - workload (``FIGURE updates_per_cycle``), layer11
-     - passes: 15.746 updates a cycle at full load, and 0.986 source pixels a cycle on the 1:1 layer (R24)
+     - passes: 15.746 updates a cycle at full load, and 0.986 source pixels a cycle on the 1:1 layer (R26)
    * - R2
      - Eighteen coefficient writes take about 70 core cycles while tile headers reach the mapper through up to 3,072 beats of FIFO, so a tile can be mapped with half the new coefficients.
      - serious
      - Pending and active sets, a commit bit, the switch at the first start-of-field header after the commit, and a status bit.
      - commit
-     - passes (R24)
+     - passes (R26)
    * - R3
      - At slope 3/4, slice 0 gets samples 0, 4, 8 and 12 on rows 0, 3, 6 and 9, all in bank 0, so the streak takes four cycles.
      - minor
      - The interface lists the cycles a streak takes by slope, and full load is fixed at 45 degrees.
      - slopes
-     - passes, each slope's cycle count as the interface lists it (R24)
+     - passes, each slope's cycle count as the interface lists it (R26)
    * - R4
      - Three lanes need 170.7 entries a bank and 24 macros a slice.
      - minor
@@ -45,31 +45,31 @@ First review
      - minor
      - The flags are clocked by ``clk`` and reset only from the register-file tree. The interface gives every register's outcome under each reset.
      - resets
-     - passes, with the sweep of both resets over every transfer between the clocks (R14, R24)
+     - passes, with the sweep of both resets over every transfer between the clocks (R14, R26)
    * - R6
      - An entry at 0xFFFF_FFF0 gets 0x20 and then 0x05 on the next cycle. The loop forwards the wrapped 0x10 and writes 0x15 over the saturated sum.
      - minor
      - A sticky carry rides with every in-flight sum, and the write saturates where it is set.
      - saturate
-     - passes (R24)
+     - passes (R26)
    * - R7
      - Sixteen macros need 537.6 um of pin edge, and a slice of about 150 x 169 um has about 319 um of outer sides.
      - serious
      - Each bank's macros stand in a 134.4 um column, and the columns form two facing pairs with their lanes between them.
      - slice placement and global route (macro legality, overflow, layout picture)
-     - routed with no overflow and no router violation, DRC clean at both levels (R20, R24)
+     - routed with no overflow and no router violation, DRC clean at both levels (R20, R26)
    * - R8
      - In a 50 um spine a FIFO macro leaves a 16.75 um strip, near the 14 um tap limit, and stacking both macros takes 168 of 175 um.
      - serious
      - The spine is 85 um wide, with the macros side by side facing a 15 um strip.
      - top placement, tap cells checked
-     - placed and routed, taps and placement pass sign-off (R24)
+     - placed and routed, taps and placement pass sign-off (R26)
    * - R9
      - The macros alone draw 48 mW a slice, about 1.9 W/mm2, which left almost nothing of the top's former IR share for the cells. Two interleaved 50 um grids would also put bumps 35 um apart.
      - serious
      - The IR budget is shared as 2.0% top and 0.4% slice, the bumps form one 50 um checkerboard, and the grid is proven at about 3 W/mm2 first.
      - grid run at each level, sign-off IR check
-     - drop 1.88% at the top and 0.28% in a slice at the workload's power, 2.09% at 1.25 times full load (R24)
+     - drop 1.88% at the top and 0.28% in a slice at the workload's power, 2.09% at 1.25 times full load (R26)
 
 Second review
 -------------
@@ -89,31 +89,31 @@ Second review
      - serious
      - The chip's clock distribution pads the engine's clock pins by the neighbours' latency less the latency that the engine publishes for its stream port registers. Those registers must lie within a window around the neighbours' latency at SS and FF, derived in Lovat-MBE integration notes, section Stream clock latency.
      - latency check in sign-off (``make check-latency``), which also times the stream ports against the neighbours' clock at both edges, run R13
-     - passes at SS and FF on the final layout (R13, R23, R24)
+     - passes at SS and FF on the final layout (R13, R23, R26)
    * - S2
      - A register-file reset alone in mid-tile would return the coefficients in use to their defaults, and whether the rest of the field used the old or the default set was undefined.
      - serious
      - The active set is held in core-clock registers that neither reset alone clears. After a register-file reset the defaults are taken at the next start-of-field header.
      - resets, commit
-     - passes (R24)
+     - passes (R26)
    * - S3
      - Blur switched on in mid-run continues the close sums from an earlier run, and a field mixes blurred and unblurred tiles.
      - serious
      - The blur bit and the W floor belong to the committed set and change only at a start-of-field header.
      - commit, bluroff
-     - passes (R24)
+     - passes (R26)
    * - S4
      - After a core reset in mid-tile, the rest of the source tile arrives without its headers, and one design outputs a full tile of wrong data where another outputs none.
      - serious
      - After a core reset, beats are discarded up to the next tile header, interrupted tiles produce no output, and the next output tile starts with ``m_axis_tuser``.
      - resets
-     - passes (R24)
+     - passes (R26)
    * - S5
      - A commit read as a bank swap leaves stale coefficients in the pending bank after a partial update, such as a pan that changes only A2 and A5.
      - serious
      - A commit is a copy. The pending registers keep their values and read back as written.
      - commit (its third field follows a pan that rewrites only A2 and A5), regs
-     - passes (R24)
+     - passes (R26)
 
 Third review
 ------------

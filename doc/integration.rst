@@ -282,7 +282,7 @@ The top's share covers the bumps' M9 and M8, M7 down to the slices' M6 pins and 
      - 1.1% of the full-load standard-cell power (1.5 mW)
      - 15%
 
-These figures come from the project's power check on the final layout (run R24) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.87% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R24). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.28% in a slice against 0.4% (run R24).
+These figures come from the project's power check on the final layout (run R26) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.87% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R26). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.28% in a slice against 0.4% (run R26).
 
 Hand-off views
 --------------
@@ -360,7 +360,7 @@ For a new field, software rewrites only the pending registers that change, since
 Open items
 ----------
 
-Both levels are signed off (run R24). The items below remain open.
+Both levels are signed off (run R26). The items below remain open.
 
 .. list-table::
    :header-rows: 1

@@ -266,3 +266,23 @@ Each run that decided something has a record beside this table. Slack is at the 
      - slice 0, top 0
      - SIGNOFF PASS at both levels, every own check passed
      - ``r24_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
+   * - R25
+     - ``lovat_mbe``
+     - FIFO macros on the register tree, trial build
+     - +35.9 (top); flat +18.4
+     - 0
+     - +9.8 (top); flat +8.8
+     - 0
+     - 
+     - engine skew over every sink 58.8 ps at SS
+     - ``r25_fifo_clock.rst``
+   * - R26
+     - both
+     - whole run from a clean checkout, GDS and sign-off
+     - +27.8 (slice), +35.9 (top); flat +18.4
+     - 0
+     - +5.4 (slice), +9.8 (top); flat +8.8
+     - 0
+     - slice 0, top 0
+     - SIGNOFF PASS at both levels, every own check passed
+     - ``r26_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
