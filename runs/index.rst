@@ -286,3 +286,13 @@ Each run that decided something has a record beside this table. Slack is at the 
      - slice 0, top 0
      - SIGNOFF PASS at both levels, every own check passed
      - ``r26_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
+   * - R27
+     - both
+     - release runs (``--release``)
+     - +27.8 (slice), +35.9 (top)
+     - 0
+     - +5.4 (slice), +9.8 (top)
+     - 0
+     - slice 0, top 0
+     - release 1.2: SIGNOFF PASS at both levels
+     - ``r27_release.rst``

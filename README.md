@@ -6,44 +6,44 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.1 is built from commit 2451e7c, and both levels are signed off: `make signoff` from a clean checkout gives SIGNOFF PASS for the slice `mbe_slice` and for the engine `lovat_mbe` (run R21), and so do the sign-off command's release runs of both levels (run R22). `signoff/pending` is empty. One of the project's own checks fails: the slice's clock tree takes 310.4 ps at SS against the 300 ps that the project gave the slice out of the engine's 640 ps (see Status). Later commits add run records, documents and the layout pictures of that build, and a selftest fix for CI (commit 2aae244). Release 1.0, from commit 0a982e3, left the engine open on its DRC (run R19).
+Release 1.2 is built from commit 8b312fe, and both levels are signed off: `make signoff` from a clean checkout gives SIGNOFF PASS for the slice `mbe_slice` and for the engine `lovat_mbe`, and every one of the project's own checks passes (run R26); so do the sign-off command's release runs of both levels (run R27). `signoff/pending` is empty. Later commits add run records, documents and the layout pictures of that build. An earlier whole run, at commit 9ca579f (run R24), had passed too, before a review found the skew over every core-clock sink above its limit (run R25). Release 1.1 (commit 2451e7c, runs R21 and R22) was signed off too but missed the project's own share of insertion for the slice's clock tree; release 1.0 (commit 0a982e3) left the engine open on its DRC (run R19).
 
 ## Targets and results
 
-Figures come from the whole run R21 (`make signoff` from a clean checkout of commit 2451e7c) and the runs named in the last column, whose records are in `runs/`. Power and IR figures rest on the fake SRAM views and are estimates.
+Figures come from the whole run R26 (`make signoff` from a clean checkout of commit 8b312fe) and the runs named in the last column, whose records are in `runs/`. Power and IR figures rest on the fake SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +21.3 ps, top +29.6 ps (sign-off); flat +16.8 ps | R21 |
-| Hold at SS and FF, both modes | slack >= 0 | slice +9.7 ps, top +7.5 ps (sign-off); flat +6.8 ps at FF in both modes | R21 |
-| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R21 |
+| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +27.8 ps, top +35.9 ps (sign-off); flat +18.4 ps | R26 |
+| Hold at SS and FF, both modes | slack >= 0 | slice +5.4 ps, top +9.8 ps (sign-off); flat +8.8 ps at FF in both modes, +16.8 ps at TT | R26 |
+| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R26 |
 | 1:1 layer (stated, not a limit) | | 0.986 source pixels a cycle | bench `layer11` |
-| Insertion to every core-clock flop and SRAM | <= 0.640 ns | 0.443 ns at SS | R21, `make flat-timing` |
-| Skew across the engine / within a slice | <= 0.120 / 0.060 ns | 0.065 / 0.036 ns at SS | R21, `make flat-timing` |
-| Slice's share of the insertion (the project's own budget) | <= 300 ps | 310.4 ps at SS: missed | R20, R21, `make clock-report-slice` |
-| Stream port registers against the neighbours' latency | within the published window | 332.8 to 393.8 ps in 325 to 483 ps (SS), 198.8 to 247.0 ps in 184 to 280 ps (FF) | R20, R21 |
-| Clock path slew in the slice | <= 60 ps | 53.5 ps at SS, both modes | R21 |
-| SLVT share | <= 32% of cells | 0% | R21 |
-| Flops behind clock gates | >= 90% | 99.8% | R21 |
-| Idle standard-cell power | <= 15% of full load | 1.5% (estimate) | R21 |
-| Blur off at one pixel a cycle | <= 45% of full load | 39.6% (estimate) | R21 |
-| SRAM enabled in an idle cycle | none | none in 2,000 idle cycles | bench `idle`, R21 |
-| Static IR drop at the workload's power | top 2.0%, slice 0.4% | top 1.88%, slice 0.30% (estimates) | R21, R22 |
-| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.83%, VSS 2.09% (estimates) | R21 |
-| DRC | no class beyond a stock block's | clean at both levels | R20, R21 |
-| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels | R21 |
-| Slice utilization | 63% | 63.0% at the floorplan, 67.6% placed | R10, `make check-targets` |
+| Insertion to every core-clock flop and SRAM | <= 0.640 ns | 0.438 ns at SS | R26, `make flat-timing` |
+| Skew across the engine / within a slice | <= 0.120 / 0.060 ns | 0.059 / 0.028 ns at SS, over every core-clock sink | R25, R26, `make flat-timing` |
+| Slice's share of the insertion (the project's own budget) | <= 300 ps | 251.8 ps at SS | R23, R26, `make clock-report-slice` |
+| Stream port registers against the neighbours' latency | within the published window | 336.4 to 371.1 ps in 275 to 443 ps (SS), 203.3 to 228.8 ps in 175 to 259 ps (FF) | R25, R26 |
+| Clock path slew in the slice | <= 60 ps | 54.1 ps at SS, both modes | R26 |
+| SLVT share | <= 32% of cells | 2.82%, the slices' clock trees | R26 |
+| Flops behind clock gates | >= 90% | 99.8% | R26 |
+| Idle standard-cell power | <= 15% of full load | 1.1% (estimate) | R26 |
+| Blur off at one pixel a cycle | <= 45% of full load | 39.5% (estimate) | R26 |
+| SRAM enabled in an idle cycle | none | none in 2,000 idle cycles | bench `idle`, R26 |
+| Static IR drop at the workload's power | top 2.0%, slice 0.4% | top 1.88%, slice 0.28% (estimates) | R26 |
+| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.87%, VSS 2.09% (estimates) | R26 |
+| DRC | no class beyond a stock block's | clean at both levels | R20, R26 |
+| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels | R26 |
+| Slice utilization | 63% | 63.0% at the floorplan, 67.3% placed | R10, R26, `make check-targets` |
 | Channels between slices | <= 12 um | 11.86 um | `make check-targets` |
-| Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of up to 2,479, each shifted | R21, `make check-scan` |
-| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells, 142,999 over all levels | R01, R21 |
+| Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of up to 2,479, each shifted | R26, `make check-scan` |
+| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells, 142,999 over all levels | R01, R26 |
 
 ## Status
 
 The RTL is frozen (run R10), with one change since, the engine clock gate's enable under a core reset, which a reset test found (run R14). The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both levels are built from this repository to GDS at full size, and CI (`make ci`) runs both flows through detailed routing and GDS.
 
-Closed: both levels pass the sign-off command's whole run (SIGNOFF PASS, run R21, excerpts in `runs/signoff_mbe_slice.txt` and `runs/signoff_lovat_mbe.txt`) and its release run (run R22). The engine's DRC, open until release 1.0, was a fault of the slice's layout, not of the command: the grid's vias on the register files' supply straps had M4 enclosures that were legal only together with the register file's own straps, which the engine's view of the slice does not hold. They are now legal on their own (run R20). The project's own checks pass on the routed layouts: flat timing of both modes at SS and FF with insertion and skew, the stream port latency window, clock path slew, SLVT share, clock gating share, idle and blur-off power, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the equivalence of both routed netlists with the RTL.
+Closed: both levels pass the sign-off command's whole run (SIGNOFF PASS, run R26, excerpts in `runs/signoff_mbe_slice.txt` and `runs/signoff_lovat_mbe.txt`) and its release run (run R27). The project's own checks all pass on the routed layouts: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency window, the slice's clock report (insertion share, skew and clock path slew), SLVT share, clock gating share, idle and blur-off power, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the equivalence of both routed netlists with the RTL. The slice's share of the insertion, missed in release 1.1 at 310.4 ps, is met since the slice's clock tree is built of SLVT buffers and clock gates (run R23). A review of that change found the FIFO macros clocked early by the top's tree builder, which put the skew over every core-clock sink at 146.6 ps; they are now hung on the register tree, and the flat check judges every sink and also runs at TT (run R25, third review in `doc/design_review.rst`). The engine's DRC, open until release 1.0, was a fault of the slice's layout and is fixed (run R20).
 
-Open: the slice's own clock report fails the project's share of 300 ps of insertion for the slice, at 310.4 ps at SS; the engine's limit of 640 ps holds flat at 442.9 ps. One attempt, a bound on the tree's skew, moved the whole tree later (run R20). The neighbours' clock latency at FF (394 ps) is an assumption that the chip team must confirm. The remaining surviving mutants are shown to change nothing at the ports or to cost only power (run R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates.
+Open: the neighbours' clock latency at FF (391 ps, with 361 to 419 ps accepted) is an assumption that the chip team must confirm. The remaining surviving mutants are shown to change nothing at the ports or to cost only power (run R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the 185 of its 924 windows that the sign-off command draws.
 
 ## Building and testing
 
