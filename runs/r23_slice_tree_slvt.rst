@@ -28,7 +28,7 @@ An estimate on that database: with every clock buffer swapped to its SLVT twin (
 Change
 ------
 
-The slice's tree is built of SLVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``) and every clock gate of the slice is SLVT; its logic keeps RVT and LVT. The slice's flow reads the SLVT libraries, LEF and GDS. The floorplan swaps the clock gates to SLVT (``CLOCK_GATE_VT``), and the cells that layout may not pick bar every other SLVT cell and the LVT clock gates, so that resizing keeps the gates in SLVT. The tree builder refuses a buffer list of barred cells (LPN-0130), so the clock tree step lifts the bar on the SLVT buffers, and the step's own hook sets it again before timing repair. A first build without that second bar put 239 repair buffers and 7 port and hold buffers in SLVT. The filler placer fills beside SLVT cells only with SLVT fillers (DPL-0050 without them), so the slice's fillers include them. The own timing scripts, the equivalence libraries and the slice's picture read SLVT too. The top's flow is unchanged, but its tree is built again around the slices' new latency (see below).
+The slice's tree is built of SLVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``) and every clock gate of the slice is SLVT; its logic keeps RVT and LVT. The slice's flow reads the SLVT libraries, LEF and GDS. The floorplan swaps the clock gates to SLVT (``CLOCK_GATE_VT``), and the cells that layout may not pick bar every other SLVT cell and the LVT clock gates, so that resizing keeps the gates in SLVT. The tree builder refuses a buffer list of barred cells, so the clock tree step lifts the bar on the SLVT buffers, and the step's own hook sets it again before timing repair. A first build without that second bar put 239 repair buffers and 7 port and hold buffers in SLVT. The filler placer fills beside SLVT cells only with SLVT fillers (DPL-0050 without them), so the slice's fillers include them. The own timing scripts, the equivalence libraries and the slice's picture read SLVT too. The top's flow is unchanged, but its tree is built again around the slices' new latency (see below).
 
 Result
 ------
