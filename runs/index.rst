@@ -285,7 +285,7 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - slice 0, top 0
      - SIGNOFF PASS at both levels, every own check passed
-     - ``r26_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``
+     - ``r26_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``, ``power_ir_r26.txt``
    * - R27
      - both
      - release runs (``--release``)

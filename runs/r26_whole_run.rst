@@ -60,6 +60,6 @@ What limits the flat timing: the worst setup paths end in each slice's rasterize
 
 The FIFO macros arrive at 379.4 and 380.1 ps at SS, with the registers. The top's ``clk`` tree reaches 69.5 ps of slew at SS at ``clockgate$_562/CLK``; the top's constraints set no clock path slew limit, so the check reports it only.
 
-Power and drop figures rest on the fake SRAM views and are estimates. At TT the engine draws 238.7 mW at full load (134.7 mW of standard cells, 104.0 mW of SRAMs in their enabled cycles), 1.5 mW idle and 53.2 mW of standard cells with blur off; no SRAM is enabled in the 2,000 idle cycles. ``make handoff`` built and checked the views of both levels from this build, and the top's SS and FF Liberty views carry the published stream port latency (360 ps and 220 ps). The drop maps ``runs/lovat_mbe_ir_vdd.png`` and ``runs/lovat_mbe_ir_vss.png`` and the layout pictures ``runs/lovat_mbe_final.png`` and ``runs/mbe_slice_final.png`` were drawn from this run's build (``make pictures``).
+Power and drop figures rest on the fake SRAM views and are estimates. At TT the engine draws 238.7 mW at full load (134.7 mW of standard cells, 104.0 mW of SRAMs in their enabled cycles), 1.5 mW idle and 53.2 mW of standard cells with blur off; no SRAM is enabled in the 2,000 idle cycles. ``make handoff`` built and checked the views of both levels from this build, and the top's SS and FF Liberty views carry the published stream port latency (360 ps and 220 ps). The power check's report of the three runs (window, corner, annotated pins and the power of each level) and the drop map's report with the worst points and their places are in ``runs/power_ir_r26.txt``. The worst VDD point is a clock buffer of ``u_slice1`` at 211.0, 33.2 um (13.06 mV), and the worst VSS point a cell of ``u_slice0`` at 62.7, 67.5 um (14.63 mV), both in the top's coordinates. The drop maps ``runs/lovat_mbe_ir_vdd.png`` and ``runs/lovat_mbe_ir_vss.png`` and the layout pictures ``runs/lovat_mbe_final.png`` and ``runs/mbe_slice_final.png`` were drawn from this run's build (``make pictures``).
 
 Not run: the engine's DRC on the windows that the command did not draw.
