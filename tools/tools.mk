@@ -6,6 +6,10 @@ EQCHECK ?= eqcheck
 # synthesis: $(call synthesize,DESIGN,OUT_DIR)
 synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(THREADS) $(RTL) > $(2)/synth.log 2>&1
 
+# the same on a copy of the sources in another folder: $(call synthesize_in,DESIGN,OUT_DIR,SOURCE_DIR)
+synthesize_in = cd $(3) && $(GATESYN) $(abspath tools/synth.tcl) $(1) $(abspath $(2)) $(THREADS) $(RTL) \
+  > $(abspath $(2))/synth.log 2>&1
+
 # layout through OpenROAD-flow-scripts with laypnr in place of openroad; make takes the
 # synthesized netlist and constraints as given (-o), so it never synthesizes again
 # $(call layout,DESIGN,TARGETS)
