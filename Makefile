@@ -7,7 +7,7 @@ SIM_TOP := mbe_tb
 SIM_FILES := $(RTL) tb/models/mbe_sim_pkg.sv \
   $(filter-out tb/models/mbe_sim_pkg.sv,$(sort $(wildcard tb/models/*.sv))) \
   tb/mbe_tb_pkg.sv tb/mbe_tb.sv
-SIM_RUNS := workload layer11 bluroff idle random backpressure regs commit slopes saturate errors resets
+SIM_RUNS := workload layer11 bluroff idle idle_layer random backpressure regs commit slopes saturate errors resets
 LINT_MODELS := tb/models/mbe_sim_pkg.sv tb/models/asap7_icg.sv \
   tb/models/fakeregfile_128x64.sv tb/models/fakeram7_256x256.sv
 
@@ -205,19 +205,51 @@ sim:
 	    echo "$$run: pass"; else echo "$$run: FAIL (see $(BUILD)/sim/$$run.log)"; failed=1; fi; \
 	done; test -z "$$failed"
 
-# the minimum-length resets from random flop values in the design: odd seeds assert both
-# resets together, even seeds the core reset and then the register-file reset
-RESET_START_SEEDS := 1 2 3 4 5 6
+# the minimum-length resets from random flop values in the design: seeds 1 to 6 assert both resets
+# together (odd) or the core reset and then the register-file reset (even), seeds 7 and 8 the
+# register-file reset and then the core reset
+RESET_START_SEEDS := 1 2 3 4 5 6 7 8
 .PHONY: sim-reset-start
 sim-reset-start:
 	$(if $(value simulate_random_start),,$(error simulate_random_start is not defined in tools/tools.mk))
 	mkdir -p $(BUILD)/sim
 	@for seed in $(RESET_START_SEEDS); do \
-	  if [ $$((seed % 2)) -eq 1 ]; then order=together; else order=core_first; fi; \
+	  if [ $$seed -gt 6 ]; then order=rf_first; elif [ $$((seed % 2)) -eq 1 ]; then order=together; else order=core_first; fi; \
 	  log=$(BUILD)/sim/reset_start_$$seed.log; \
 	  $(call simulate_random_start,reset_start,$$seed,+order=$$order,$$log); status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q 'BENCH PASS' $$log; then \
 	    echo "reset_start seed $$seed ($$order): pass"; else echo "reset_start seed $$seed ($$order): FAIL (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+# clock gate enables that cost only power: each patch in tests/mutants is applied to a copy of the
+# RTL, and at least one idle run must fail on it with the message that its "# expect:" line gives.
+# The same runs must pass on an unpatched copy and count its gates.
+GATE_MUTANTS := $(sort $(wildcard tests/mutants/*.patch))
+GATE_MUTANT_RUNS := idle idle_layer
+GATE_MUTANT_DIR := $(BUILD)/gate_mutants
+.PHONY: check-gate-mutants
+check-gate-mutants:
+	@test -n "$(GATE_MUTANTS)" || { echo "check-gate-mutants: no patch in tests/mutants"; exit 1; }
+	@for patch in unpatched $(GATE_MUTANTS); do \
+	  name=$$(basename $$patch .patch); dir=$(GATE_MUTANT_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl || exit 1; \
+	  if [ $$name != unpatched ] && ! patch -s -p1 -d $$dir < $$patch; then \
+	    echo "$$name: FAIL, the patch does not apply"; failed=1; continue; fi; \
+	  $(MAKE) --no-print-directory sim BUILD=$$dir SIM_RUNS="$(GATE_MUTANT_RUNS)" \
+	    RTL="$(patsubst rtl/%,$$dir/rtl/%,$(RTL))" > $$dir/sim.log 2>&1; status=$$?; \
+	  if [ $$name = unpatched ]; then \
+	    watched=$$(grep -lE '^[a-z_]+: [1-9][0-9]* clock gates watched' $$dir/sim/*.log | wc -l); \
+	    if [ $$status -eq 0 ] && [ $$watched -eq $(words $(GATE_MUTANT_RUNS)) ]; then \
+	      echo "$$name: $(GATE_MUTANT_RUNS) pass"; grep -h 'clock gates watched' $$dir/sim/*.log; \
+	    else echo "$$name: FAIL (see $$dir/sim.log)"; failed=1; fi; \
+	    continue; fi; \
+	  expect=$$(sed -n 's/^# expect: //p' $$patch); caught=; \
+	  for run in $(GATE_MUTANT_RUNS); do \
+	    if [ -n "$$expect" ] && grep -qE "^BENCH FAIL $$run: .*$$expect" $$dir/sim/$$run.log; then caught="$$caught $$run"; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then \
+	    echo "$$name: caught by$$caught"; grep -h '^BENCH FAIL' $$dir/sim/*.log; \
+	  else echo "$$name: FAIL, not caught (see $$dir/sim.log)"; failed=1; fi; \
 	done; test -z "$$failed"
 
 lint:

@@ -916,9 +916,6 @@ module mbe_tb;
 
   // idle
   task automatic test_idle();
-    longint unsigned enables_before;
-    real start_ns;
-    real end_ns;
     start_clean();
     expect_field(ADDR_STATUS, STATUS_BUSY, 1'b0, "BUSY", "after the clear sweep");
     expect_field(ADDR_STATUS, STATUS_MAP_IDLE, 1'b1, "MAP_IDLE", "after the clear sweep");
@@ -935,8 +932,31 @@ module mbe_tb;
     expect_register(ADDR_CTRL, CTRL_ENABLE, "after set-up");
     wait_clk(200);
 
+    watch_idle_window();
+    expect_field(ADDR_STATUS, STATUS_BUSY, 1'b0, "BUSY", "after the idle window");
+  endtask
+
+  // clock gates enabled at each rising edge of the idle window, by instance
+  longint unsigned idle_gate_cycles[string];
+
+  always @(posedge clk) begin : idle_gate_monitor
+    if (idle_window)
+      foreach (mbe_sim_pkg::gates_enabled[gate])
+        idle_gate_cycles[gate]++;
+  end
+
+  // An idle cycle is one with both resets released, the clear sweep over, GATE_OFF and scan_en
+  // low, nothing held in the engine and no source beat offered. A register-file access may fall in
+  // one, since no gate enable depends on it, but the windows here make none, so that the outputs
+  // can be held steady too.
+  task automatic watch_idle_window();
+    longint unsigned enables_before;
+    string gate_list;
+    real start_ns;
+    real end_ns;
     idle_snapshot = all_outputs;
     enables_before = mbe_sim_pkg::sram_enable_cycles;
+    idle_gate_cycles.delete();
     start_ns = $realtime / 1ns;
     idle_window = 1'b1;
     repeat (2000) begin
@@ -948,9 +968,40 @@ module mbe_tb;
     check(mbe_sim_pkg::sram_enable_cycles == enables_before,
           $sformatf("memory enables were asserted on %0d edges in the idle window",
                     mbe_sim_pkg::sram_enable_cycles - enables_before));
+
+    // every gate, the engine gate and those below it
+    if (mbe_sim_pkg::clock_gates.num() == 0) begin
+      $display("%s: no clock gate model with an enable count, gate enables were not counted", test_name);
+    end else begin
+      $display("%s: %0d clock gates watched in the idle window", test_name, mbe_sim_pkg::clock_gates.num());
+      gate_list = "";
+      foreach (idle_gate_cycles[gate])
+        if (gate_list.len() < 400)
+          gate_list = {gate_list, gate_list.len() > 0 ? ", " : "", $sformatf("%s on %0d", gate, idle_gate_cycles[gate])};
+      check(idle_gate_cycles.num() == 0,
+            $sformatf("clock gates enabled in the idle window of 2000 cycles, %0d of %0d: %s", idle_gate_cycles.num(),
+                      mbe_sim_pkg::clock_gates.num(), gate_list));
+    end
+
     check(all_outputs === idle_snapshot, "outputs differ at the end of the idle window");
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", end_ns);
+  endtask
+
+  // idle after a finished layer, with ENABLE, IRQ_EN and the committed sets left as they are
+  task automatic test_idle_layer();
+    start_clean();
+    write_register(ADDR_IRQ_EN, 32'h7);
+    run_case("random", 1'b0, 1'b0);
+    check_case_end(meta_flags(), case_meta["tiles"]);
+    expect_register(ADDR_CTRL, CTRL_ENABLE, "after the layer");
+    expect_register(ADDR_COMMIT, 32'h0, "after the layer");
+    expect_register(ADDR_IRQ_EN, 32'h7, "after the layer");
+    expect_field(ADDR_STATUS, STATUS_BUSY, 1'b0, "BUSY", "after the layer");
+    expect_field(ADDR_STATUS, STATUS_MAP_IDLE, 1'b1, "MAP_IDLE", "after the layer");
+    expect_irq(1'b0, "after the layer");
+
+    watch_idle_window();
     expect_field(ADDR_STATUS, STATUS_BUSY, 1'b0, "BUSY", "after the idle window");
   endtask
 
@@ -2340,7 +2391,8 @@ module mbe_tb;
       fail($sformatf("%0d reset crossing outcomes differ from the interface", crossing_failures));
   endtask
 
-  // from random flop values, both resets at once, or the core reset and then the register-file reset
+  // from random flop values, both resets at once, the core reset and then the register-file reset, or
+  // the register-file reset and then the core reset
   task automatic test_reset_start();
     string order;
     logic [31:0] status;
@@ -2353,19 +2405,91 @@ module mbe_tb;
     beat_t beats[$];
     beat_t tile[$];
     bit together;
+    bit rf_first;
+    bit settled;
+    bit map_settled;
+    logic [31:0] err_late;
+    logic [31:0] go_kept;
+    logic [31:0] err_kept;
+    logic [31:0] status_kept;
+    logic [31:0] go_after;
+    logic [31:0] err_after;
+    string when;
     if (!$value$plusargs("order=%s", order))
       order = "together";
     together = order == "together";
-    if (!together && order != "core_first")
+    rf_first = order == "rf_first";
+    if (!together && !rf_first && order != "core_first")
       fail($sformatf("unknown reset order '%s'", order));
     trial_name = $sformatf("random start, resets %s", order);
+    when = $sformatf("from a random start, resets %s", order);
     watchdog_cycles = 60000;
+    go_after = 32'h1;
+    err_after = 32'h0;
 
     // neither input falls here, so the synchronizers take the reset at their first edges
     if (together) begin
       wait_clk(CORE_RESET_CYCLES);
       rst_n = 1'b1;
       axil_rst_n = 1'b1;
+    end else if (rf_first) begin
+      // the core runs from its random values until its own reset, so its ports mean nothing before it
+      sweep_watch = 1'b0;
+      rst_n = 1'b1;
+      wait_clk(CORE_RESET_CYCLES);
+      axil_rst_n = 1'b1;
+      reset_rise_axil = axil_cycle;
+      try_read(ADDR_P_WFLOOR, answered, value, response, taken_cycle, taken_axil);
+      check(answered && response === RESP_OKAY && value === reset_value(ADDR_P_WFLOOR),
+            $sformatf("P_WFLOOR reads %h (%b) in the first cycle after the register-file reset, expected %h", value,
+                      response, reset_value(ADDR_P_WFLOOR)));
+
+      // The core can still take a start-of-field header or raise a flag from its random state, and
+      // the core reset must keep what it finds. GO, ERR and BLUR_ACTIVE are read once the engine
+      // shows idle, or just before the reset where it stays busy. Only a flag or a commit that the
+      // engine could still make after that read is then let pass: none with the engine idle, only
+      // SAT from the slices with the source FIFO and mapper empty, since only the mapper commits.
+      wait_clk(2 * CLEAR_ENTRIES);
+      settled = 1'b0;
+      for (int poll = 0; poll < 64 && !settled; poll++) begin
+        read_register(ADDR_STATUS, status_kept);
+        settled = status_kept[STATUS_BUSY] === 1'b0 && status_kept[STATUS_MAP_IDLE] === 1'b1;
+        if (!settled)
+          wait_clk(64);
+      end
+      read_register(ADDR_ERR, err_kept);
+      read_register(ADDR_COMMIT, go_kept);
+      map_settled = status_kept[STATUS_MAP_IDLE] === 1'b1;
+      err_late = settled ? 32'h0 : map_settled ? ERR_SAT : ERR_WFLOOR | ERR_SAT | ERR_STREAM;
+      $display("reset_start: before the core reset STATUS %h, ERR %h, COMMIT %h", status_kept, err_kept, go_kept);
+
+      @(posedge axil_clk);
+      @(negedge clk);
+      core_latency = RESET_LATENCY;
+      rst_n = 1'b0;
+      wait_clk(CORE_RESET_CYCLES);
+      rst_n = 1'b1;
+      outputs_known = 1'b1;
+      axil_read(ADDR_STATUS, 1'b0, status, response);
+      check(response === RESP_OKAY && (status & 32'h0000_000D) === 32'h0000_000C,
+            $sformatf("STATUS reads %h (%b) in the first cycle after the core reset, expected BUSY 0, CLEARING 1, MAP_IDLE 1",
+                      status, response));
+      wait_clear_done();
+
+      // kept through the core reset
+      read_register(ADDR_COMMIT, go_after);
+      read_register(ADDR_ERR, err_after);
+      read_register(ADDR_STATUS, status);
+      check(map_settled ? go_after === go_kept : (go_after & ~go_kept) === 32'h0,
+            $sformatf("COMMIT reads %h after the core reset, %h before it", go_after, go_kept));
+      check((err_kept & ~err_after) === 32'h0 && (err_after & ~err_kept & ~err_late) === 32'h0,
+            $sformatf("ERR reads %h after the core reset, %h before it", err_after, err_kept));
+      if (map_settled)
+        check(status[STATUS_BLUR] === status_kept[STATUS_BLUR],
+              $sformatf("STATUS.BLUR_ACTIVE is %b after the core reset, %b before it", status[STATUS_BLUR],
+                        status_kept[STATUS_BLUR]));
+      check(status[STATUS_PENDING] === go_after[0],
+            $sformatf("STATUS.COMMIT_PENDING is %b with COMMIT.GO %b", status[STATUS_PENDING], go_after[0]));
     end else begin
       axil_known = 1'b0;
       axil_rst_n = 1'b1;
@@ -2380,22 +2504,29 @@ module mbe_tb;
       wait_clk(CORE_RESET_CYCLES);
       axil_rst_n = 1'b1;
     end
-    reset_rise_axil = axil_cycle;
-    outputs_known = 1'b1;
 
-    try_read(ADDR_COMMIT, answered, value, response, taken_cycle, taken_axil);
-    check(answered && response === RESP_OKAY && value === 32'h1,
-          $sformatf("COMMIT reads %h (%b) in the first cycle after the reset, expected GO set", value, response));
-    read_register(ADDR_STATUS, status);
-    if (together)
-      check(status === 32'h0000_000E, $sformatf("STATUS reads %h during the clear sweep, expected 0000000e", status));
-    else
-      check((status & 32'h0000_000F) === 32'h0000_000A,
-            $sformatf("STATUS reads %h after the register-file reset, expected BUSY 0, COMMIT_PENDING 1, CLEARING 0, MAP_IDLE 1",
-                      status));
-    wait_clear_done();
+    if (!rf_first) begin
+      reset_rise_axil = axil_cycle;
+      outputs_known = 1'b1;
 
-    register_defaults_after_reset($sformatf("from a random start, resets %s", order));
+      try_read(ADDR_COMMIT, answered, value, response, taken_cycle, taken_axil);
+      check(answered && response === RESP_OKAY && value === 32'h1,
+            $sformatf("COMMIT reads %h (%b) in the first cycle after the reset, expected GO set", value, response));
+      read_register(ADDR_STATUS, status);
+      if (together)
+        check(status === 32'h0000_000E, $sformatf("STATUS reads %h during the clear sweep, expected 0000000e", status));
+      else
+        check((status & 32'h0000_000F) === 32'h0000_000A,
+              $sformatf("STATUS reads %h after the register-file reset, expected BUSY 0, COMMIT_PENDING 1, CLEARING 0, MAP_IDLE 1",
+                        status));
+      wait_clear_done();
+      register_defaults_after_reset(when);
+    end else begin
+      for (int address = ADDR_P_CTRL; address <= 8'h64; address += 4)
+        expect_register(8'(address), reset_value(8'(address)), when);
+      expect_register(ADDR_IRQ_EN, 32'h0, when);
+      expect_irq(1'b0, when);
+    end
     expect_register(ADDR_CTRL, 32'h0, "from a random start");
     expect_register(ADDR_TILES, 32'h0, "from a random start");
     expect_register(ADDR_ID, ID_VALUE, "from a random start");
@@ -2403,7 +2534,8 @@ module mbe_tb;
     if (together)
       check(status === STATUS_AFTER_BOTH, $sformatf("STATUS reads %h after the clear sweep, expected 0000000a", status));
     else
-      check((status & 32'h0000_000F) === 32'h0000_000A, $sformatf("STATUS reads %h after the clear sweep", status));
+      check((status & 32'h0000_000F) === (32'h0000_0008 | (go_after << STATUS_PENDING)),
+            $sformatf("STATUS reads %h after the clear sweep", status));
     repeat (32) begin
       @(negedge clk);
       check(s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0,
@@ -2412,7 +2544,8 @@ module mbe_tb;
 
     // the active set after both resets is the default one; without a start-of-field header nothing is
     // committed, so the first tile of the reset case shows it. With the resets apart the active set is
-    // kept, so the tile commits the defaults instead.
+    // kept, so the tile commits the defaults instead. Where the core took a header of its own after
+    // the register-file reset, it committed the defaults already.
     load_case("reset");
     find_tiles();
     for (int i = tile_first[0]; i <= tile_last[0]; i++) begin
@@ -2435,7 +2568,7 @@ module mbe_tb;
     expect_register(ADDR_COMMIT, together ? 32'h1 : 32'h0, "after the first tile");
     expect_field(ADDR_STATUS, STATUS_BLUR, 1'b0, "BLUR_ACTIVE", "after the first tile");
     expect_register(ADDR_TILES, 32'h1, "after the first tile");
-    expect_register(ADDR_ERR, 32'h0, "after the first tile");
+    expect_register(ADDR_ERR, err_after, "after the first tile");
   endtask
 
   // test selection
@@ -2454,6 +2587,7 @@ module mbe_tb;
       "layer11": test_layer11();
       "bluroff": test_bluroff();
       "idle": test_idle();
+      "idle_layer": test_idle_layer();
       "random": test_random();
       "backpressure": test_backpressure();
       "regs": test_regs();
