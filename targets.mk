@@ -22,7 +22,7 @@ own_selftest = mkdir -p $(CHECKS_DIR) && { $(3); } > $(CHECKS_DIR)/$(1).log 2>&1
   cat $(CHECKS_DIR)/$(1).log; test $$status -ne 0 && grep -Eq '$(2)' $(CHECKS_DIR)/$(1).log
 
 .PHONY: check-slvt check-slvt-selftest check-gating check-gating-selftest check-power check-power-selftest \
-  check-xprop check-xprop-selftest check-scan check-scan-selftest
+  check-power-x-selftest check-xprop check-xprop-selftest check-scan check-scan-selftest
 
 # SLVT share of the placed standard cells over the engine
 own_slvt = $(own_check) SLVT_TOP_DB=$(OWN_TOP_ODB) SLVT_SLICE_DB=$(1) SLVT_LEFS='$(2)' python3 scripts/slvt_share.py
@@ -55,12 +55,13 @@ check-gating-selftest:
 	@echo "check-gating-selftest: the check fails on a limit of 100%"
 
 # standard-cell power at idle and with blur off, against full load, with the macros
-# reported beside it at their stated power
+# reported beside it at their stated power, and the X time of each net class
+# TOP_ODB and TOP_SPEF, where given, replace the top's layout, as for a changed engine.
 # A level placed without a clock tree takes 60 ps at every clock pin, the sign-off
 # limit of clock slew at the typical corner.
 OWN_MACRO_MW := fakeregfile_128x64 3 fakeram7_256x256 8
 own_power = $(own_check) POWER_MACRO_MW='$(OWN_MACRO_MW)' SLICE_ODB=$(OWN_SLICE_ODB) SLICE_SPEF=$(call own_spef,$(OWN_SLICE_ODB)) \
-  TOP_ODB=$(OWN_TOP_ODB) TOP_SPEF=$(call own_spef,$(OWN_TOP_ODB)) \
+  TOP_ODB=$(or $(TOP_ODB),$(OWN_TOP_ODB)) TOP_SPEF=$(if $(TOP_ODB),$(TOP_SPEF),$(call own_spef,$(OWN_TOP_ODB))) \
   SLICE_LIB=$(BUILD)/mbe_slice/views/mbe_slice_typical.lib POWER_CLOCK_PORTS='clk axil_clk' POWER_CLOCK_SLEW=60 \
   BENCH_FILES='tb/mbe_tb_pkg.sv tb/mbe_tb.sv tests/power_window.sv' python3 scripts/power_ratio.py
 
@@ -71,13 +72,20 @@ check-power-selftest:
 	@$(call own_selftest,power_selftest,^FAIL power idle: .* limit 0%,POWER_IDLE_LIMIT=0 POWER_BLUROFF_LIMIT=0 $(own_power))
 	@echo "check-power-selftest: the check fails on limits of zero"
 
+# the bad input: both idle windows moved to the start of the run, before the reset has acted
+check-power-x-selftest:
+	@$(call own_selftest,power_x_selftest,^FAIL power clock X idle: .*clock-gate enables,POWER_IDLE_FROM_NS=0 $(own_power))
+	@echo "check-power-x-selftest: the check fails on idle windows that begin before the reset has acted"
+
 # no control output unknown after reset, on the RTL and on the synthesized netlists
 OWN_RTL_MODELS = tb/models/mbe_sim_pkg.sv tb/models/asap7_icg.sv tb/models/fakeram7_256x256.sv \
   tb/models/fakeregfile_128x64.sv
+OWN_XPROP_RTL ?= $(RTL)
 own_xprop_rtl = CHECK_NAME=xprop $(own_check) python3 scripts/sim_check.py xprop_rtl xcheck_tb \
-  $(RTL) $(OWN_RTL_MODELS) tests/xcheck_tb.sv +label=rtl
+  $(OWN_XPROP_RTL) $(OWN_RTL_MODELS) tests/xcheck_tb.sv +label=rtl
+OWN_XPROP_TOP_NETLIST ?= $(BUILD)/lovat_mbe/synth/lovat_mbe.v
 own_xprop_netlist = CHECK_NAME=xprop $(own_check) python3 scripts/sim_check.py --netlist xprop_netlist xcheck_tb \
-  $(OWN_MACRO_MODELS) $(BUILD)/mbe_slice/synth/mbe_slice.v $(BUILD)/lovat_mbe/synth/lovat_mbe.v \
+  $(OWN_MACRO_MODELS) $(BUILD)/mbe_slice/synth/mbe_slice.v $(OWN_XPROP_TOP_NETLIST) \
   tests/xcheck_tb.sv +label=netlist
 
 check-xprop:

@@ -29,38 +29,91 @@ if {[info exists ::env(POWER_SPEF)]} {
 # clock rate, while the simulated activity of the gated clocks is what counts here.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 
+# clock trees, from the clock ports through buffers, inverters and clock gates
+set queue {}
+foreach port $::env(POWER_CLOCK_PORTS) {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend queue [$bterm getNet]
+  }
+}
+if {![llength $queue]} {
+  puts "FAIL power: none of the clock ports $::env(POWER_CLOCK_PORTS) is connected"
+  exit 1
+}
+set clock_nets [dict create]
+set clock_gates {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets $net]} continue
+  dict set clock_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {!([string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK") && ![regexp {^(BUF|INV|CKINV|HB)} $name]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# every clock pin of the Liberty views must hang on these trees
+set off_tree {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set port [[sta::db_to_sta_pin $iterm] liberty_port]
+    if {$port eq "NULL" || ![get_property $port is_clock]} continue
+    if {[$iterm getNet] eq "NULL" || ![dict exists $clock_nets [$iterm getNet]]} {
+      lappend off_tree "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $off_tree]} {
+  puts "FAIL power: [llength $off_tree] clock pins lie off the trees from $::env(POWER_CLOCK_PORTS), first [lindex $off_tree 0]"
+  exit 1
+}
+
+# net classes: clock trees, clock-gate enables, register outputs and the rest
+set net_class [dict create]
+dict for {net _} $clock_nets {
+  dict set net_class $net clock
+}
+foreach inst $clock_gates {
+  foreach pin {ENA SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && ![dict exists $net_class $net]} {
+      dict set net_class $net enable
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![dict exists $net_class $net]} {
+      dict set net_class $net register
+    }
+  }
+}
+set class_size [dict create clock 0 enable 0 register 0]
+dict for {net class} $net_class {
+  dict incr class_size $class
+}
+puts "classes: [dict get $class_size clock] clock nets, [dict get $class_size enable] clock-gate enables and\
+  [dict get $class_size register] register outputs of [llength [$block getNets]] nets, [llength $clock_gates] clock gates"
+
 # A level placed without a clock tree has clock nets of thousands of pins, whose
 # slews of several ns would inflate the power of every clock pin. Each pin of such
 # a net is given the ideal slew instead.
 if {[info exists ::env(POWER_IDEAL_CLOCK_SLEW)]} {
-  set queue {}
-  foreach port $::env(POWER_CLOCK_PORTS) {
-    set bterm [$block findBTerm $port]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  if {![llength $queue]} {
-    puts "FAIL power: none of the clock ports $::env(POWER_CLOCK_PORTS) is connected"
-    exit 1
-  }
-  set clock_nets [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $clock_nets $net]} continue
-    dict set clock_nets $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {!([string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK") && ![regexp {^(BUF|INV|CKINV|HB)} $name]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
   set clock_pins {}
   foreach net [dict keys $clock_nets] {
     foreach iterm [$net getITerms] {
@@ -153,6 +206,15 @@ proc read_scopes {file scopes} {
   return [list $seconds $wanted]
 }
 
+# count of a class, its summed share of time in X, and its nets with any X time
+proc add_to_class {class name share tx} {
+  incr ::class_count($class)
+  set ::class_x_sum($class) [expr {$::class_x_sum($class) + $share}]
+  if {$tx > 0} {
+    lappend ::class_x_names($class) [list $share $name]
+  }
+}
+
 set result [open $::env(POWER_RESULT) w]
 puts $result "corner [lindex $cell_libs 0]"
 foreach {run saif} $::env(POWER_RUNS) {
@@ -181,6 +243,12 @@ foreach {run saif} $::env(POWER_RUNS) {
     set missing 0
     set x_time 0.0
     set x_nets 0
+    foreach class {clock enable register other} {
+      set ::class_count($class) 0
+      set ::class_x_sum($class) 0.0
+      set ::class_x_names($class) {}
+    }
+    set seen [dict create]
     dict for {name values} $nets {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
@@ -193,10 +261,14 @@ foreach {run saif} $::env(POWER_RUNS) {
       set known [expr {$t0 + $t1}]
       set duty [expr {$known > 0 ? double($t1) / $known : 0.5}]
       set density [expr {$tc / $seconds / $per_second}]
-      set x_time [expr {$x_time + double($tx) / max(1, $known + $tx)}]
+      set share [expr {double($tx) / max(1, $known + $tx)}]
+      set x_time [expr {$x_time + $share}]
       if {$known == 0} {
         incr x_nets
       }
+      set class [expr {[dict exists $net_class $net] ? [dict get $net_class $net] : "other"}]
+      dict set seen $net 1
+      add_to_class $class $name $share $tx
       set pins [lmap iterm [$net getITerms] {sta::db_to_sta_pin $iterm}]
       if {[llength $pins]} {
         set_power_activity -pins $pins -density $density -duty $duty
@@ -205,6 +277,29 @@ foreach {run saif} $::env(POWER_RUNS) {
     }
     set pin_share [expr {double($annotated) / $pin_total}]
     set x_share [expr {$x_time / [dict size $nets]}]
+
+    # clock nets and enables that the simulation names after a port, or not at all
+    set absent [dict create clock {} enable {}]
+    dict for {net class} $net_class {
+      if {$class eq "register" || [dict exists $seen $net]} continue
+      set found 0
+      foreach bterm [$net getBTerms] {
+        if {[dict exists $nets [$bterm getName]]} {
+          lassign [dict get $nets [$bterm getName]] t0 t1 tx tc
+          add_to_class $class [$bterm getName] [expr {double($tx) / max(1, $t0 + $t1 + $tx)}] $tx
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        dict lappend absent $class [$net getName]
+      }
+    }
+    dict for {class names} $absent {
+      if {[llength $names]} {
+        puts "$label $run: [llength $names] $class nets have no activity, first [lindex $names 0]"
+      }
+    }
 
     # power of each standard cell and of the macros
     set report [file rootname $::env(POWER_RESULT)]_${label}_${run}.txt
@@ -240,6 +335,13 @@ foreach {run saif} $::env(POWER_RUNS) {
 
     puts $result [format "power %s %s %.6e %.6e %.6e %.6e %.4f %.4f %d %d %.9e" $label $run \
       {*}$totals $macro_power $pin_share $x_share $x_nets $missing $seconds]
+    foreach class {clock enable register other} {
+      set count $::class_count($class)
+      set worst [lrange [lmap pair [lsort -real -decreasing -index 0 $::class_x_names($class)] {lindex $pair 1}] 0 4]
+      puts $result [format "class %s %s %s %d %.6f %d %d %s" $label $run $class $count \
+        [expr {$count ? $::class_x_sum($class) / $count : 0.0}] [llength $::class_x_names($class)] \
+        [expr {[dict exists $absent $class] ? [llength [dict get $absent $class]] : 0}] [join $worst]]
+    }
     puts [format "%s %s: %.3f mW of standard cells, %.1f%% of the pins annotated, %d nets missing, %.2f%% of net time in X" \
       $label $run [expr {1e3 * ([lindex $totals 0] + [lindex $totals 1] + [lindex $totals 2])}] \
       [expr {100 * $pin_share}] $missing [expr {100 * $x_share}]]

@@ -8,8 +8,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from checklib import (CheckFailure, cell_models, environment, figure, layout, need_file, run,
                       run_check, simulation, snapshot)
 
-RUNS = ("workload", "idle", "bluroff")
+RUNS = ("workload", "idle", "idle_layer", "bluroff")
+IDLE_RUNS = ("idle", "idle_layer")
 LIMITS = {"idle": ("POWER_IDLE_LIMIT", "15"), "bluroff": ("POWER_BLUROFF_LIMIT", "45")}
+CLASSES = ("clock", "enable", "register", "other")
+CLASS_NAMES = {"clock": "clock nets", "enable": "clock-gate enables", "register": "register outputs",
+               "other": "other nets"}
 
 
 def limit(name, default):
@@ -28,12 +32,18 @@ def windows(work, files):
         if not re.search(r"^BENCH PASS$", text, re.M):
             raise CheckFailure(f"the {name} run does not pass on the netlists (see {work / name}_window.log)")
         period = figure(text, "period_ns")
-        if name == "idle":
+        if name in IDLE_RUNS:
             start, end = figure(text, "idle_start_ns"), figure(text, "idle_end_ns")
         else:
             start, end = figure(text, "accept_first_ns"), figure(text, "accept_last_ns") + period
         if not 0 < start < end:
             raise CheckFailure(f"the {name} run gives no window ({start} to {end} ns)")
+        # An idle window moved to an earlier start keeps its length. Before the reset
+        # has acted the clock gates hold X, which the X rule must catch.
+        if name in IDLE_RUNS and os.environ.get("POWER_IDLE_FROM_NS"):
+            moved = limit("POWER_IDLE_FROM_NS", "0")
+            start, end = moved, moved + end - start
+            print(f"power: {name} window moved to start at {start:.3f} ns", flush=True)
         found[name] = (start, end, period)
         print(f"power: {name} window {start:.3f} to {end:.3f} ns, {round((end - start) / period)} cycles, "
               f"run in {seconds:.0f} s", flush=True)
@@ -87,22 +97,28 @@ def level_power(work, level, database, parasitics, scopes, saifs, block_lib=None
         "POWER_RESULT": result,
         "POWER_RUNS": " ".join(f"{name} {saifs[name]}" for name in RUNS),
         "POWER_SCOPES": " ".join(f"{label} {scope}" for label, scope in scopes),
+        "POWER_CLOCK_PORTS": environment("POWER_CLOCK_PORTS"),
     }
     if parasitics:
         variables["POWER_SPEF"] = parasitics
     else:
         variables["POWER_IDEAL_CLOCK_SLEW"] = limit("POWER_CLOCK_SLEW", "60")
-        variables["POWER_CLOCK_PORTS"] = environment("POWER_CLOCK_PORTS")
     if block_lib:
         variables["POWER_BLOCK_LIB"] = block_lib
     text, seconds, _ = layout("scripts/power_level.tcl", work / f"{level}_power.log", f"power of {level}", **variables)
     if re.search(r"^FAIL", text, re.M):
         raise CheckFailure(re.search(r"^FAIL (.*)", text, re.M).group(1))
     rows = {}
+    classes = {}
     for line in need_file(result, f"power of {level}").read_text().splitlines():
         words = line.split()
         if len(words) == 2 and words[0] == "corner":
             rows["corner"] = corner_of(words[1])
+            continue
+        if len(words) >= 8 and words[0] == "class" and words[3] in CLASSES:
+            classes[words[1], words[2], words[3]] = {
+                "nets": int(words[4]), "x": float(words[5]), "x_nets": int(words[6]), "absent": int(words[7]),
+                "names": words[8:]}
             continue
         if len(words) != 12 or words[0] != "power":
             raise CheckFailure(f"unparsed line in {result}: {line}")
@@ -116,8 +132,13 @@ def level_power(work, level, database, parasitics, scopes, saifs, block_lib=None
         for name in RUNS:
             if (label, name) not in rows:
                 raise CheckFailure(f"no power of {label} in the {name} run")
+            for kind in CLASSES:
+                if (label, name, kind) not in classes:
+                    raise CheckFailure(f"no {CLASS_NAMES[kind]} of {label} in the {name} run")
+    if not all(classes[key]["nets"] for key in classes if key[2] == "clock"):
+        raise CheckFailure(f"{level} has no clock net in the simulation")
     print(f"power: {level} measured in {seconds:.0f} s", flush=True)
-    return rows
+    return rows, classes
 
 
 def main():
@@ -148,10 +169,11 @@ def main():
     found = windows(work, files)
     saifs, enables = activities(work, files, found)
 
-    top = level_power(work, "lovat_mbe", top_files[0], top_files[1] if len(top_files) > 1 else None,
-                      [("lovat_mbe", "power_window/bench/dut")], saifs, block_lib)
-    slices = level_power(work, "mbe_slice", slice_files[0], slice_files[1] if len(slice_files) > 1 else None,
-                         [(copy, f"power_window/bench/dut/{copy}") for copy in copies], saifs)
+    top, top_classes = level_power(work, "lovat_mbe", top_files[0], top_files[1] if len(top_files) > 1 else None,
+                                   [("lovat_mbe", "power_window/bench/dut")], saifs, block_lib)
+    slices, slice_classes = level_power(work, "mbe_slice", slice_files[0],
+                                        slice_files[1] if len(slice_files) > 1 else None,
+                                        [(copy, f"power_window/bench/dut/{copy}") for copy in copies], saifs)
     corner = top.pop("corner")
     if slices.pop("corner") != corner:
         raise CheckFailure("the two levels were measured at different corners")
@@ -243,24 +265,78 @@ def main():
             print(f"  {level:<12}{cells:>10.3f}{memories:>12.3f}{cells + memories:>11.3f}{pins:>15.2f}%"
                   f"{100 * enabled / max(1, slots):>15.2f}%")
 
-    idle_enabled = sum(macros[label, "idle"]["enabled"] for label in expected)
-    print(f"power: macro enables in the idle window: {idle_enabled} cycles of "
-          f"{sum(macros[label, 'idle']['slots'] for label in expected)}")
+    for name in IDLE_RUNS:
+        print(f"power: macro enables in the {name} window: "
+              f"{sum(macros[label, name]['enabled'] for label in expected)} cycles of "
+              f"{sum(macros[label, name]['slots'] for label in expected)}")
 
+    # net classes of each level, the slices taken together
+    levels = {"lovat_mbe": ["lovat_mbe"], "mbe_slice": copies}
+    merged = {}
+    for name in RUNS:
+        for level, labels in levels.items():
+            found_classes = top_classes if level == "lovat_mbe" else slice_classes
+            for kind in CLASSES:
+                parts = [(label, found_classes[label, name, kind]) for label in labels]
+                nets = sum(part["nets"] for _, part in parts)
+                names = [f"{label}/{net}" if level == "mbe_slice" else net for label, part in parts
+                         for net in part["names"]]
+                merged[level, name, kind] = {
+                    "nets": nets, "x": sum(part["x"] * part["nets"] for _, part in parts) / max(1, nets),
+                    "x_nets": sum(part["x_nets"] for _, part in parts),
+                    "absent": sum(part["absent"] for _, part in parts), "names": names[:3]}
+    print("power: nets classed from the databases: clock nets from the clock ports through buffers and clock "
+          "gates to every clock pin, clock-gate enables on the enable and test-enable pins of every clock gate, "
+          "register outputs, and the rest; no clock net or clock-gate enable may have X time in an idle window")
+    for name in RUNS:
+        print(f"power: net classes in the {name} window")
+        print(f"  {'level':<12}{'class':<20}{'nets':>8}{'X time':>9}{'nets in X':>11}  first nets in X")
+        for level in levels:
+            for kind in CLASSES:
+                row = merged[level, name, kind]
+                absent = f" ({row['absent']} without activity)" if row["absent"] else ""
+                print(f"  {level:<12}{CLASS_NAMES[kind]:<20}{row['nets']:>8}{100 * row['x']:>8.2f}%"
+                      f"{row['x_nets']:>11}  {' '.join(row['names']) or '-'}{absent}")
+
+    shares = {name: 100 * power[name]["cells"]["engine"] / power["workload"]["cells"]["engine"] for name in RUNS}
+    judged = {"idle": max(IDLE_RUNS, key=lambda name: shares[name]), "bluroff": "bluroff"}
     print(f"  {'share of full load':<20}{'cells':>8}{'cells and macros*':>19}{'limit (cells)':>15}")
-    for name in LIMITS:
-        cell_share = 100 * power[name]["cells"]["engine"] / power["workload"]["cells"]["engine"]
+    for name in RUNS[1:]:
         total_share = 100 * ((power[name]["cells"]["engine"] + power[name]["macros"]["engine"])
                              / (power["workload"]["cells"]["engine"] + power["workload"]["macros"]["engine"]))
-        print(f"  {name:<20}{cell_share:>7.2f}%{total_share:>18.2f}%{limit(*LIMITS[name]):>14g}%")
+        bound = limit(*LIMITS["idle" if name in IDLE_RUNS else name])
+        mark = " judged" if name == judged["idle"] else ""
+        print(f"  {name:<20}{shares[name]:>7.2f}%{total_share:>18.2f}%{bound:>14g}%{mark}")
 
     failed = False
-    for name, (variable, default) in LIMITS.items():
+    for name in IDLE_RUNS:
+        faults = []
+        for kind in ("clock", "enable"):
+            for level in levels:
+                row = merged[level, name, kind]
+                if row["x_nets"]:
+                    faults.append(f"{row['x_nets']} {CLASS_NAMES[kind]} of {level} with X time "
+                                  f"({', '.join(row['names'])})")
+                if row["absent"]:
+                    faults.append(f"{row['absent']} {CLASS_NAMES[kind]} of {level} without activity")
+        checked = sum(merged[level, name, kind]["nets"] for level in levels for kind in ("clock", "enable"))
+        if faults:
+            failed = True
+            print(f"FAIL power clock X {name}: " + "; ".join(faults))
+        else:
+            print(f"pass power clock X {name}: none of {checked} clock nets and clock-gate enables has X time")
+
+    for limit_name, (variable, default) in LIMITS.items():
         bound = limit(variable, default)
-        share = 100 * power[name]["cells"]["engine"] / power["workload"]["cells"]["engine"]
-        verdict = "pass" if share <= bound else "FAIL"
+        name = judged[limit_name]
+        verdict = "pass" if shares[name] <= bound else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict} power {name}: {share:.2f}% of full-load standard-cell power, limit {bound:g}%")
+        if limit_name == "idle":
+            others = " and ".join(f"{other} {shares[other]:.2f}%" for other in IDLE_RUNS)
+            print(f"{verdict} power idle: {shares[name]:.2f}% of full-load standard-cell power in the {name} window, "
+                  f"the higher of {others}, limit {bound:g}%")
+        else:
+            print(f"{verdict} power {name}: {shares[name]:.2f}% of full-load standard-cell power, limit {bound:g}%")
     if failed:
         sys.exit(1)
 
