@@ -1,7 +1,7 @@
 Lovat-MBE interface
 ===================
 
-The engine ``lovat_mbe`` takes a layer as tiles of source pixels on one AXI4-Stream port and returns one blurred destination tile of 64 x 32 pixels for every tile that it opens, on a second AXI4-Stream port. An AXI4-Lite slave holds the control, the coefficient sets and the status. This document states everything that can be seen at these ports and registers, and the slice port that the top and the slice share. The architecture behind it is described in Lovat-MBE specification.
+The engine ``lovat_mbe`` takes a layer as tiles of source pixels on one AXI4-Stream port and returns one blurred destination tile of 64 x 32 pixels for every tile that it opens, on a second AXI4-Stream port. An AXI4-Lite slave holds the control, the coefficient sets, the status and the flags behind the interrupt. This document states everything that can be seen at these ports and registers, and the slice port that the top and the slice share, for release 1.3 of the engine. The architecture behind it is described in Lovat-MBE specification.
 
 All stream ports are on the core clock. Each output is driven straight from a flop and each stream input lands in a flop first. AXI4-Lite follows the AMBA AXI4-Lite handshake rules, and both streams follow the AXI4-Stream rules (a valid, once asserted, stays asserted with its data stable until the handshake).
 
@@ -123,7 +123,7 @@ Ports of lovat_mbe
    * - ``irq``
      - out
      - 1
-     - interrupt, registered on ``axil_clk``
+     - interrupt from ERR and DONE, registered on ``axil_clk``
    * - ``scan_en``
      - in
      - 1
@@ -514,7 +514,7 @@ The register file is an AXI4-Lite slave on ``axil_clk`` with an 8-bit byte addre
    * - 0x14
      - IRQ_EN
      - RW
-     - [2:0] one enable for each ERR bit
+     - [2:0] one enable for each ERR bit, [3] enable of DONE.TILE
      - 0
    * - 0x18
      - P_CTRL
@@ -536,13 +536,20 @@ The register file is an AXI4-Lite slave on ``axil_clk`` with an 8-bit byte addre
      - RW
      - close transform coefficient Bk of the pending set
      - as P_A
+   * - 0x68
+     - DONE
+     - W1C
+     - [0] TILE, the last pixel of an output tile has been accepted on the output stream
+     - 0
    * - 0x7C
      - ID
      - RO
-     - [31:16] 0x4D42, [15:8] 0, [7:0] ``LANES``
-     - 0x4D42_0004
+     - [31:16] 0x4D42, [15:8] 1, the revision, [7:0] ``LANES``
+     - 0x4D42_0104
 
-Addresses 0x68 to 0x78 and 0x80 to 0xFC are unmapped. The pending defaults are the identity transform with blur off and a W floor of 1/256.
+Addresses 0x6C to 0x78 and 0x80 to 0xFC are unmapped. The pending defaults are the identity transform with blur off and a W floor of 1/256.
+
+Release 1.2 differs from release 1.3 in three points only. Address 0x68 is unmapped there and answers SLVERR, IRQ_EN[3] reads 0 and ignores writes, and ID[15:8] reads 0. Software tells the two releases apart by ID[15:8].
 
 Access policies
 ~~~~~~~~~~~~~~~
@@ -560,7 +567,7 @@ The policies follow the register access policies described in the reference docu
    * - RO
      - Read returns the value. Any write, whatever its strobes, returns SLVERR and changes nothing.
    * - W1C
-     - Read returns the flags. A write clears every bit that is 1 in ``wdata`` and whose byte lane has its strobe set, and returns OKAY. A hardware set in the same core cycle wins over the clear.
+     - Read returns the flags. A write clears every bit that is 1 in ``wdata`` and whose byte lane has its strobe set, and returns OKAY. The clear acts in the core cycle that follows the next ``axil_clk`` edge after the one that takes the write. A flag set up to and including that edge is cleared, and a hardware set in that core cycle wins over the clear.
    * - W1S
      - Read returns GO. A write with ``wstrb[0]`` = 1 and ``wdata[0]`` = 1 sets GO. Only the engine clears it. The write returns OKAY.
    * - unmapped
@@ -573,10 +580,12 @@ Coefficient sets and commit
 
 The registers P_CTRL, P_WFLOOR, P_A0 to P_A8 and P_B0 to P_B8 form the pending set, which software writes at any time. The mapper works from an active set held in core-clock registers, which software cannot read (STATUS.BLUR_ACTIVE aside). A commit is a copy. At the first start-of-field tile header that the mapper takes while GO is 1, the active set is loaded from the pending set, GO returns to 0, and the pending registers keep their values and read back as written. That tile and all later ones use the new set, and the beats ahead of it in the stream use the old one. The blur bit and the W floor are part of the set. They change only at such a header, and a field does not mix two settings.
 
-Error flags and interrupt
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Flags and interrupt
+~~~~~~~~~~~~~~~~~~~
 
-The flags are held in core-clock flops, where a one-cycle event cannot be missed, and ERR reads them directly. WFLOOR is set by a pixel dropped at the W floor, SAT by a saturating sum and STREAM by a beat that breaks the beat rules. A flag stays set until software clears it or a register-file reset. ``irq`` is the OR over ERR & IRQ_EN[2:0], registered on ``axil_clk``.
+The flags are held in core-clock flops, where a one-cycle event cannot be missed, and ERR and DONE read them directly. WFLOOR is set by a pixel dropped at the W floor, SAT by a saturating sum and STREAM by a beat that breaks the beat rules. DONE.TILE is set in the core cycle in which the last pixel of an output tile is accepted on the output stream, which is the event that TILES counts. A flag stays set until software clears it or a register-file reset. ``irq`` is the OR over ERR & IRQ_EN[2:0] and DONE.TILE & IRQ_EN[3], registered on ``axil_clk``.
+
+DONE.TILE is set by an event at the output port, so the W1C rule can be stated there. A tile whose last pixel is accepted up to and including the next ``axil_clk`` edge after the one that takes the clear is cleared with it, and a tile accepted at any later ``clk`` edge leaves the flag set. A clear of DONE reaches ``irq`` at the same edge as a clear of ERR.
 
 Resets
 ------
@@ -611,6 +620,10 @@ Resets
      - kept
      - 0
      - 0
+   * - DONE
+     - kept
+     - 0
+     - 0
    * - IRQ_EN
      - kept
      - 0
@@ -632,7 +645,7 @@ Resets
      - running
      - emptied, then clear sweep
 
-A core reset in mid-traffic ends every tile in the engine, and none of them produces output, including an output tile that was partly sent. After the clear sweep, beats are discarded without an error up to the next tile header, so the rest of an interrupted source tile is dropped, and the next output tile starts with ``m_axis_tuser`` = 1. TILES counts from 0 again.
+A core reset in mid-traffic ends every tile in the engine, and none of them produces output, including an output tile that was partly sent. Such a tile never has its last pixel accepted and does not set DONE, while a DONE set before the reset is kept. After the clear sweep, beats are discarded without an error up to the next tile header, so the rest of an interrupted source tile is dropped, and the next output tile starts with ``m_axis_tuser`` = 1. TILES counts from 0 again.
 
 A register-file reset in mid-traffic clears ENABLE, so ``s_axis_tready`` falls and the rest of the stream waits at the port, while the work already accepted completes on the active set. An open tile stays open until software sets ENABLE again and its remaining beats arrive. A response that was outstanding on AXI4-Lite is not sent. The AXI4-Lite master must be reset with ``axil_rst_n``, as the protocol requires. The defaults take effect at the next start-of-field header unless software writes the pending set before it.
 
@@ -654,9 +667,9 @@ A register-file reset in mid-traffic clears ENABLE, so ``s_axis_tready`` falls a
      - A transfer presented from the first cycle after the reset is taken when the ready rises, at most 5 ``axil_clk`` cycles after ``axil_rst_n`` rises, and sees the reset values.
    * - ``irq``
      - 0 under a register-file reset. Unaffected by a core reset.
-     - follows ERR & IRQ_EN
+     - follows ERR, DONE and IRQ_EN
 
-The register file remains available during a core reset. Its reads then show TILES = 0 and CLEARING = 1, and ERR can be read and cleared, since the flags are outside the core reset.
+The register file remains available during a core reset. Its reads then show TILES = 0 and CLEARING = 1, and ERR and DONE can be read and cleared, since the flags are outside the core reset.
 
 A reset can meet a transfer between the two clocks. Where it lands inside the transfer, the outcome is one of those below, and either is correct.
 
@@ -667,18 +680,21 @@ A reset can meet a transfer between the two clocks. Where it lands inside the tr
    * - Transfer
      - Core reset alone
      - Register-file reset alone
-   * - STATUS, TILES or ERR read
+   * - STATUS, TILES, ERR or DONE read
      - A read whose address is taken from the third ``clk`` edge after ``rst_n`` falls shows the core reset's values. An earlier one shows either those or the values before the reset.
      - The read gets no response.
-   * - ERR clear
+   * - ERR or DONE clear
      - The clear takes effect, since the flags are outside the core reset.
-     - ERR is 0 either way.
+     - The register is 0 either way.
    * - Commit, with its start-of-field header near the reset
      - Either GO is 0 and the new set is active, or GO stays 1 and the old set is active. A header taken after the reset commits.
      - GO is 1 and either set is active, or GO is 0 and the defaults are active. The next start-of-field header commits the defaults.
    * - A beat that breaks the beat rules, taken just before the reset
      - STREAM is set or not.
      - STREAM is 0 after the reset.
+   * - The last pixel of an output tile, accepted just before the reset
+     - DONE is set, since the tile has finished.
+     - DONE is 0 after the reset. The same holds for a last pixel accepted while ``axil_rst_n`` is low.
 
 With both resets together the outcome is that of the table of reset values above.
 
@@ -699,7 +715,7 @@ Requests that meet
      - cannot occur, since they own different buffers
    * - AXI4-Lite read and write taken in the same cycle, same address
      - the write happens first and the read returns the new value
-   * - W1C clear and hardware set of one ERR bit in the same core cycle
+   * - W1C clear and hardware set of one ERR or DONE bit in the same core cycle
      - the bit stays 1
    * - write to STATUS, TILES or ID
      - SLVERR, nothing changes

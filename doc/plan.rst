@@ -5,6 +5,8 @@ Lovat-MBE is the motion-blur splat engine of a broadcast DVE processor. It blurs
 
 The engine is built in ASAP7 for 1.41 GHz at the slow corner (SS, 0.63 V, 100 C). It has two levels, the top ``lovat_mbe`` and the slice ``mbe_slice``, which is hardened once and placed four times. Everything seen at the ports and registers, including the arithmetic, is specified in Lovat-MBE interface.
 
+This document describes release 1.3, whose register file adds a tile-done flag with its own interrupt enable and a revision number in ID. Lovat-MBE interface, section Registers, states what release 1.2 lacks.
+
 Units and pipeline
 ------------------
 
@@ -32,7 +34,7 @@ Units and pipeline
      - takes pixel x of each row from slice x mod 4, drives the output stream, reports each finished tile
    * - top
      - ``mbe_regs``
-     - AXI4-Lite slave on ``axil_clk``, control, pending set, status, error flags
+     - AXI4-Lite slave on ``axil_clk``, control, pending set, status, error flags, tile-done flag, interrupt, ID
    * - top
      - ``mbe_rst``
      - reset synchronizers and the registered reset tree
@@ -57,7 +59,7 @@ Units and pipeline
 
 Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication, and each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
 
-The broadcast accepts a streak only when all four of its slice buffers can take it, and passes a streak of fewer than four samples only to the slices that own one of its x values (Lovat-MBE interface, section Slices and banks). The other slices neither buffer nor rasterize it and keep their gates closed, which matters with blur off, where every streak has one sample. Each slice therefore sees its own streaks and every end-of-tile marker in the mapper's order. At the end of a tile, the mapper sends an end-of-tile marker behind the tile's last streak. Each slice swaps its buffers when its lanes have drained the marker and its readout has finished the previous tile. The merge then takes the slices' readout streams in turn and counts each tile whose last pixel has left.
+The broadcast accepts a streak only when all four of its slice buffers can take it, and passes a streak of fewer than four samples only to the slices that own one of its x values (Lovat-MBE interface, section Slices and banks). The other slices neither buffer nor rasterize it and keep their gates closed, which matters with blur off, where every streak has one sample. Each slice therefore sees its own streaks and every end-of-tile marker in the mapper's order. At the end of a tile, the mapper sends an end-of-tile marker behind the tile's last streak. Each slice swaps its buffers when its lanes have drained the marker and its readout has finished the previous tile. The merge then takes the slices' readout streams in turn and counts each tile whose last pixel has left, and the same event sets DONE.
 
 Every unit runs on the core clock, except the AXI4-Lite side of ``mbe_regs`` on ``axil_clk``.
 
@@ -245,16 +247,16 @@ Clocks
      - 10 ns
      - shift
 
-``axil_clk`` is divided from the core clock outside the engine, with each rising edge aligned to a rising edge of ``clk``. It is declared on its own port with that phase. The two clocks are synchronous, every path between them is timed, and they are related for the crossing check. There are no synchronizers between them. Both trees are built from their ports and balanced against each other. The error flags sit on ``clk``, because an event of one core cycle could fall between two ``axil_clk`` edges, and their clear crosses from ``axil_clk`` as a toggle, one clear a write.
+``axil_clk`` is divided from the core clock outside the engine, with each rising edge aligned to a rising edge of ``clk``. It is declared on its own port with that phase. The two clocks are synchronous, every path between them is timed, and they are related for the crossing check. There are no synchronizers between them. Both trees are built from their ports and balanced against each other. The error flags and DONE sit on ``clk``, because an event of one core cycle could fall between two ``axil_clk`` edges, and a clear of either register crosses from ``axil_clk`` as a toggle, one clear a write, with the same timing for both.
 
 Uncertainty is 0.021 ns for setup and 0.008 ns for hold on all clocks, with 5% OCV on cells and nets. Setup and hold are met in both modes at SS, and hold also at FF.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``axil_rst_n`` the register file. Each passes ``mbe_sync`` (two flops, asynchronous assertion, synchronous release) on its own clock and is then distributed through registers as a synchronous reset, because the kit's scan flops have no asynchronous reset. The synchronizer flops are the only flops outside the scan chains. The core tree has a top stage and one stage for each slice, placed as one registered copy a slice. The register-file tree has one stage on ``axil_clk`` and a copy in core-clock timing for the error flags and the active set. While a reset is asserted, the enables of the clock gates under it are forced on, so that gated flops see the reset.
+``rst_n`` resets the core and ``axil_rst_n`` the register file. Each passes ``mbe_sync`` (two flops, asynchronous assertion, synchronous release) on its own clock and is then distributed through registers as a synchronous reset, because the kit's scan flops have no asynchronous reset. The synchronizer flops are the only flops outside the scan chains. The core tree has a top stage and one stage for each slice, placed as one registered copy a slice. The register-file tree has one stage on ``axil_clk`` and a copy in core-clock timing for the error flags, DONE and the active set. While a reset is asserted, the enables of the clock gates under it are forced on, so that gated flops see the reset.
 
-Each reset's outcome, alone and together, is given in Lovat-MBE interface, section Resets. The active set is reset only when both resets are asserted together. A register-file reset alone raises GO, so the defaults are taken at the next start-of-field header and the tile in flight finishes on the set it started with. A core reset alone keeps the registers that software writes, the error flags and both coefficient sets.
+Each reset's outcome, alone and together, is given in Lovat-MBE interface, section Resets. The active set is reset only when both resets are asserted together. A register-file reset alone raises GO, so the defaults are taken at the next start-of-field header and the tile in flight finishes on the set it started with. A core reset alone keeps the registers that software writes, the error flags, DONE and both coefficient sets.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -293,7 +295,7 @@ That is 2 synchronizer stages, 2 tree stages and 1 cycle of gate opening, 5 cycl
    * - 3
      - register-file stage, which forces the register-level gate enables, and one ``clk`` cycle later its core-clock copy
    * - 4
-     - every register-file flop, and the error flags on ``clk`` half an ``axil_clk`` cycle earlier
+     - every register-file flop, and the error flags and DONE on ``clk`` half an ``axil_clk`` cycle earlier
 
 That is 2 synchronizer stages, 1 tree stage and 1 cycle of gate opening, exactly the required 4 ``axil_clk`` cycles. The synchronizer's asynchronous assertion reaches the stage two cycles sooner in practice, and that is the margin. The two minimum lengths are the same time, 5.67 ns.
 

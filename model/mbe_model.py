@@ -18,10 +18,16 @@ REG_P_CTRL = 0x18
 REG_P_WFLOOR = 0x1C
 REG_P_A0 = 0x20
 REG_P_B0 = 0x44
+REG_DONE = 0x68
+REG_ID = 0x7C
 
 ERR_WFLOOR = 1
 ERR_SAT = 2
 ERR_STREAM = 4
+DONE_TILE = 1
+IRQ_EN_DONE = 8
+REVISION = 1
+ID_VALUE = (0x4D42 << 16) | (REVISION << 8) | LANES
 
 HEADER_TILE = 0
 HEADER_RUN = 1
@@ -290,6 +296,7 @@ class Engine:
         self.go = 1
         self.active = DEFAULT_SET
         self.errors = 0
+        self.done = 0
         self.tile = None
         self.run = None
         self.after_reset = True
@@ -308,8 +315,10 @@ class Engine:
                 self.go = 1
         elif address == REG_ERR:
             self.errors &= ~data
+        elif address == REG_DONE:
+            self.done &= ~data & DONE_TILE
         elif address == REG_IRQ_EN:
-            self.irq_enable = data & 7
+            self.irq_enable = data & 0xF
         elif address == REG_P_CTRL:
             self.pending_blur = data & 1
         elif address == REG_P_WFLOOR:
@@ -318,6 +327,14 @@ class Engine:
             self.pending_open[(address - REG_P_A0) // 4] = wrap(data, 32)
         elif REG_P_B0 <= address < REG_P_B0 + 36 and address % 4 == 0:
             self.pending_close[(address - REG_P_B0) // 4] = wrap(data, 32)
+
+    def read(self, address):
+        values = {REG_CTRL: self.ctrl, REG_COMMIT: self.go, REG_ERR: self.errors, REG_IRQ_EN: self.irq_enable,
+                  REG_DONE: self.done, REG_ID: ID_VALUE}
+        return values[address]
+
+    def irq(self):
+        return bool(self.errors & self.irq_enable & 7) or bool(self.done and self.irq_enable & IRQ_EN_DONE)
 
     def commit(self):
         self.active = CoefficientSet(tuple(self.pending_open), tuple(self.pending_close),
@@ -361,6 +378,7 @@ class Engine:
     def close_tile(self):
         pixels = [pack_pixel(*readout(sums)) for sums in self.tile.sums]
         self.output.append(pixels)
+        self.done = DONE_TILE
         self.tile = None
         self.run = None
 

@@ -157,6 +157,38 @@ def test_engine():
     check("empty tile", (len(empty.tiles), empty.tiles[0].count(0), empty.errors), (1, 2048, mbe.ERR_STREAM))
 
 
+def test_registers():
+    engine = mbe.Engine()
+    check("id", engine.read(mbe.REG_ID), 0x4D42_0104)
+    engine.write(mbe.REG_IRQ_EN, 0xFFFF_FFFF)
+    check("irq enable bits", engine.read(mbe.REG_IRQ_EN), 0xF)
+    engine.write(mbe.REG_IRQ_EN, mbe.IRQ_EN_DONE)
+    check("done after reset", (engine.read(mbe.REG_DONE), engine.irq()), (0, False))
+
+    # the tile sets DONE once it closes, not at its header
+    engine.beat(1, 0, 0)
+    check("done with the tile open", engine.read(mbe.REG_DONE), 0)
+    engine.beat(1, 1, 1 << 38)
+    check("no error", engine.read(mbe.REG_ERR), 0)
+    check("done after the tile", (engine.read(mbe.REG_DONE), engine.irq()), (mbe.DONE_TILE, True))
+    engine.write(mbe.REG_DONE, 0xFFFF_FFFE)
+    check("write one to clear, other bits", engine.read(mbe.REG_DONE), mbe.DONE_TILE)
+    engine.write(mbe.REG_IRQ_EN, 7)
+    check("done not enabled", engine.irq(), False)
+
+    # an invalid header outside a tile sets STREAM, under its own enable only
+    engine.beat(1, 1, 2 << 38)
+    check("stream flag", engine.read(mbe.REG_ERR), mbe.ERR_STREAM)
+    for enable in range(16):
+        engine.write(mbe.REG_IRQ_EN, enable)
+        check(f"irq with enable {enable:x}", engine.irq(), bool(enable & 0xC))
+    engine.write(mbe.REG_DONE, mbe.DONE_TILE)
+    check("done cleared", engine.read(mbe.REG_DONE), 0)
+    for enable in range(16):
+        engine.write(mbe.REG_IRQ_EN, enable)
+        check(f"irq with enable {enable:x} and DONE clear", engine.irq(), bool(enable & 4))
+
+
 def test_check_fails():
     try:
         check("deliberate", mbe.reciprocal(1 << 28), (28, 262144))
@@ -167,6 +199,6 @@ def test_check_fails():
 
 if __name__ == "__main__":
     for test in (test_reciprocal, test_coordinates, test_streaks, test_slots_and_cycles,
-                 test_accumulate_and_readout, test_engine, test_check_fails):
+                 test_accumulate_and_readout, test_engine, test_registers, test_check_fails):
         test()
     print(f"model self-test passed, {checks} checks")
