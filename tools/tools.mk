@@ -63,15 +63,15 @@ comma := ,
 # equivalence of a level's last layout netlist with the RTL, in the functional mode: scan_en
 # held at 0 and the scan outputs taken off both sides; a top with two clocks checks no
 # control rule, so glitches and crossings are left to the crossing check
-# $(call equivalence_final,DESIGN,NETLIST,REFERENCE_OPTIONS,CLOCKS,CONTROL_LINE)
+# $(call equivalence_final,DESIGN,NETLIST,REFERENCE_OPTIONS,CLOCKS,CONTROL_LINE[,RTL_FILES[,OUT_NAME]])
 EQCHECK_FINAL_LIBS = $(EQCHECK_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
-equiv_final_dir = $(realpath $(BUILD))/$(1)/equiv_final
-equivalence_final = rm -rf $(call equiv_final_dir,$(1)) && mkdir -p $(call equiv_final_dir,$(1))/in && \
-  python3 scripts/equiv_netlist.py $(1) $(2) $(call equiv_final_dir,$(1))/in/net.v && \
+equiv_final_dir = $(realpath $(BUILD))/$(1)/$(or $(2),equiv_final)
+equivalence_final = rm -rf $(call equiv_final_dir,$(1),$(7)) && mkdir -p $(call equiv_final_dir,$(1),$(7))/in && \
+  python3 scripts/equiv_netlist.py $(1) $(2) $(call equiv_final_dir,$(1),$(7))/in/net.v && \
   $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_FINAL_LIBS)) $(3) --remove-port scan_out \
-    --findings $(call equiv_final_dir,$(1))/in/ref.found -o $(call equiv_final_dir,$(1))/in/ref.v \
-    $(abspath $(RTL)) > $(call equiv_final_dir,$(1))/ref.log 2>&1 && \
+    --findings $(call equiv_final_dir,$(1),$(7))/in/ref.found -o $(call equiv_final_dir,$(1),$(7))/in/ref.v \
+    $(or $(6),$(abspath $(RTL))) > $(call equiv_final_dir,$(1),$(7))/ref.log 2>&1 && \
   sed -e "s|TOP|$(1)|g" -e "s|LIBS|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQCHECK_FINAL_LIBS),'$(lib)'))|" \
-    -e "s|CLOCKS|$(4)|" -e "s|CONTROL|$(5)|" tools/eqcheck_final_job.yaml > $(call equiv_final_dir,$(1))/job.yaml && \
-  cd $(call equiv_final_dir,$(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 && \
+    -e "s|CLOCKS|$(4)|" -e "s|CONTROL|$(5)|" tools/eqcheck_final_job.yaml > $(call equiv_final_dir,$(1),$(7))/job.yaml && \
+  cd $(call equiv_final_dir,$(1),$(7)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 && \
   grep -m1 'Verdict: EQUIVALENT' eqcheck.log
