@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/lovat_mbe/rules.mk
 include checks.mk
 include targets.mk
+include eco.mk
 
 SLICE := $(BUILD)/mbe_slice
 SLICE_RESULTS := $(call layout_results,mbe_slice)
@@ -146,48 +147,64 @@ $(SLICE_VIEWS)/mbe_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/mbe_
 	  $(call layout_script,flow/scripts/slice_timing_view.tcl) > $(SLICE_VIEWS)/lib_$*.log 2>&1
 
 # clock trees of the routed slice and top in each mode and corner: insertion, skew and
-# the slew at every tree pin. The slice is held to its constraints' clock path slew
-# limit in both modes, and in the functional mode to 60 ps of skew and to 300 ps of
-# insertion, its share of the engine's budget from the top's clock port. The top's
-# constraints set no slew limit, so its trees are reported against the slice's.
+# the slew at every tree pin. Each level is held to the clock path slew limit that its
+# constraints set, and the slice in the functional mode also to 60 ps of skew and to
+# 300 ps of insertion, its share of the engine's budget from the top's clock port. A
+# level whose constraints set no slew limit is reported against the slice's limit as
+# information. Each level's database, parasitics, constraints and log folder can be
+# given on the command line, so that a changed layout is judged by the same rule.
 # The top reads the slice's timing views by name, so that they are never rebuilt here.
 CLOCK_MODES := func shift
 CLOCK_LEVELS := mbe_slice lovat_mbe
+CLOCK_ODB_mbe_slice := $(call layout_results,mbe_slice)/6_final.odb
+CLOCK_SPEF_mbe_slice := $(call layout_results,mbe_slice)/6_final.spef
+CLOCK_ODB_lovat_mbe := $(call layout_results,lovat_mbe)/6_final.odb
+CLOCK_SPEF_lovat_mbe := $(call layout_results,lovat_mbe)/6_final.spef
 CLOCK_SDC_mbe_slice_func := constraints/mbe_slice.sdc
 CLOCK_SDC_mbe_slice_shift := constraints/mbe_slice_shift.sdc
 CLOCK_SDC_lovat_mbe_func := constraints/lovat_mbe.sdc
 CLOCK_SDC_lovat_mbe_shift := constraints/lovat_mbe_shift.sdc
+CLOCK_OUT_mbe_slice := $(BUILD)/mbe_slice/clock
+CLOCK_OUT_lovat_mbe := $(BUILD)/lovat_mbe/clock
 CLOCK_LIMITS_mbe_slice_func := CLOCK_INSERTION_LIMIT=300 CLOCK_SKEW_LIMIT=60
 CLOCK_SLEW_REFERENCE := $(shell sed -n 's/.*-clock_path \([0-9.]*\).*/\1/p' constraints/mbe_slice.sdc)
 CLOCK_LIBS_lovat_mbe = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
   $(abspath $(SLICE_VIEWS))/mbe_slice_$(1).lib
 
-# $(call clock_report,LEVEL,MODE,CORNER,LOG)
+# $(call clock_report,LEVEL,MODE,CORNER,LOG[,SDC,ODB,SPEF])
 clock_report = TIMING_CORNERS=$(3) SCRIPTS=flow/scripts CLOCK_LEVEL=$(1) CLOCK_MODE=$(2) \
-  CLOCK_SDC=$(CLOCK_SDC_$(1)_$(2)) $(CLOCK_LIMITS_$(1)_$(2)) CLOCK_SLEW_REFERENCE=$(CLOCK_SLEW_REFERENCE) \
-  CLOCK_LIBS="$(call CLOCK_LIBS_$(1),$(3))" \
-  CLOCK_ODB=$(call layout_results,$(1))/6_final.odb CLOCK_SPEF=$(call layout_results,$(1))/6_final.spef \
+  CLOCK_SDC=$(or $(5),$(CLOCK_SDC_$(1)_$(2))) $(CLOCK_LIMITS_$(1)_$(2)) \
+  CLOCK_SLEW_REFERENCE=$(CLOCK_SLEW_REFERENCE) CLOCK_LIBS="$(call CLOCK_LIBS_$(1),$(3))" \
+  CLOCK_ODB=$(or $(6),$(CLOCK_ODB_$(1))) CLOCK_SPEF=$(or $(7),$(CLOCK_SPEF_$(1))) \
   $(call layout_script,flow/scripts/slice_clock_report.tcl) > $(4) 2>&1
 
-clock-report-slice: $(foreach level,$(CLOCK_LEVELS),$(call layout_results,$(level))/6_final.odb) \
+clock-report-slice: $(foreach level,$(CLOCK_LEVELS),$(CLOCK_ODB_$(level))) \
   flow/scripts/slice_clock_report.tcl flow/scripts/slice_corners.tcl \
   $(foreach level,$(CLOCK_LEVELS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_SDC_$(level)_$(mode))))
-	mkdir -p $(foreach level,$(CLOCK_LEVELS),$(BUILD)/$(level)/clock)
+	mkdir -p $(foreach level,$(CLOCK_LEVELS),$(CLOCK_OUT_$(level)))
 	@status=0; \
 	$(foreach level,$(CLOCK_LEVELS),$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(SLICE_CORNERS), \
-	  log=$(BUILD)/$(level)/clock/$(mode)_$(corner).log; \
+	  log=$(CLOCK_OUT_$(level))/$(mode)_$(corner).log; \
 	  $(call clock_report,$(level),$(mode),$(corner),$$log); code=$$?; grep '^clock report' $$log; \
 	  if [ $$code -ne 0 ] || ! grep -q '^clock report $(level) $(mode) $(corner): pass$$' $$log; then \
 	    echo "clock report $(level) $(mode) $(corner): FAIL, exit $$code (see $$log)"; status=1; fi;))) \
 	exit $$status
 
 # the report must fail on a slew limit that no tree can meet, with slew among its reasons
-# (other reasons may come first)
-clock-report-slice-selftest: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_clock_report.tcl
-	mkdir -p $(SLICE)/clock
+# (other reasons may come first), and on the released top under the changed engine's
+# constraints, whose clock path slew limit that top misses at SS
+CLOCK_SELFTEST_SDC := $(BUILD)/lovat_mbe/clock/selftest_sdc
+CLOCK_SELFTEST_TOP := $(call layout_results,lovat_mbe)/6_final
+clock-report-slice-selftest: $(CLOCK_ODB_mbe_slice) $(CLOCK_SELFTEST_TOP).odb flow/scripts/slice_clock_report.tcl \
+  eco/constraints.patch
+	mkdir -p $(SLICE)/clock $(CLOCK_SELFTEST_SDC)
 	! CLOCK_SLEW_LIMIT=1 $(call clock_report,mbe_slice,func,slow,$(SLICE)/clock/selftest.log)
 	grep -Eq '^clock report mbe_slice func slow: FAIL \((.*, )?slew\)$$' $(SLICE)/clock/selftest.log
-	@echo "clock report: fails on a slew limit of 1 ps"
+	rm -rf $(CLOCK_SELFTEST_SDC)/constraints && cp -r constraints $(CLOCK_SELFTEST_SDC)/
+	patch -s -p1 -d $(CLOCK_SELFTEST_SDC) < eco/constraints.patch
+	! $(call clock_report,lovat_mbe,func,slow,$(BUILD)/lovat_mbe/clock/selftest.log,$(CLOCK_SELFTEST_SDC)/constraints/lovat_mbe.sdc,$(CLOCK_SELFTEST_TOP).odb,$(CLOCK_SELFTEST_TOP).spef)
+	grep -Eq '^clock report lovat_mbe func slow: FAIL \((.*, )?slew\)$$' $(BUILD)/lovat_mbe/clock/selftest.log
+	@echo "clock report: fails on a slew limit of 1 ps, and on the released top under the changed constraints"
 
 $(SLICE)/mbe_slice_placed.png: $(SLICE_VIEWS)/mbe_slice_placed.def flow/scripts/slice_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \

@@ -78,6 +78,7 @@ ci: check-model check-cases macro-views macro-views-selftest sim-reset-start fun
 	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing \
 	  flat-timing-selftest clock-report-slice-selftest check-latency check-latency-selftest
 	$(MAKE) equiv-final-slice equiv-final-top check-route check-route-selftest
+	$(MAKE) eco-final eco-function eco-check-route eco-check-slack equiv-final-eco
 
 # every level rebuilt to GDS, then the sign-off command on each and the project's own
 # checks of the targets it does not measure; every step runs, and any failure fails
@@ -92,12 +93,21 @@ signoff: macro-views
 	signoff run signoff/lovat_mbe.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k flat-timing check-latency clock-report-slice check-slvt check-gating check-power ir-map check-xprop check-scan \
 	  check-targets || status=1; \
+	$(MAKE) eco-final || status=1; \
+	signoff run signoff/lovat_mbe_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # hand-off views of both levels
 # The slice is finished and its views written by one make call before the top's, because
 # the top's layout names the slice's abstract and GDS by their full paths, which no rule makes.
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
+# where each level's layout, GDS and constraints come from; a changed engine gives its own
+HANDOFF_RESULTS_mbe_slice ?= $(call layout_results,mbe_slice)
+HANDOFF_RESULTS_lovat_mbe ?= $(call layout_results,lovat_mbe)
+HANDOFF_GDS_mbe_slice ?= $(BUILD)/mbe_slice/final/mbe_slice.gds
+HANDOFF_GDS_lovat_mbe ?= $(BUILD)/lovat_mbe/final/lovat_mbe.gds
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_LEVELS := mbe_slice lovat_mbe
 HANDOFF_CORNERS := slow typical fast
 handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .v .spef _func.sdc _shift.sdc _pins.rst \
@@ -126,16 +136,16 @@ $(HANDOFF) $(HANDOFF)/logs:
 
 # copies of the finished layouts, the routed netlists and parasitics, and the constraints
 define handoff_copies
-$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds | $(HANDOFF)
+$(HANDOFF)/$(1).gds: $(HANDOFF_GDS_$(1)) | $(HANDOFF)
 	cp $$< $$@
 
-$(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef: $(HANDOFF)/$(1).%: $(call layout_results,$(1))/6_final.odb | $(HANDOFF)
-	cp $(call layout_results,$(1))/6_final.$$* $$@
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef: $(HANDOFF)/$(1).%: $(HANDOFF_RESULTS_$(1))/6_final.odb | $(HANDOFF)
+	cp $(HANDOFF_RESULTS_$(1))/6_final.$$* $$@
 
-$(HANDOFF)/$(1)_func.sdc: constraints/$(1).sdc | $(HANDOFF)
+$(HANDOFF)/$(1)_func.sdc: $(HANDOFF_SDC_DIR)/$(1).sdc | $(HANDOFF)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)_shift.sdc: constraints/$(1)_shift.sdc | $(HANDOFF)
+$(HANDOFF)/$(1)_shift.sdc: $(HANDOFF_SDC_DIR)/$(1)_shift.sdc | $(HANDOFF)
 	cp $$< $$@
 
 $(HANDOFF)/$(1)_pins.rst: $(HANDOFF)/$(1).lef scripts/pin_map.py
@@ -152,11 +162,11 @@ $(HANDOFF)/mbe_slice_%.lib: $(BUILD)/mbe_slice/views/mbe_slice_%.lib | $(HANDOFF
 
 # the top's abstract, and a timing view of each corner written by a run of its own; the
 # slow and fast views also carry the published latency of the stream port registers
-TOP_ROUTED := $(call layout_results,lovat_mbe)
+TOP_ROUTED = $(HANDOFF_RESULTS_lovat_mbe)
 $(HANDOFF)/lovat_mbe.lef: $(TOP_ROUTED)/6_final.odb flow/scripts/top_handoff.tcl | $(HANDOFF)/logs
 	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/scripts/top_handoff.tcl) > $(HANDOFF)/logs/lef.log 2>&1
 
-$(HANDOFF)/logs/lovat_mbe_views.sdc: constraints/lovat_mbe.sdc | $(HANDOFF)/logs
+$(HANDOFF)/logs/lovat_mbe_views.sdc: $(HANDOFF_SDC_DIR)/lovat_mbe.sdc | $(HANDOFF)/logs
 	sed '/set_driving_cell/d' $< > $@
 
 $(HANDOFF)/lovat_mbe_%.lib: $(TOP_ROUTED)/6_final.odb $(HANDOFF)/logs/lovat_mbe_views.sdc \
@@ -197,16 +207,18 @@ check-route-selftest:
 LATENCY_WINDOW_slow := 360 85 83
 LATENCY_WINDOW_fast := 220 45 39
 LATENCY_OUT ?= $(BUILD)/lovat_mbe/latency
-check_latency = LATENCY_CORNER=$(1) LATENCY_WINDOW='$(2)' LATENCY_SDC=constraints/lovat_mbe.sdc \
+LATENCY_TOP_RESULTS ?= $(call layout_results,lovat_mbe)
+LATENCY_SDC_FILE ?= constraints/lovat_mbe.sdc
+check_latency = LATENCY_CORNER=$(1) LATENCY_WINDOW='$(2)' LATENCY_SDC=$(LATENCY_SDC_FILE) \
   TIMING_SETTINGS=$(timing_settings) \
-  LATENCY_TOP_NETLIST=$(call layout_results,lovat_mbe)/6_final.v \
-  LATENCY_TOP_SPEF=$(call layout_results,lovat_mbe)/6_final.spef \
+  LATENCY_TOP_NETLIST=$(LATENCY_TOP_RESULTS)/6_final.v \
+  LATENCY_TOP_SPEF=$(LATENCY_TOP_RESULTS)/6_final.spef \
   LATENCY_SLICE_NETLIST=$(call layout_results,mbe_slice)/6_final.v \
   LATENCY_SLICE_SPEF=$(call layout_results,mbe_slice)/6_final.spef \
   $(call layout_script,flow/scripts/check_latency.tcl)
 
 .PHONY: check-latency check-latency-selftest
-check-latency: $(TOP_FINAL_ODB) $(SLICE_FINAL_ODB) flow/scripts/check_latency.tcl constraints/lovat_mbe.sdc
+check-latency: $(LATENCY_TOP_RESULTS)/6_final.odb $(SLICE_FINAL_ODB) flow/scripts/check_latency.tcl $(LATENCY_SDC_FILE)
 	mkdir -p $(LATENCY_OUT)
 	@status=0; $(foreach corner,slow fast, \
 	  $(call check_latency,$(corner),$(LATENCY_WINDOW_$(corner))) > $(LATENCY_OUT)/$(corner).log 2>&1 || status=1; \

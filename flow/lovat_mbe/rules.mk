@@ -125,22 +125,24 @@ FLAT_SETUP_CORNERS := slow
 FLAT_SDC_func := constraints/lovat_mbe.sdc
 FLAT_SDC_shift := constraints/lovat_mbe_shift.sdc
 FLAT_SLICE_RESULTS := $(call layout_results,mbe_slice)
-FLAT_INPUTS := $(TOP_RESULTS)/6_final.odb $(FLAT_SLICE_RESULTS)/6_final.v $(FLAT_SLICE_RESULTS)/6_final.spef \
+FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
+FLAT_OUT ?= $(TOP)/flat
+FLAT_INPUTS := $(FLAT_TOP_RESULTS)/6_final.odb $(FLAT_SLICE_RESULTS)/6_final.v $(FLAT_SLICE_RESULTS)/6_final.spef \
   flow/scripts/top_flat_timing.tcl $(timing_settings) $(FLAT_SDC_func) $(FLAT_SDC_shift)
 
 # $(call flat_timing,MODE,CORNER,SDC,LOG)
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_SETUP_CORNERS="$(FLAT_SETUP_CORNERS)" \
   TIMING_SETTINGS=$(timing_settings) \
-  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
   $(call layout_script,flow/scripts/top_flat_timing.tcl) > $(4) 2>&1
 
 .PHONY: flat-timing flat-timing-selftest
 flat-timing: $(FLAT_INPUTS)
-	mkdir -p $(TOP)/flat
+	mkdir -p $(FLAT_OUT)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
-	  log=$(TOP)/flat/$(mode)_$(corner).log; \
+	  log=$(FLAT_OUT)/$(mode)_$(corner).log; \
 	  $(call flat_timing,$(mode),$(corner),$(FLAT_SDC_$(mode)),$$log); code=$$?; grep '^flat timing' $$log; \
 	  if [ $$code -ne 0 ] || ! grep -q '^flat timing $(mode) $(corner): pass$$' $$log; then \
 	    echo "flat timing $(mode) $(corner): FAIL, exit $$code (see $$log)"; status=1; fi;)) \

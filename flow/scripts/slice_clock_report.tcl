@@ -11,14 +11,21 @@ if {[info exists ::env(CLOCK_LIBS)]} {
 read_db $::env(CLOCK_ODB)
 read_spef $::env(CLOCK_SPEF)
 
-# the clock path slew limit, if the constraints set one
-set ::clock_path_slew ""
+# clock path slew limits that the constraints set, by clock
+set ::clock_path_slew [dict create]
 rename set_max_transition ::constraint_max_transition
 proc set_max_transition {args} {
   if {"-clock_path" in $args} {
-    foreach word $args {
+    set value ""
+    foreach word [lrange $args 0 end-1] {
       if {[string is double -strict $word]} {
-        set ::clock_path_slew $word
+        set value $word
+      }
+    }
+    foreach clock [get_clocks [lindex $args end]] {
+      set name [get_name $clock]
+      if {![dict exists $::clock_path_slew $name] || $value < [dict get $::clock_path_slew $name]} {
+        dict set ::clock_path_slew $name $value
       }
     }
   }
@@ -32,20 +39,12 @@ set run "$::env(CLOCK_LEVEL) $::env(CLOCK_MODE) $corner"
 set failed {}
 
 # limits in ps
-# Insertion and skew are judged only where the environment gives a limit. The slew
-# limit is the constraints' own unless the environment overrides it. Where the
-# constraints set none, CLOCK_SLEW_REFERENCE is reported as information.
+# Insertion and skew are judged only where the environment gives a limit.
 proc limit {name} {
   expr {[info exists ::env($name)] ? $::env($name) : ""}
 }
 set insertion_limit [limit CLOCK_INSERTION_LIMIT]
 set skew_limit [limit CLOCK_SKEW_LIMIT]
-set slew_limit $::clock_path_slew
-set slew_source constraints
-if {[limit CLOCK_SLEW_LIMIT] ne ""} {
-  set slew_limit $::env(CLOCK_SLEW_LIMIT)
-  set slew_source environment
-}
 
 # tree roots
 set roots {}
@@ -182,13 +181,35 @@ if {$insertion_limit ne "" && $latest > $insertion_limit} {
   lappend failed insertion
 }
 
-# slew at every tree pin
-set reference $slew_limit
-if {$reference eq "" && [limit CLOCK_SLEW_REFERENCE] ne ""} {
-  set reference $::env(CLOCK_SLEW_REFERENCE)
+# slew limit of each tree
+# A tree is held to the least clock path limit that the constraints give the
+# clocks on its port, unless CLOCK_SLEW_LIMIT overrides it for every tree. A tree
+# without a limit is compared with CLOCK_SLEW_REFERENCE as information.
+set tree_limits [dict create]
+foreach root $roots {
+  set slew_limit ""
+  set slew_source constraints
+  if {[limit CLOCK_SLEW_LIMIT] ne ""} {
+    set slew_limit $::env(CLOCK_SLEW_LIMIT)
+    set slew_source environment
+  } else {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      if {![dict exists $::clock_path_slew $name]} continue
+      if {$root ni [lmap source [get_property $clock sources] {get_full_name $source}]} continue
+      set value [dict get $::clock_path_slew $name]
+      if {$slew_limit eq "" || $value < $slew_limit} {
+        set slew_limit $value
+      }
+    }
+  }
+  dict set tree_limits $root [list $slew_limit $slew_source]
 }
+
+# slew at every tree pin
 set worst [dict create]
-set over {}
+set over [dict create]
+set informed [dict create]
 set unmeasured 0
 foreach entry $tree_pins {
   lassign $entry pin root
@@ -202,32 +223,46 @@ foreach entry $tree_pins {
   if {![dict exists $worst $root] || $slew > [lindex [dict get $worst $root] 0]} {
     dict set worst $root [list $slew [get_full_name $pin]]
   }
-  if {$reference ne "" && $slew > $reference} {
-    lappend over [list $slew [get_full_name $pin]]
+  set slew_limit [lindex [dict get $tree_limits $root] 0]
+  if {$slew_limit ne ""} {
+    if {$slew > $slew_limit} {
+      dict lappend over $root [list $slew [get_full_name $pin]]
+    }
+  } elseif {[limit CLOCK_SLEW_REFERENCE] ne "" && $slew > $::env(CLOCK_SLEW_REFERENCE)} {
+    dict lappend informed $root [list $slew [get_full_name $pin]]
   }
 }
 if {$unmeasured} {
   puts "clock report $run: $unmeasured tree pins without a slew"
   lappend failed "unmeasured slew"
 }
-dict for {root entry} $worst {
-  lassign $entry slew pin
+foreach root $roots {
+  lassign [dict get $tree_limits $root] slew_limit slew_source
+  if {![dict exists $worst $root]} continue
+  lassign [dict get $worst $root] slew pin
   puts [format "clock report %s: tree of %s, worst slew %.1f ps at %s" $run $root $slew $pin]
-}
-foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
-  lassign $entry slew pin
-  puts [format "clock report %s: slew %.1f ps at %s" $run $slew $pin]
-}
-if {$slew_limit ne ""} {
-  puts "clock report $run: slew limit $slew_limit ps from the $slew_source, [llength $over] pins over it"
-  if {[llength $over]} {
-    lappend failed slew
+  set pins {}
+  if {$slew_limit ne "" && [dict exists $over $root]} {
+    set pins [dict get $over $root]
+  } elseif {[dict exists $informed $root]} {
+    set pins [dict get $informed $root]
   }
-} elseif {$reference ne ""} {
-  puts "clock report $run: the constraints set no clock path slew limit;\
-    [llength $over] pins over the reference of $reference ps (information)"
-} else {
-  puts "clock report $run: the constraints set no clock path slew limit"
+  foreach entry [lrange [lsort -real -decreasing -index 0 $pins] 0 9] {
+    lassign $entry slew pin
+    puts [format "clock report %s: tree of %s, slew %.1f ps at %s" $run $root $slew $pin]
+  }
+  if {$slew_limit ne ""} {
+    puts "clock report $run: tree of $root, slew limit $slew_limit ps from the $slew_source,\
+      [llength $pins] pins over it"
+  } elseif {[limit CLOCK_SLEW_REFERENCE] ne ""} {
+    puts "clock report $run: tree of $root, no clock path slew limit in the constraints;\
+      [llength $pins] pins over the reference of $::env(CLOCK_SLEW_REFERENCE) ps (information)"
+  } else {
+    puts "clock report $run: tree of $root, no clock path slew limit in the constraints"
+  }
+}
+if {[dict size $over]} {
+  lappend failed slew
 }
 
 # verdict
