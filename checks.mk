@@ -72,13 +72,14 @@ check-slack: $(SLICE_FINAL_ODB) $(TOP_FINAL_ODB)
 	  SLACK_BLOCK_LIB=$(BUILD)/mbe_slice/views/mbe_slice_slow.lib \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 
-ci: check-model check-cases macro-views macro-views-selftest sim-reset-start function-slice function-top
+ci: check-model check-cases macro-views macro-views-selftest sim-reset-start
+	$(MAKE) -j 3 function-slice function-top eco-function
 	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
 	$(MAKE) synth-top place-top final-top
 	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing \
 	  flat-timing-selftest clock-report-slice-selftest check-latency check-latency-selftest
 	$(MAKE) equiv-final-slice equiv-final-top check-route check-route-selftest
-	$(MAKE) eco-final eco-function eco-check-route eco-check-slack equiv-final-eco
+	$(MAKE) eco-final eco-check-route eco-check-slack equiv-final-eco
 
 # every level rebuilt to GDS, then the sign-off command on each and the project's own
 # checks of the targets it does not measure; every step runs, and any failure fails
