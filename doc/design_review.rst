@@ -1,7 +1,7 @@
 Lovat-MBE design review
 =======================
 
-The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run with the run that gave it. A second review of the plan later found five further cases (S1 to S5). A third review read the change of the slice's clock tree to SLVT (R23) against the requirements and the plan, and found four cases (T1 to T4). Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
+The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run with the run that gave it. A second review of the plan later found five further cases (S1 to S5). A third review read the change of the slice's clock tree to SLVT (R23) against the requirements and the plan, and found four cases (T1 to T4). A fourth review read release 1.2 as handed off and found four cases (U1 to U4), which release 1.3 answers. Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
 
 First review
 ------------
@@ -152,3 +152,42 @@ Third review
      - Notes corrected.
      - integration notes
      - corrected (R26)
+
+Fourth review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - U1
+     - The idle power figure rests on a window in which 82.39% of net time is X and is counted as steady. A clock net or clock-gate enable in X there would hide the switching that the idle budget is about, and an engine reset into a known state is not the state that software leaves it in.
+     - minor
+     - The power check classes the nets of both levels (clock nets, clock-gate enables, register outputs, others), reports each class's X time for every window, and fails where any clock net or enable has X time in an idle window. A second idle window, ``idle_layer``, follows a drained layer with the registers loaded, and the 15% budget is judged on the higher of the two.
+     - power check and its X selftest
+     - no clock net or enable in X in either window; idle 1.12%, after a layer 1.15% and judged (R29); changed engine 1.14% and 1.17% (R30)
+   * - U2
+     - R07 says that the idle power check sees the three power-only mutants of the clock-gate enables, but no run showed it. The lane 1 mutant in fact costs no idle power, since its slice gate is closed at idle.
+     - minor
+     - The bench counts, at the clock gate's model, every gate whose enable is high or unknown in each cycle of the idle windows and fails on any. Each mutant is kept as a patch, and ``make check-gate-mutants`` applies it to a copy of the RTL and requires a failing run.
+     - ``idle``, ``idle_layer``, ``make check-gate-mutants``
+     - 3 of 3 mutants caught; the sign-off command's mutation check builds the bench with its own cell model and still cannot see them (R28)
+   * - U3
+     - The reset tests leave out a register-file reset followed by a core reset from a random start state.
+     - minor
+     - ``reset_start`` takes the order ``rf_first``, with the outcome of the interface's section Resets applied in turn.
+     - ``make sim-reset-start``, seeds 7 and 8
+     - passes; a scratch mutant in which the core reset acknowledges a pending commit fails it (R28)
+   * - U4
+     - The top's constraints set no clock path slew limit, and its tree reaches 69.5 ps at ``clockgate$_562/CLK`` at SS (37 pins over 60 ps), where the slice holds 60 ps.
+     - minor
+     - The changed engine's constraints give the top the slice's 60 ps on every clock. The ECO sizes five leaf buffers, splits one leaf and adds two series buffers on the top's clock nets, and the clock report holds each level to its own constraints' limit at every corner and mode and fails ``make signoff`` where a pin is over.
+     - clock report, whose selftest fails on the released top under the changed constraints
+     - worst 59.3 ps at SS, no pin over 60 ps at any corner or mode (R30)
+
