@@ -83,7 +83,7 @@ $(ECO)/final/lovat_mbe.gds: $(ECO_RESULTS)/6_final.gds
 
 # the project's own checks on the changed engine: the released slices under the changed top
 # The changed top publishes its own stream port latency, since the slew repair on the
-# root of the core clock moves every sink by some 7 ps at SS.
+# root of the core clock moves every sink by some 10 ps at SS.
 ECO_LATENCY_WINDOW_slow := 367 84 82
 ECO_LATENCY_WINDOW_fast := 222 44 39
 ECO_CHECK_SETTINGS = FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_OUT=$(ECO)/flat \

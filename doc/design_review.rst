@@ -1,7 +1,7 @@
 Lovat-MBE design review
 =======================
 
-The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run with the run that gave it. A second review of the plan later found five further cases (S1 to S5). A third review read the change of the slice's clock tree to SLVT (R23) against the requirements and the plan, and found four cases (T1 to T4). A fourth review read release 1.2 as handed off and found four cases (U1 to U4), which release 1.3 answers. Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
+The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run with the run that gave it. A second review of the plan later found five further cases (S1 to S5). A third review read the change of the slice's clock tree to SLVT (R23) against the requirements and the plan, and found four cases (T1 to T4). A fourth review read release 1.2 as handed off and found four cases (U1 to U4), which release 1.3 answers. A fifth review read release 1.3's tile-done flag, its RTL patch and its tests, and found six cases (V1 to V6). Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
 
 First review
 ------------
@@ -190,4 +190,56 @@ Fourth review
      - The changed engine's constraints give the top the slice's 60 ps on every clock. The ECO sizes five leaf buffers, splits one leaf and adds two series buffers on the top's clock nets, and the clock report holds each level to its own constraints' limit at every corner and mode and fails ``make signoff`` where a pin is over.
      - clock report, whose selftest fails on the released top under the changed constraints
      - worst 59.3 ps at SS, no pin over 60 ps at any corner or mode (R30)
+
+Fifth review
+------------
+
+The edges below are ``clk`` edges. A0 is the ``axil_clk`` edge at which the slave takes a write, and K0 the first ``clk`` edge after ``rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - V1
+     - A read of DONE and a clear of DONE taken in the same cycle: the read data is sampled at A0+4, the edge at which the clear lands, so the read returns 1, where the interface said that a read taken with a write returns the new value. ERR of release 1.2 behaves the same.
+     - serious
+     - The interface states the outcome: a read taken with a W1C clear of ERR or DONE returns the flags before the clear. The RTL is unchanged, so release 1.2's ERR keeps its behaviour.
+     - ``regs`` run of the changed engine (R30)
+     - see R30
+   * - V2
+     - A core reset with a tile's last pixel held at the output: the pixel can still be accepted at K1, where ``m_axis_tvalid`` falls, and the receiver has a whole tile, but ``tile_done`` is already in reset, so DONE stays 0. The interface said that such a tile never has its last pixel accepted.
+     - serious
+     - The interface states the outcome at each edge: a last pixel accepted up to the first ``clk`` edge after ``rst_n`` falls sets DONE, one accepted at the second edge does not.
+     - ``resets`` run of the changed engine (R30)
+     - see R30
+   * - V3
+     - A last pixel accepted in the first ``clk`` edges after ``axil_rst_n`` rises leaves DONE at 0, because the register-file reset holds DONE until the third ``axil_clk`` edge after the rise. The interface named only a pixel accepted while ``axil_rst_n`` is low.
+     - minor
+     - The interface gives the boundary at the third ``axil_clk`` edge after the rise.
+     - ``resets`` run of the changed engine (R30)
+     - see R30
+   * - V4
+     - The plan's table of register-file reset edges said that the error flags see the reset half an ``axil_clk`` cycle before the register-file flops. They see it at the same edge.
+     - minor
+     - Plan corrected. The 4-cycle minimum length holds.
+     - plan
+     - corrected
+   * - V5
+     - Software written for release 1.2 that writes IRQ_EN = 0xFFFF_FFFF leaves ``irq`` high from the first finished tile of release 1.3 onward, since it never clears DONE.
+     - minor
+     - The interface says that such software must write 0 to IRQ_EN[3], as to every bit that no field names.
+     - interface
+     - stated
+   * - V6
+     - The tests of the change read no DONE after both resets together or the two-phase register-file resets, had no DONE clear in flight across either reset, and placed no handshake at the cases of V1 to V3.
+     - minor
+     - The changed engine's bench reads DONE after every reset, adds a DONE clear to the reset crossings and places the cases of V1 to V3.
+     - ``regs`` and ``resets`` runs of the changed engine (R30)
+     - see R30
 

@@ -3,10 +3,14 @@ Lovat-MBE integration notes
 
 The DVE processor carries four Lovat-MBE engines, one for each effects channel. An engine sits between the channel's transform unit, which drives its source stream, and the compositor, which takes its output stream. Both streams cross between the blocks without retiming. Software reaches the engine through an AXI4-Lite slave. The engine is a hard macro of 273.726 x 326.16 um with its own power grid fed from bumps. Its behaviour is specified in Lovat-MBE interface and its architecture in Lovat-MBE specification.
 
+These notes describe release 1.3. It is release 1.2 with ECO 1, which adds the tile-done flag to the top level on its released routed layout and leaves the slice as released (section Changes from release 1.2).
+
 Clocks
 ------
 
 The engine takes the core clock on ``clk`` and the register clock on ``axil_clk``, with the periods given in Lovat-MBE specification, section Clocks. ``axil_clk`` must be divided by two from the same source as ``clk``, with every rising edge aligned to a rising edge of ``clk`` at the engine's ports. The engine times every transfer between the two clocks and has no synchronizers between them, so any offset between the two edges at the ports comes directly off the margin of those transfers. The engine builds both trees from its ports and balances them against each other.
+
+The constraints of both levels limit the slew on every clock path to 60 ps. On the top the worst clock pin sees 59.3 ps at SS (run R30).
 
 In the shift mode, ``scan_clk`` (10 ns) drives both clock ports with aligned edges.
 
@@ -24,10 +28,10 @@ Resets
      - Effect when asserted alone
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Every tile in the engine is dropped without output, TILES returns to 0 and the slices clear their register files, with ``s_axis_tready`` low until they have finished. The registers, both coefficient sets and the error flags are kept.
+     - Every tile in the engine is dropped without output, TILES returns to 0 and the slices clear their register files, with ``s_axis_tready`` low until they have finished. The registers, both coefficient sets and the flags in ERR and DONE are kept.
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles
-     - CTRL, IRQ_EN, ERR and the pending set return to their defaults and COMMIT.GO is raised. ENABLE falls, so the source stream waits at the port, and the work already accepted completes on the active set.
+     - CTRL, IRQ_EN, ERR, DONE and the pending set return to their defaults and COMMIT.GO is raised. ENABLE falls, so the source stream waits at the port, and the work already accepted completes on the active set.
 
 The two minimum times are both 5.67 ns. Only the two resets together, low over a common interval of at least 8 ``clk`` cycles, return the active coefficient set to its defaults. Lovat-MBE interface, section Resets, gives the value of every register and the behaviour of every port during and after either reset and both. The AXI4-Lite master must be reset with ``axil_rst_n``. Both resets must be held inactive in the shift mode.
 
@@ -82,7 +86,7 @@ Stream clock latency
 
 The stream budgets hold only when the port registers on both sides of a stream take the clock at the same time. The transform unit and the compositor have their stream port registers at the chip's insertion limit of 0.640 ns at SS, and the engine's tree is shorter. The engine's tree is kept as built. The chip's clock distribution instead delays the engine's clock pins by the difference, so that the engine's stream port registers take the clock together with the neighbours'. ``axil_clk`` must be padded by the same amount as ``clk``, because their rising edges must stay aligned at the engine's ports.
 
-The stream port registers are the 133 flops and 28 register-level clock gates that capture a stream input or launch a stream output. The latency of each is taken from the ``clk`` pin to its clock pin, midway between the early and the late arrival with 5% OCV, on the routed layout timed flat over both levels. The engine publishes their mean, here and in its SS and FF Liberty views, and the padding is the neighbours' latency less that figure.
+The stream port registers are the 133 flops and 28 register-level clock gates that capture a stream input or launch a stream output. The latency of each is taken from the ``clk`` pin to its clock pin, midway between the early and the late arrival with 5% OCV, on the routed layout timed flat over both levels. The engine publishes one figure for them close to their mean, here and in its SS and FF Liberty views, and the padding is the neighbours' latency less that figure.
 
 .. list-table::
    :header-rows: 1
@@ -95,19 +99,19 @@ The stream port registers are the 133 flops and 28 register-level clock gates th
      - Neighbours' latency
      - Padding
    * - SS
-     - 360 ps
-     - 336.4 ps
-     - 371.1 ps
+     - 367 ps
+     - 346.1 ps
+     - 380.8 ps
      - 640 ps
-     - 280 ps
+     - 273 ps
    * - FF
-     - 220 ps
-     - 203.3 ps
-     - 228.8 ps
-     - 391 ps
-     - 171 ps
+     - 222 ps
+     - 207.1 ps
+     - 232.5 ps
+     - 387 ps
+     - 165 ps
 
-The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS, which is that of the top's LVT tree, on the assumption that the neighbours' trees and the padding are built of the same kit's LVT clock buffers. With the padding above, the window accepts neighbours' latencies from 361 to 419 ps at FF (section Latency window). A tree that scales like the slice's SLVT tree (0.64 times its SS latency at FF) would come near the upper end. The chip team must confirm both figures for the neighbours.
+The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS (222/367), which is that of the top's LVT tree, on the assumption that the neighbours' trees and the padding are built of the same kit's LVT clock buffers. With the padding above, the window accepts neighbours' latencies from 572 to 703 ps at SS and from 359 to 416 ps at FF (section Latency window). A tree that scales like the slice's SLVT tree (0.64 times its SS latency at FF, 410 ps) would come near the upper end. The chip team must confirm both figures for the neighbours.
 
 Latency window
 ~~~~~~~~~~~~~~
@@ -124,35 +128,35 @@ A register that takes the clock later than the neighbours by some offset loses t
      - Register
    * - input setup
      - SS
-     - 85.8
+     - 84.9
      - ``u_merge.m_axis_tlast``
    * - input setup
      - FF
-     - 211.6
+     - 211.1
      - ``u_axis_in.count[0]``
    * - input hold
      - SS
-     - 83.4
+     - 82.5
      - ``u_axis_in.entry[0][4]``
    * - input hold
      - FF
-     - 39.9
+     - 39.5
      - ``u_merge.tile_done``
    * - output setup
      - SS
-     - 108.6
+     - 107.7
      - ``u_axis_in.s_axis_tready``
    * - output setup
      - FF
-     - 222.7
+     - 222.3
      - ``u_axis_in.s_axis_tready``
    * - output hold
      - SS
-     - 109.8
+     - 108.9
      - ``u_merge.m_axis_tdata[17]``
    * - output hold
      - FF
-     - 45.4
+     - 44.9
      - ``u_merge.m_axis_tdata[17]``
 
 A stream port register may take the clock before the neighbours by the smaller of the input setup and output hold slacks, and after them by the smaller of the input hold and output setup slacks, each rounded down to a whole ps. The window follows from these allowances around the neighbours' latency, or around the published latency when it is read from the ``clk`` pin. The chip's padding holds as long as the neighbours' latency less the padding lies between the latest register's latency less the allowance after and the earliest register's latency plus the allowance before.
@@ -168,19 +172,19 @@ A stream port register may take the clock before the neighbours by the smaller o
      - Window from ``clk``
      - Neighbours' latency less padding
    * - SS
-     - 85 ps
-     - 83 ps
-     - 555 to 723 ps
-     - 275 to 443 ps
-     - 288.1 to 421.4 ps
+     - 84 ps
+     - 82 ps
+     - 556 to 722 ps
+     - 283 to 449 ps
+     - 298.8 to 430.1 ps
    * - FF
-     - 45 ps
+     - 44 ps
      - 39 ps
-     - 346 to 430 ps
-     - 175 to 259 ps
-     - 189.8 to 248.3 ps
+     - 343 to 426 ps
+     - 178 to 261 ps
+     - 193.5 to 251.1 ps
 
-Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``, and a layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R26 the figures above, which were set again from the layout of run R25.
+Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances of release 1.3 are set once, in ``eco.mk``, and ``make eco-checks`` runs the check on the changed top with them. Those of release 1.2 stay in ``checks.mk`` for ``make check-latency`` on the released layout. A layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R30 the figures above.
 
 Pins
 ----
@@ -216,7 +220,7 @@ The origin of the engine is its south-west corner. Every signal pin is a 0.024 x
      - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``
      - x 140.94 to 178.38
 
-``make handoff`` writes the full map of each level, bus by bus, beside the views (``lovat_mbe_pins.rst``, ``mbe_slice_pins.rst``). ``scripts/pin_map.py`` writes it from the abstract of the level. A slice has all its signal pins on its own east edge on M4, between y = 112.86 and 155.10 um, and the top places it so that this edge faces the spine.
+``make eco-handoff`` and ``make handoff`` write the full map of each level, bus by bus, beside the views (``lovat_mbe_pins.rst``, ``mbe_slice_pins.rst``). ``scripts/pin_map.py`` writes it from the abstract of the level. A slice has all its signal pins on its own east edge on M4, between y = 112.86 and 155.10 um, and the top places it so that this edge faces the spine.
 
 Scan
 ----
@@ -235,9 +239,9 @@ The engine has full scan with 36 chains, which the layout stitches by location. 
      - 830 to 834
    * - 4 in the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - at most 2,479
+     - at most 2,481
 
-In the shift mode ``scan_en`` is 1, ``scan_clk`` drives ``clk`` and ``axil_clk`` with aligned edges, and both resets are held inactive. ``scan_en`` is also the test enable of every clock gate, so the gates are transparent while it is high. The longest chain shifts in 24.8 us. The kit's scan flops have only an inverted output, so the data is inverted at every stage of a chain. The four flops of the two reset synchronizers are outside the chains.
+In the shift mode ``scan_en`` is 1, ``scan_clk`` drives ``clk`` and ``axil_clk`` with aligned edges, and both resets are held inactive. ``scan_en`` is also the test enable of every clock gate, so the gates are transparent while it is high. The longest chain shifts in 24.8 us. The kit's scan flops have only an inverted output, so the data is inverted at every stage of a chain. The four flops of the two reset synchronizers are outside the chains. ``make check-scan`` traces the 36 chains in the routed databases, shifts 64 bits through each of them in simulation and requires the bits to come out after the chain's length (830 to 2,481 flops, run R30).
 
 Power
 -----
@@ -278,16 +282,19 @@ The top's share covers the bumps' M9 and M8, M7 down to the slices' M6 pins and 
    * - blur off, one source pixel a cycle
      - 39.5% of the full-load standard-cell power (53 mW)
      - 45%
-   * - idle, clock running, no layer, no SRAM enabled
-     - 1.1% of the full-load standard-cell power (1.5 mW)
+   * - idle after reset, clock running, no SRAM enabled
+     - 1.14% of the full-load standard-cell power (1.5 mW)
+     - 15%
+   * - idle after a layer, clock running, no SRAM enabled
+     - 1.17% of the full-load standard-cell power (1.6 mW)
      - 15%
 
-These figures come from the project's power check on the final layout (run R26) and are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. The sign-off command's power check counts every SRAM at its stated power in every cycle and gives 320 mW for the engine. At 1.25 times full load the static drop is 1.87% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R26). The sign-off command's drop check at the workload's power gives 1.88% at the top against its 2.0% and 0.28% in a slice against 0.4% (run R26).
+These figures come from the project's power check on the changed engine (run R30), which judges the idle limit on the higher of the two idle figures. They are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. At 1.25 times full load the static drop is 1.87% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R30). On release 1.2 the sign-off command's power check, which counts every SRAM at its stated power in every cycle, gave 320 mW for the engine, and its drop check at the workload's power gave 1.88% at the top against its 2.0% and 0.28% in a slice against 0.4% (run R26).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` and checks them. On a clean checkout it first synthesizes and lays out each level, the slice before the top. Every file name begins with its level, ``lovat_mbe`` or ``mbe_slice``. The views use the kit's RVT, LVT and SLVT cells, the SLVT ones only in the slice's clock tree, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS beside the others.
+``make eco-handoff`` writes the views of release 1.3 into ``build/eco/handoff`` and checks them with the same check as ``make handoff``. The slice's views are those of release 1.2, and the top's are written from the layout that ECO 1 made of the released routed top. On a clean checkout it first synthesizes and lays out each level of release 1.2, the slice before the top, and then makes ECO 1. ``make handoff`` still writes the views of release 1.2 into ``build/handoff``. Every file name begins with its level, ``lovat_mbe`` or ``mbe_slice``. The views use the kit's RVT, LVT and SLVT cells, the SLVT ones only in the slice's clock tree, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS beside the others.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +314,7 @@ Hand-off views
      - Timing models of the ports for the chip's timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's views hold the slices' views of the same corner. The top's SS and FF views carry the published latency of the stream port registers in ps, as the cell attribute ``stream_port_latency`` (section Stream clock latency).
    * - netlist
      - ``LEVEL.v``
-     - Verilog after routing, without fill, tap and decap cells, for gate-level simulation, scan patterns and LVS. It is the netlist that the equivalence check proves equal to the RTL. The top instantiates ``mbe_slice`` four times.
+     - Verilog after routing, without fill, tap and decap cells, for gate-level simulation, scan patterns and LVS. It is the netlist that the equivalence check proves equal to the RTL, which for the top of release 1.3 is the RTL with ECO 1's patches applied. The top instantiates ``mbe_slice`` four times.
    * - SPEF
      - ``LEVEL.spef``
      - Parasitics for flat timing, in which each slice instance reads ``mbe_slice.spef``. The flow extracts one RC corner, the nominal one of the kit's extraction rules, and the same file serves every corner.
@@ -320,7 +327,7 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast view would take the slow clock-to-output delays and hide hold misses at the chip level. The constraints are read without their ``set_driving_cell`` lines, which the model would otherwise count into every arc from a clock port. ``scan_en`` is left free, so the views hold the shift paths too. The SRAM macros have a typical view only, which takes a derate of 10% at every corner. The top's model leaves out the two-cycle path from ``scan_en`` to the core clock, so it times ``scan_en`` against one cycle.
 
-The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the views of the whole run R26, at the smallest slew and load of each table, are given below in ps.
+The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the views of release 1.3, at the smallest slew and load of each table, are given below in ps. The slice's come from the whole run R26 and the top's from the layout of run R30.
 
 .. list-table::
    :header-rows: 1
@@ -333,16 +340,16 @@ The check fails unless every view is present, non-empty and names its level, eac
      - FF
    * - ``lovat_mbe``
      - 122
-     - 508.8 to 837.0
-     - 366.3 to 601.0
-     - 285.6 to 478.1
+     - 518.9 to 847.0
+     - 372.3 to 607.0
+     - 289.6 to 481.9
    * - ``mbe_slice``
      - 54
      - 340.1 to 505.2
      - 252.8 to 369.6
      - 202.9 to 296.8
 
-On every arc the FF delay is at most 0.62 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
+On every arc the FF delay is at most 0.61 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
 
 Programming
 -----------
@@ -357,10 +364,57 @@ After both resets, software waits until STATUS.CLEARING reads 0 and may read ID,
 
 For a new field, software rewrites only the pending registers that change, since a commit copies the whole pending set, and writes GO before the field's first tile header reaches the mapper. COMMIT.GO reads 0 once the set has been taken. GO written while STATUS.MAP_IDLE reads 1 is sure to be taken at the next start-of-field header that enters the stream.
 
+Release 1.3 adds the tile-done flag DONE at 0x68 and its interrupt enable IRQ_EN[3], which Lovat-MBE interface specifies in sections Registers and Flags and interrupt. Software tells the releases apart by ID[15:8], the revision. ID reads 0x4D42_0104 in release 1.3 and 0x4D42_0004 in release 1.2. In release 1.2, 0x68 is unmapped and IRQ_EN[3] reads 0 and ignores writes.
+
+Sign-off
+--------
+
+The slice is signed off as released in release 1.2 (run R26). The changed top was timed by the sign-off command's ECO configuration with the slice's views, and flat over both levels by the project's own check (run R30). The sign-off command's full run on the changed top is part of the whole run R31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 24 18
+
+   * - Figure of the changed top
+     - Corner
+     - Value
+     - Limit
+   * - setup slack, sign-off command
+     - SS
+     - +35.8 ps
+     - 0
+   * - hold slack, sign-off command
+     - FF
+     - +6.4 ps
+     - 0
+   * - setup slack, flat
+     - SS
+     - +18.4 ps
+     - 0
+   * - hold slack, flat
+     - FF
+     - +4.1 ps
+     - 0
+   * - clock insertion at every core-clock sink, flat
+     - SS
+     - 389.0 to 448.8 ps
+     - 640 ps
+   * - engine skew, flat
+     - SS
+     - 59.8 ps
+     - 120 ps
+
+Both hold figures belong to a scan link that ECO 1 added, from DONE into ``u_mapper.tk_data[21][2]``, which is the smallest hold margin of the engine in both modes.
+
+Changes from release 1.2
+------------------------
+
+ECO 1 changed only the top, on its released routed layout, and the slice is reused as released. The register file gains DONE and IRQ_EN[3], and ID gives the revision (section Programming). The sources in the repository remain those of release 1.2, and ``make eco-source`` writes the RTL, bench and constraints of release 1.3 into ``build/eco/src`` by applying the patches in ``eco/``. Pins, pin order, outline, power grid and bumps are those of release 1.2. The top's constraints add the clock path slew limit of the slice (section Clocks), and to meet it the ECO put a buffer in series on the root wire of the core clock, so every core-clock sink takes the clock later. The stream port registers take it 9.7 ps later at SS and 3.8 ps later at FF. The published latency therefore rises from 360 to 367 ps at SS and from 220 to 222 ps at FF, and the padding falls from 280 to 273 ps at SS and from 171 to 165 ps at FF, with the neighbours' latency at FF now taken as 387 ps instead of 391 ps. The top's chains hold up to 2,481 flops instead of 2,479, because the ECO's five new flops are stitched into them.
+
 Open items
 ----------
 
-Both levels are signed off (run R26). The items below remain open.
+The items below remain open.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +424,11 @@ Both levels are signed off (run R26). The items below remain open.
      - Figure
      - State
    * - clock latency of the neighbours' stream port registers
-     - 640 ps at SS and 391 ps at FF, as assumed
+     - 640 ps at SS and 387 ps at FF, as assumed
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
    * - power and drop figures
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
      - Estimates, because the kit's SRAM views are placeholders.
    * - surviving mutants of the top
-     - 3
+     - 3 in release 1.2 (run R26)
      - Each was shown to change nothing at the ports or to cost only power.

@@ -549,7 +549,7 @@ The register file is an AXI4-Lite slave on ``axil_clk`` with an 8-bit byte addre
 
 Addresses 0x6C to 0x78 and 0x80 to 0xFC are unmapped. The pending defaults are the identity transform with blur off and a W floor of 1/256.
 
-Release 1.2 differs from release 1.3 in three points only. Address 0x68 is unmapped there and answers SLVERR, IRQ_EN[3] reads 0 and ignores writes, and ID[15:8] reads 0. Software tells the two releases apart by ID[15:8].
+Release 1.2 differs from release 1.3 in three points only. Address 0x68 is unmapped there and answers SLVERR, IRQ_EN[3] reads 0 and ignores writes, and ID[15:8] reads 0. Software tells the two releases apart by ID[15:8]. Software written for release 1.2 must write 0 to IRQ_EN[3], as to every bit that no field names, or ``irq`` rises at the first finished tile of release 1.3 and stays high until DONE is cleared.
 
 Access policies
 ~~~~~~~~~~~~~~~
@@ -645,7 +645,7 @@ Resets
      - running
      - emptied, then clear sweep
 
-A core reset in mid-traffic ends every tile in the engine, and none of them produces output, including an output tile that was partly sent. Such a tile never has its last pixel accepted and does not set DONE, while a DONE set before the reset is kept. After the clear sweep, beats are discarded without an error up to the next tile header, so the rest of an interrupted source tile is dropped, and the next output tile starts with ``m_axis_tuser`` = 1. TILES counts from 0 again.
+A core reset in mid-traffic ends every tile in the engine, and none of them produces output, including an output tile that was partly sent. Such a tile does not set DONE, while a DONE set before the reset is kept (a last pixel accepted at the reset's first edges is treated in the table of transfers near a reset below). After the clear sweep, beats are discarded without an error up to the next tile header, so the rest of an interrupted source tile is dropped, and the next output tile starts with ``m_axis_tuser`` = 1. TILES counts from 0 again.
 
 A register-file reset in mid-traffic clears ENABLE, so ``s_axis_tready`` falls and the rest of the stream waits at the port, while the work already accepted completes on the active set. An open tile stays open until software sets ENABLE again and its remaining beats arrive. A response that was outstanding on AXI4-Lite is not sent. The AXI4-Lite master must be reset with ``axil_rst_n``, as the protocol requires. The defaults take effect at the next start-of-field header unless software writes the pending set before it.
 
@@ -692,9 +692,9 @@ A reset can meet a transfer between the two clocks. Where it lands inside the tr
    * - A beat that breaks the beat rules, taken just before the reset
      - STREAM is set or not.
      - STREAM is 0 after the reset.
-   * - The last pixel of an output tile, accepted just before the reset
-     - DONE is set, since the tile has finished.
-     - DONE is 0 after the reset. The same holds for a last pixel accepted while ``axil_rst_n`` is low.
+   * - The last pixel of an output tile, accepted near the reset
+     - A last pixel accepted up to and including the first ``clk`` edge after ``rst_n`` falls sets DONE. One accepted at the second edge, the last at which ``m_axis_tvalid`` can still be high, does not.
+     - DONE is 0 after the reset. The same holds for a last pixel accepted while ``axil_rst_n`` is low or at any ``clk`` edge up to and including the third ``axil_clk`` edge after it rises. One accepted at a later edge sets DONE.
 
 With both resets together the outcome is that of the table of reset values above.
 
@@ -714,7 +714,9 @@ Requests that meet
    * - lane update and readout on one entry
      - cannot occur, since they own different buffers
    * - AXI4-Lite read and write taken in the same cycle, same address
-     - the write happens first and the read returns the new value
+     - the write happens first and the read returns the new value, except for a clear of ERR or DONE (next row)
+   * - read of ERR or DONE and a W1C clear of the same register taken in the same cycle
+     - the read returns the flags before the clear, because the clear acts on ``clk`` after the read data has been sampled
    * - W1C clear and hardware set of one ERR or DONE bit in the same core cycle
      - the bit stays 1
    * - write to STATUS, TILES or ID

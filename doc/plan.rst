@@ -295,7 +295,7 @@ That is 2 synchronizer stages, 2 tree stages and 1 cycle of gate opening, 5 cycl
    * - 3
      - register-file stage, which forces the register-level gate enables, and one ``clk`` cycle later its core-clock copy
    * - 4
-     - every register-file flop, and the error flags and DONE on ``clk`` half an ``axil_clk`` cycle earlier
+     - every register-file flop, and the error flags and DONE on ``clk`` at the same edge
 
 That is 2 synchronizer stages, 1 tree stage and 1 cycle of gate opening, exactly the required 4 ``axil_clk`` cycles. The synchronizer's asynchronous assertion reaches the stage two cycles sooner in practice, and that is the margin. The two minimum lengths are the same time, 5.67 ns.
 

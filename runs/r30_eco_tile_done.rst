@@ -3,6 +3,17 @@ R30 ECO 1, the tile-done flag on the released top
 
 Release 1.2 was changed for the first time after hand-off. The engine gets the tile-done flag DONE with its interrupt enable IRQ_EN[3] and the revision 1 in ID[15:8] (Lovat-MBE interface, section Registers). The change is an ECO on the released routed top, and the frozen sources still rebuild release 1.2's databases. The RTL, bench and constraint changes are the patches in ``eco/``, which ``make eco-source`` applies to a copy. The slice is reused as released.
 
+Tests first
+-----------
+
+The interface was changed first, and the bench's tests of each point were written from it before the RTL patch existed, by an engineer who did not write the RTL. They are three tasks in ``eco/bench.patch``: ``test_done`` (DONE set exactly when a tile's last pixel is accepted, against TILES and the output handshake, W1C with each strobe and data case, a sweep of 15 alignments of the last pixel against a clear, and a DONE clear reaching ``irq`` at the same edge as an ERR clear), ``test_done_irq`` (ID, IRQ_EN[3] readback, ``irq`` for all 16 enables with each combination of DONE and ERR.STREAM) and ``test_done_resets`` (DONE kept and clearable under a core reset, a tile cut by a core reset setting nothing, DONE cleared by a register-file reset, and a last pixel at each reset's edges). The sign-off command's design check allows at most 12 bench runs, so they run inside the changed engine's ``regs`` and ``resets`` runs and can be run alone by their own names. On release 1.2's RTL each fails at its first check::
+
+  BENCH FAIL done: read of DONE answered 10 (cycle 177)
+  BENCH FAIL done_irq: ID reads 4d420004, expected 4d42 in [31:16], 1 in [15:8] and 4 in [7:0]
+  BENCH FAIL done_resets: read of DONE answered 10 (cycle 2305)
+
+and on the patched RTL all three pass (37,131, 4,301 and 17,644 checks), as does every run of the base bench. The interface did not at first say in which cycle a W1C clear acts, so the set-wins rule could not be tested. It now states that the clear acts in the core cycle after the next ``axil_clk`` edge after the one that takes the write. That figure was read from the patched RTL, and the same timing holds for ERR in release 1.2 (an ERR clear lowers ``irq`` 8 ``clk`` edges after the write in both). From the ports, a set that wins cannot be told apart from a clear that lands one cycle earlier, so the sweep holds the stated rule but does not prove the set-wins property alone.
+
 Method
 ------
 
@@ -18,7 +29,7 @@ The changed top's constraints limit the clock path slew to 60 ps, the slice's fi
   eco clock slew: round 1, 50 pins over 60 ps on 7 of 1998 clock nets
   eco clock slew: round 2, 0 pins over 60 ps on 0 of 2001 clock nets
 
-The series buffer on the root moves every core-clock sink by about 7 ps at SS, so the changed top publishes its own stream port latency (367 ps at SS and 222 ps at FF, with allowances of 84 and 82 ps at SS and 44 and 39 ps at FF, set in ``eco.mk``).
+The series buffer on the root and the larger leaves move the core-clock sinks by about 10 ps at SS (9.7 ps at the stream port registers, 3.8 ps at FF), so the changed top publishes its own stream port latency (367 ps at SS and 222 ps at FF, with allowances of 84 and 82 ps at SS and 44 and 39 ps at FF, set in ``eco.mk``).
 
 Results
 -------

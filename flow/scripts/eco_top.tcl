@@ -85,6 +85,9 @@ set scan_enable_net [$block findNet scan_en]
 foreach entry $eco_new_registers {
   lassign $entry name master_name x y outputs peer_name
   set master [$db findMaster $master_name]
+  # the released registers keep their bus brackets escaped in their names, so that the
+  # netlist and parasitics writers treat them as part of the name; a new one must too
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block $master $name]
   if {$inst eq "NULL"} {
     error "eco: register $name exists already"
