@@ -1,6 +1,61 @@
 --- a/tb/mbe_tb.sv
 +++ b/tb/mbe_tb.sv
-@@ -2590,14 +2590,22 @@
+@@ -210,6 +210,7 @@
+   longint last_output_cycle = -1;
+   bit sink_random = 1'b0;
+   bit sink_hold = 1'b0;
++  bit reset_edge_handshake = 1'b0;
+   int unsigned sink_state = 32'h2;
+   int stall_left = 0;
+   int stall_pixel = -1;
+@@ -236,7 +237,7 @@
+     // outputs mean nothing before the first reset has acted, from a random start state
+     if (outputs_known && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+       got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+-      if (!rst_n && m_axis_tlast === 1'b1)
++      if (!rst_n && m_axis_tlast === 1'b1 && !reset_edge_handshake)
+         fail("an output tile was completed while the core reset was asserted");
+       if (expected_position >= expected_beats.size()) begin
+         fail($sformatf("output beat beyond the expected %0d beats: %s", expected_beats.size(), beat_text(got)));
+@@ -1406,6 +1407,7 @@
+       expect_register(8'(address), reset_value(8'(address)), when);
+     expect_register(ADDR_IRQ_EN, 32'h0, when);
+     expect_register(ADDR_ERR, 32'h0, when);
++    expect_register(ADDR_DONE, done_after_register_reset(), when);
+     expect_register(ADDR_COMMIT, 32'h1, when);
+     expect_irq(1'b0, when);
+   endtask
+@@ -2411,6 +2413,8 @@
+     logic [31:0] err_late;
+     logic [31:0] go_kept;
+     logic [31:0] err_kept;
++    logic [31:0] done_kept;
++    logic [31:0] done_after;
+     logic [31:0] status_kept;
+     logic [31:0] go_after;
+     logic [31:0] err_after;
+@@ -2458,6 +2462,7 @@
+           wait_clk(64);
+       end
+       read_register(ADDR_ERR, err_kept);
++      read_register(ADDR_DONE, done_kept);
+       read_register(ADDR_COMMIT, go_kept);
+       map_settled = status_kept[STATUS_MAP_IDLE] === 1'b1;
+       err_late = settled ? 32'h0 : map_settled ? ERR_SAT : ERR_WFLOOR | ERR_SAT | ERR_STREAM;
+@@ -2479,9 +2484,12 @@
+       // kept through the core reset
+       read_register(ADDR_COMMIT, go_after);
+       read_register(ADDR_ERR, err_after);
++      read_register(ADDR_DONE, done_after);
+       read_register(ADDR_STATUS, status);
+       check(map_settled ? go_after === go_kept : (go_after & ~go_kept) === 32'h0,
+             $sformatf("COMMIT reads %h after the core reset, %h before it", go_after, go_kept));
++      check(done_after === done_kept || (!settled && done_kept === 32'h0 && done_after === DONE_TILE),
++            $sformatf("DONE reads %h after the core reset, %h before it", done_after, done_kept));
+       check((err_kept & ~err_after) === 32'h0 && (err_after & ~err_kept & ~err_late) === 32'h0,
+             $sformatf("ERR reads %h after the core reset, %h before it", err_after, err_kept));
+       if (map_settled)
+@@ -2590,14 +2598,22 @@
        "idle_layer": test_idle_layer();
        "random": test_random();
        "backpressure": test_backpressure();
@@ -24,7 +79,7 @@
        end
        "reset_crossings": test_reset_crossings();
        "reset_start": test_reset_start();
-@@ -2614,4 +2622,528 @@
+@@ -2614,4 +2630,784 @@
      $finish;
    end
  
@@ -142,10 +197,12 @@
 +
 +  // set by the handshake of the last pixel, not by its offer or by any other pixel
 +  task automatic check_done_set();
++    int first_end;
 +    expect_register(ADDR_DONE, 32'h0, "after reset");
 +    done_enable_source();
 +    done_hold_last_pixel();
 +    done_queue_tile();
++    first_end = expected_beats.size();
 +    done_queue_tile();
 +    done_wait_last_pixel("in the first tile");
 +    wait_clk(200);
@@ -153,7 +210,7 @@
 +    expect_register(ADDR_TILES, 32'h0, "while the last pixel of the first tile waits for m_axis_tready");
 +    done_release_last_pixel();
 +    done_hold_last_pixel();
-+    wait (expected_position == TILE_PIXELS);
++    wait (expected_position == first_end);
 +    settle();
 +    expect_register(ADDR_DONE, DONE_TILE, "after the last pixel of the first tile was accepted");
 +    expect_register(ADDR_TILES, 32'h1, "after the last pixel of the first tile was accepted");
@@ -315,12 +372,13 @@
 +  endtask
 +
 +  task automatic test_done();
-+    watchdog_cycles = 400000;
++    watchdog_cycles = cycle + 400000;
 +    start_clean();
 +    check_done_set();
 +    check_done_write_one_to_clear();
 +    check_done_against_clear();
 +    check_done_clear_like_err();
++    check_read_with_clear();
 +  endtask
 +
 +  // irq against every enable with DONE and ERR.STREAM in each combination
@@ -342,7 +400,7 @@
 +  task automatic test_done_irq();
 +    logic [31:0] id;
 +    int count;
-+    watchdog_cycles = 200000;
++    watchdog_cycles = cycle + 200000;
 +    start_clean();
 +
 +    read_register(ADDR_ID, id);
@@ -426,8 +484,14 @@
 +    logic [31:0] value;
 +    longint fall_cycle;
 +    longint accept_cycle;
-+    watchdog_cycles = 400000;
++    watchdog_cycles = cycle + 1000000;
 +    start_clean();
++
++    // last pixels at the edges of each reset, and clears that meet them
++    check_done_clear_reset_crossings();
++    check_done_core_reset_edges();
++    check_done_register_reset_edges();
++
 +    done_enable_source();
 +    write_register(ADDR_IRQ_EN, IRQ_EN_DONE);
 +    done_finish_tile();
@@ -550,6 +614,253 @@
 +    done_enable_source();
 +    done_finish_tile();
 +    expect_register(ADDR_DONE, DONE_TILE, "after the tile that follows the register-file resets");
++  endtask
++
++  // a read and a clear of one flag register taken together return the flags before the clear
++  task automatic done_read_with_clear(input logic [7:0] address, input logic [31:0] flags);
++    logic [1:0] write_response;
++    logic [1:0] read_response;
++    logic [31:0] value;
++    expect_register(address, flags, "before a read and a clear taken together");
++    fork
++      axil_write(address, flags, 4'hF, 0, 0, 1'b1, write_response);
++      axil_read(address, 1'b1, value, read_response);
++    join
++    check(write_response === RESP_OKAY && read_response === RESP_OKAY,
++          $sformatf("a clear and a read of %s together were answered %b and %b", register_name(address),
++                    write_response, read_response));
++    check(last_aw_cycle == last_ar_cycle && last_w_cycle == last_ar_cycle,
++          $sformatf("a clear and a read of %s offered together were taken apart (AW %0d, W %0d, AR %0d)",
++                    register_name(address), last_aw_cycle, last_w_cycle, last_ar_cycle));
++    check(value === flags,
++          $sformatf("a read of %s taken with its clear returned %h, expected the flags before the clear, %h",
++                    register_name(address), value, flags));
++    expect_register(address, 32'h0, "after a clear taken with a read");
++  endtask
++
++  task automatic check_read_with_clear();
++    int count;
++    done_finish_tile();
++    @(negedge clk);
++    count = source_beats.size() + 1;
++    source_beats.push_back(invalid_header(1'b1));
++    send_limit = source_beats.size();
++    wait (source_position == count);
++    settle();
++    wait_clk(20);
++    done_read_with_clear(ADDR_DONE, DONE_TILE);
++    done_read_with_clear(ADDR_ERR, ERR_STREAM);
++  endtask
++
++  // tile ends at the output port, and the clk cycle of the third axil_clk edge after axil_rst_n rises,
++  // the last one at which a tile end is lost to the register-file reset
++  localparam int DONE_RELEASE_EDGE = 3;
++
++  longint done_tile_end_cycle = -1;
++  longint done_release_cycle = -1;
++  int done_release_edges = 0;
++
++  always @(posedge clk) begin : done_tile_end_monitor
++    if (outputs_known && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1)
++      done_tile_end_cycle = cycle;
++  end
++
++  always @(posedge axil_clk) begin : done_release_monitor
++    if (axil_rst_n !== 1'b1) begin
++      done_release_edges = 0;
++      done_release_cycle = -1;
++    end else if (done_release_edges < DONE_RELEASE_EDGE) begin
++      done_release_edges++;
++      if (done_release_edges == DONE_RELEASE_EDGE)
++        done_release_cycle = cycle;
++    end
++  end
++
++  function automatic logic [31:0] done_after_register_reset();
++    return {31'h0, done_release_cycle >= 0 && done_tile_end_cycle > done_release_cycle};
++  endfunction
++
++  // The last pixel is accepted at clk edge edge_index, counted from the edge before rst_n falls. The
++  // engine still offers it at the first two edges of the reset, and only one accepted at the first
++  // edge finishes its tile.
++  task automatic done_core_reset_edge(input int edge_index, output bit mismatch);
++    logic [31:0] flag;
++    longint fall_cycle;
++    int accepted_edge;
++    bit expected;
++    if (ctrl_value != CTRL_ENABLE)
++      done_enable_source();
++    write_register(ADDR_DONE, DONE_TILE);
++    done_hold_last_pixel();
++    done_queue_tile();
++    done_wait_last_pixel($sformatf("for a core reset at edge %0d", edge_index));
++    expect_register(ADDR_DONE, 32'h0, "with the last pixel waiting before a core reset");
++    @(posedge axil_clk);
++    @(negedge clk);
++    reset_edge_handshake = 1'b1;
++    if (edge_index < 2) begin
++      done_release_last_pixel();
++      wait_clk(2 - edge_index);
++      rst_n = 1'b0;
++      fall_cycle = cycle;
++    end else begin
++      rst_n = 1'b0;
++      fall_cycle = cycle;
++      wait_clk(edge_index - 2);
++      done_release_last_pixel();
++    end
++    wait_clk(CORE_RESET_CYCLES);
++    reset_edge_handshake = 1'b0;
++    if (expected_position == expected_beats.size()) begin
++      accepted_edge = int'(last_output_cycle - fall_cycle + 1);
++    end else begin
++      accepted_edge = -100;
++      expected_position = expected_beats.size();
++    end
++    check(accepted_edge == edge_index,
++          $sformatf("the last pixel was to be accepted at edge %0d of a core reset and was at %0d", edge_index,
++                    accepted_edge));
++    done_core_reset_rise(fall_cycle);
++    read_register(ADDR_DONE, flag);
++    expected = edge_index <= 1;
++    mismatch = flag !== {31'h0, expected};
++    $display("done: last pixel accepted at clk edge %0d of a core reset, DONE reads %h, expected %0d", accepted_edge,
++             flag, expected);
++    expect_register(ADDR_TILES, 32'h0, "after a core reset that met a last pixel");
++  endtask
++
++  task automatic check_done_core_reset_edges();
++    int mismatches;
++    bit mismatch;
++    mismatches = 0;
++    for (int edge_index = -1; edge_index <= 2; edge_index++) begin
++      done_core_reset_edge(edge_index, mismatch);
++      mismatches += mismatch;
++      checks++;
++    end
++    if (mismatches > 0)
++      fail($sformatf("%0d placements of the last pixel against a core reset gave the wrong DONE", mismatches));
++  endtask
++
++  // The last pixel is released release_delay falling clk edges after axil_rst_n falls, from the high or
++  // the low half of axil_clk, and the reset lasts its minimum of 4 axil_clk cycles.
++  task automatic done_register_reset_edge(input bit low_half, input int release_delay, output int offset,
++                                          output logic [31:0] flag);
++    done_enable_source();
++    write_register(ADDR_DONE, DONE_TILE);
++    done_hold_last_pixel();
++    done_queue_tile();
++    done_wait_last_pixel("before a register-file reset");
++    @(posedge axil_clk);
++    @(negedge clk);
++    if (low_half)
++      @(negedge clk);
++    fork
++      begin
++        axil_rst_n = 1'b0;
++        wait_clk(2 * AXIL_RESET_CYCLES);
++        axil_rst_n = 1'b1;
++      end
++      begin
++        wait_clk(release_delay);
++        done_release_last_pixel();
++      end
++    join
++    ctrl_value = '0;
++    done_wait_output();
++    wait_clk(8);
++    offset = int'(done_tile_end_cycle - done_release_cycle);
++    read_register(ADDR_DONE, flag);
++  endtask
++
++  task automatic check_done_register_reset_edges();
++    logic [31:0] flag;
++    int offset;
++    int mismatches;
++    bit expected;
++    bit placed[int];
++    mismatches = 0;
++    for (int low_half = 0; low_half < 2; low_half++) begin
++      placed.delete();
++      for (int release_delay = 2; release_delay <= 16; release_delay++) begin
++        if (release_delay > 2 && release_delay < 7)
++          continue;
++        done_register_reset_edge(low_half, release_delay, offset, flag);
++        placed[offset] = 1'b1;
++        expected = offset > 0;
++        $display("done: axil_rst_n asserted with axil_clk %s, last pixel accepted %0d clk edges after the third axil_clk edge of the release, DONE reads %h, expected %0d",
++                 low_half ? "low" : "high", offset, flag, expected);
++        checks++;
++        if (flag !== {31'h0, expected})
++          mismatches++;
++      end
++      for (int target = -3; target <= 3; target++)
++        check(placed.exists(target),
++              $sformatf("no trial accepted the last pixel %0d clk edges from the end of a register-file reset", target));
++    end
++    if (mismatches > 0)
++      fail($sformatf("%0d placements of the last pixel against a register-file reset gave the wrong DONE", mismatches));
++  endtask
++
++  // a clear of DONE in flight while one reset is asserted at each clk cycle of the write
++  task automatic done_clear_meets_reset(input reset_kind_t kind, input int offset, output int window,
++                                        output bit mismatch);
++    logic [31:0] flag;
++    logic [1:0] response;
++    longint taken_cycle;
++    longint taken_axil;
++    longint start;
++    bit answered;
++    if (ctrl_value != CTRL_ENABLE)
++      done_enable_source();
++    done_finish_tile();
++    expect_register(ADDR_DONE, DONE_TILE, "before a clear that meets a reset");
++    @(posedge axil_clk);
++    @(negedge clk);
++    start = cycle;
++    reset_applied = 1'b0;
++    fork
++      try_write(ADDR_DONE, DONE_TILE, answered, response, taken_cycle, taken_axil);
++      if (offset >= 0) begin
++        wait_clk(offset);
++        pulse_reset(kind);
++      end
++    join
++    window = int'(cycle - start);
++    if (offset >= 0 && resets_core(kind))
++      wait_clear_done();
++    else
++      wait_clk(4);
++    read_register(ADDR_DONE, flag);
++    mismatch = flag !== 32'h0;
++    if (offset < 0 || kind == RESET_CORE)
++      mismatch |= !(answered && response === RESP_OKAY);
++    if (mismatch || offset < 0)
++      $display("done: clear of DONE with %s: answered %0b with %b, DONE reads %h, expected 0",
++               offset < 0 ? "no reset" : $sformatf("%s at +%0d", reset_kind_name(kind), offset), answered, response,
++               flag);
++  endtask
++
++  task automatic check_done_clear_reset_crossings();
++    reset_kind_t kinds[2];
++    int window;
++    int unused;
++    int mismatches;
++    bit mismatch;
++    kinds = '{RESET_CORE, RESET_REGS};
++    mismatches = 0;
++    done_clear_meets_reset(RESET_CORE, -1, window, mismatch);
++    mismatches += mismatch;
++    foreach (kinds[k])
++      for (int offset = 0; offset <= window; offset++) begin
++        done_clear_meets_reset(kinds[k], offset, unused, mismatch);
++        mismatches += mismatch;
++        checks++;
++      end
++    $display("done: a clear of DONE takes %0d clk cycles, %0d placements of a reset against it gave the wrong outcome",
++             window, mismatches);
++    if (mismatches > 0)
++      fail($sformatf("%0d placements of a reset against a clear of DONE gave the wrong outcome", mismatches));
 +  endtask
 +
  endmodule
