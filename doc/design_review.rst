@@ -211,19 +211,19 @@ The edges below are ``clk`` edges. A0 is the ``axil_clk`` edge at which the slav
      - serious
      - The interface states the outcome: a read taken with a W1C clear of ERR or DONE returns the flags before the clear. The RTL is unchanged, so release 1.2's ERR keeps its behaviour.
      - ``regs`` run of the changed engine (R30)
-     - see R30
+     - passes; fails on a copy that reads DONE or ERR from its next state (R30)
    * - V2
      - A core reset with a tile's last pixel held at the output: the pixel can still be accepted at K1, where ``m_axis_tvalid`` falls, and the receiver has a whole tile, but ``tile_done`` is already in reset, so DONE stays 0. The interface said that such a tile never has its last pixel accepted.
      - serious
      - The interface states the outcome at each edge: a last pixel accepted up to the first ``clk`` edge after ``rst_n`` falls sets DONE, one accepted at the second edge does not.
      - ``resets`` run of the changed engine (R30)
-     - see R30
+     - passes; fails on a copy whose ``tile_done`` has no reset (R30)
    * - V3
      - A last pixel accepted in the first ``clk`` edges after ``axil_rst_n`` rises leaves DONE at 0, because the register-file reset holds DONE until the third ``axil_clk`` edge after the rise. The interface named only a pixel accepted while ``axil_rst_n`` is low.
      - minor
      - The interface gives the boundary at the third ``axil_clk`` edge after the rise.
      - ``resets`` run of the changed engine (R30)
-     - see R30
+     - passes with the reset asserted in either half of ``axil_clk``; fails on copies that release DONE one ``clk`` early or late (R30)
    * - V4
      - The plan's table of register-file reset edges said that the error flags see the reset half an ``axil_clk`` cycle before the register-file flops. They see it at the same edge.
      - minor
@@ -241,5 +241,5 @@ The edges below are ``clk`` edges. A0 is the ``axil_clk`` edge at which the slav
      - minor
      - The changed engine's bench reads DONE after every reset, adds a DONE clear to the reset crossings and places the cases of V1 to V3.
      - ``regs`` and ``resets`` runs of the changed engine (R30)
-     - see R30
+     - passes, with ``reset_start`` seeds 1 to 8; each new check fails on a copy of the RTL broken for it (R30)
 

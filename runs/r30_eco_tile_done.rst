@@ -14,6 +14,13 @@ The interface was changed first, and the bench's tests of each point were writte
 
 and on the patched RTL all three pass (37,131, 4,301 and 17,644 checks), as does every run of the base bench. The interface did not at first say in which cycle a W1C clear acts, so the set-wins rule could not be tested. It now states that the clear acts in the core cycle after the next ``axil_clk`` edge after the one that takes the write. That figure was read from the patched RTL, and the same timing holds for ERR in release 1.2 (an ERR clear lowers ``irq`` 8 ``clk`` edges after the write in both). From the ports, a set that wins cannot be told apart from a clear that lands one cycle earlier, so the sweep holds the stated rule but does not prove the set-wins property alone.
 
+A review of the change (the fifth in Lovat-MBE design review) found that a read of DONE or ERR taken with its clear returns the flags before the clear, which the interface had stated the other way, and that the last pixel of a tile at the edges of either reset had no stated or tested outcome. The interface now states each outcome, and the bench tests them: the read with its clear for DONE and ERR, the last pixel at the first and second ``clk`` edges of a core reset and around the third ``axil_clk`` edge of a register-file release (with the reset in either half of ``axil_clk``), DONE read after every reset including ``reset_start``, and a DONE clear in flight at each cycle of either reset. Each new check was seen to fail on a copy of the patched RTL broken for it, for example::
+
+  a read of DONE taken with its clear returned 00000000, expected the flags before the clear, 00000001 (cycle 92911)
+  1 placements of the last pixel against a core reset gave the wrong DONE
+
+With them, the changed engine's ``regs`` run makes 76,419 checks in 98,841 cycles and its ``resets`` run 205,681 checks in 280,707 cycles, and ``reset_start`` passes at seeds 1 to 8.
+
 Method
 ------
 
