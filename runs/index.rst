@@ -296,3 +296,33 @@ Each run that decided something has a record beside this table. Slack is at the 
      - slice 0, top 0
      - release 1.2: SIGNOFF PASS at both levels
      - ``r27_release.rst``
+   * - R28
+     - ``lovat_mbe``
+     - bench: clock gates watched at idle, idle after a layer, register-file reset before the core reset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 of 3 gate mutants caught, reset_start seeds 1 to 8 pass
+     - ``r28_bench_review.rst``
+   * - R29
+     - both
+     - power check by net class, second idle window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no clock net or gate enable in X; idle 1.12%, after a layer 1.15% (judged)
+     - ``r29_idle_power.rst``
+   * - R30
+     - ``lovat_mbe``
+     - ECO 1 on the released routed top: detailed routing, fill, GDS
+     - +35.8 (sign-off); flat +18.4
+     - 0
+     - +6.4 (sign-off); flat +4.1
+     - 
+     - 0
+     - 104 cells added, 54 removed, 379 nets rerouted
+     - ``r30_eco_tile_done.rst``
