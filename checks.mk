@@ -82,7 +82,9 @@ ci: check-model check-cases macro-views macro-views-selftest sim-reset-start
 	$(MAKE) eco-final eco-check-route eco-check-slack equiv-final-eco
 
 # every level rebuilt to GDS, then the sign-off command on each and the project's own
-# checks of the targets it does not measure; every step runs, and any failure fails
+# checks of the targets it does not measure, then ECO 1 on the released top with its own
+# sign-off configuration and the own checks on the changed engine; every step runs,
+# and any failure fails
 # six jobs keep the top's run within the machine's memory
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff

@@ -66,7 +66,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO)/cones/plan.tcl $(ECO_BASE)/6_final.odb flow/s
 	grep -E '^eco' $(ECO)/eco_route.log
 
 # the finished layout: the top's own final steps, as a variant of its flow
-eco-final: $(ECO)/final/lovat_mbe.def $(ECO)/final/lovat_mbe.gds
+eco-final: $(ECO)/final/lovat_mbe.def $(ECO)/final/lovat_mbe.gds $(ECO)/design.json
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/lovat_mbe/finish.mk flow/scripts/top_final_rc.tcl
 	$(call layout,lovat_mbe,FLOW_VARIANT=eco do-finish)
 
