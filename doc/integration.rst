@@ -369,7 +369,7 @@ Release 1.3 adds the tile-done flag DONE at 0x68 and its interrupt enable IRQ_EN
 Sign-off
 --------
 
-The slice is signed off as released in release 1.2 (run R26). The changed top was timed by the sign-off command's ECO configuration with the slice's views, and flat over both levels by the project's own check (run R30). The sign-off command's full run on the changed top is part of the whole run R31.
+The slice is signed off as released in release 1.2 (run R26), and it passed the whole run and the release run again in release 1.3's runs R31 and R32. The changed top passed every check of its sign-off configuration but the record check in the whole run R31, whose figures it did not yet have. They were recorded in run R32, so the changed top is not yet signed off: a whole run with them and its release run remain. The table gives its timing from the sign-off command and from the project's flat check over both levels (runs R30, R31).
 
 .. list-table::
    :header-rows: 1

@@ -326,3 +326,23 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 104 cells added, 54 removed, 379 nets rerouted
      - ``r30_eco_tile_done.rst``
+   * - R31
+     - both, and the changed top
+     - whole run from a clean checkout, GDS and sign-off, ECO 1
+     - +27.8 (slice), +35.9 (top), +35.8 (changed top); flat +18.4
+     - 0
+     - +5.4 (slice), +9.8 (top), +6.4 (changed top); flat +4.1
+     - 0
+     - 0 at each level
+     - SIGNOFF PASS for the slice and the top; the changed top 30 of 31 checks (record had no figures); every own check passed
+     - ``r31_whole_run.rst``
+   * - R32
+     - ``mbe_slice``, changed top
+     - release runs; the changed top's figures recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice SIGNOFF PASS; the changed top's release run stopped after 19 checks passed
+     - ``r32_release_runs.rst``

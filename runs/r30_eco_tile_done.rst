@@ -68,4 +68,4 @@ The frozen check holds pins, pin order, outline and placement to the released DE
 
 The hold margin of the new scan links is the smallest in the engine: the link from DONE into ``u_mapper.tk_data[21][2]`` holds by 4.1 ps at FF in the flat check, against 8.8 ps for the worst path of release 1.2. The stage repairs hold at SS only, with a margin of 5 ps. All own checks pass on the changed engine (``make eco-checks``): flat timing in both modes at SS, TT and FF, the latency window, the clock report with its slew limit, the SLVT and gating shares, idle and blur-off power with the X rule, the drop map, the four-state reset check, the scan shift through all 36 chains and the floorplan and scan targets.
 
-What was not run here: the sign-off command's release run of the changed top, which follows the whole run (R31).
+The whole run R31 repeated these figures from a clean checkout, and R32 records the changed top's release run and the recording of its figures.

@@ -6,48 +6,50 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.2 is built from commit 8b312fe, and both levels are signed off: `make signoff` from a clean checkout gives SIGNOFF PASS for the slice `mbe_slice` and for the engine `lovat_mbe`, and every one of the project's own checks passes (run R26); so do the sign-off command's release runs of both levels (run R27). `signoff/pending` is empty. Later commits add run records, documents and the layout pictures of that build. An earlier whole run, at commit 9ca579f (run R24), had passed too, before a review found the skew over every core-clock sink above its limit (run R25). Release 1.1 (commit 2451e7c, runs R21 and R22) was signed off too but missed the project's own share of insertion for the slice's clock tree; release 1.0 (commit 0a982e3) left the engine open on its DRC (run R19).
+Release 1.3 is release 1.2 with ECO 1, which adds the tile-done flag (DONE at 0x68, its interrupt enable IRQ_EN[3] and the revision 1 in ID[15:8], Lovat-MBE interface, section Registers) to the released routed top; the slice is release 1.2's. Its figures come from commit 5716337. In the whole run R31, `make signoff` from a clean checkout gave SIGNOFF PASS for the slice `mbe_slice` and for release 1.2's top `lovat_mbe`, which the frozen sources rebuild unchanged, and every one of the project's own checks passed on both the released and the changed top. The changed top's configuration (`lovat_mbe-eco1`) passed 30 of its 31 checks there, run in the same checkout once commit d1384aa had made `make signoff` write its design description; its record check failed because the new configuration had no recorded figures. They were recorded in run R32, where the slice's release run passed too. **Release 1.3 is therefore not signed off yet**: the changed top needs a whole run that passes with its recorded figures, and its release run (started in R32 and stopped with 19 checks passed). `signoff/pending` lists the record check. The hand-off views of release 1.3 are the changed top's and the released slice's (`make eco-handoff`).
+
+Release 1.2 (commit 8b312fe, runs R26 and R27) is signed off at both levels. Release 1.1 (commit 2451e7c, runs R21 and R22) missed the project's own share of insertion for the slice's clock tree, and release 1.0 (commit 0a982e3) left the engine open on its DRC (run R19).
 
 ## Targets and results
 
-Figures come from the whole run R26 (`make signoff` from a clean checkout of commit 8b312fe) and the runs named in the last column, whose records are in `runs/`. Power and IR figures rest on the fake SRAM views and are estimates.
+Figures are those of release 1.3 and come from the whole run R31 (`make signoff` from a clean checkout of commit 5716337), from the ECO's record R30 and from the runs named in the last column, whose records are in `runs/`. Where the changed top differs from release 1.2's, release 1.2's figure follows in brackets. Power and IR figures rest on the fake SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +27.8 ps, top +35.9 ps (sign-off); flat +18.4 ps | R26 |
-| Hold at SS and FF, both modes | slack >= 0 | slice +5.4 ps, top +9.8 ps (sign-off); flat +8.8 ps at FF in both modes, +16.8 ps at TT | R26 |
-| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R26 |
+| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +27.8 ps, top +35.8 ps (sign-off); flat +18.4 ps | R30, R31 |
+| Hold at SS and FF, both modes | slack >= 0 | slice +5.4 ps, top +6.4 ps (sign-off; +9.8); flat +4.1 ps at FF (+8.8), +9.1 ps at TT (+16.8), on a new scan link | R30, R31 |
+| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R31 |
 | 1:1 layer (stated, not a limit) | | 0.986 source pixels a cycle | bench `layer11` |
-| Insertion to every core-clock flop and SRAM | <= 0.640 ns | 0.438 ns at SS | R26, `make flat-timing` |
-| Skew across the engine / within a slice | <= 0.120 / 0.060 ns | 0.059 / 0.028 ns at SS, over every core-clock sink | R25, R26, `make flat-timing` |
+| Insertion to every core-clock flop and SRAM | <= 0.640 ns | 0.449 ns at SS (0.438) | R30, `make eco-checks` |
+| Skew across the engine / within a slice | <= 0.120 / 0.060 ns | 0.060 / 0.028 ns at SS, over every core-clock sink | R30, `make eco-checks` |
 | Slice's share of the insertion (the project's own budget) | <= 300 ps | 251.8 ps at SS | R23, R26, `make clock-report-slice` |
-| Stream port registers against the neighbours' latency | within the published window | 336.4 to 371.1 ps in 275 to 443 ps (SS), 203.3 to 228.8 ps in 175 to 259 ps (FF) | R25, R26 |
-| Clock path slew in the slice | <= 60 ps | 54.1 ps at SS, both modes | R26 |
+| Stream port registers against the neighbours' latency | within the published window | 346.1 to 380.8 ps in 283 to 449 ps (SS), 207.1 to 232.5 ps in 178 to 261 ps (FF), published 367 and 222 ps (360 and 220) | R30 |
+| Clock path slew | <= 60 ps, both levels' constraints | slice 54.1 ps, top 59.3 ps at SS (69.5, no limit in release 1.2) | R26, R30 |
 | SLVT share | <= 32% of cells | 2.82%, the slices' clock trees | R26 |
-| Flops behind clock gates | >= 90% | 99.8% | R26 |
-| Idle standard-cell power | <= 15% of full load | 1.1% (estimate) | R26 |
-| Blur off at one pixel a cycle | <= 45% of full load | 39.5% (estimate) | R26 |
-| SRAM enabled in an idle cycle | none | none in 2,000 idle cycles | bench `idle`, R26 |
-| Static IR drop at the workload's power | top 2.0%, slice 0.4% | top 1.88%, slice 0.28% (estimates) | R26 |
-| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.87%, VSS 2.09% (estimates) | R26 |
-| DRC | no class beyond a stock block's | clean at both levels | R20, R26 |
-| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels | R26 |
+| Flops behind clock gates | >= 90% | 99.8% | R30 |
+| Idle standard-cell power | <= 15% of full load | 1.17% after a layer, 1.14% after reset, no clock net or gate enable in X (estimates) | R29, R30 |
+| Blur off at one pixel a cycle | <= 45% of full load | 39.5% (estimate) | R30 |
+| SRAM or clock gate enabled in an idle cycle | none | none in either window of 2,000 idle cycles | bench `idle` and `idle_layer`, R28 |
+| Static IR drop at the workload's power | top 2.0%, slice 0.4% | changed top 1.88%, slice 0.28% (estimates) | R31 |
+| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.87%, VSS 2.09% (estimates) | R30, R31 |
+| DRC | no class beyond a stock block's | clean at both levels and on the changed top | R20, R31 |
+| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels and on the changed top | R31 |
 | Slice utilization | 63% | 63.0% at the floorplan, 67.3% placed | R10, R26, `make check-targets` |
 | Channels between slices | <= 12 um | 11.86 um | `make check-targets` |
-| Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of up to 2,479, each shifted | R26, `make check-scan` |
-| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells, 142,999 over all levels | R01, R26 |
+| Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of up to 2,481, each shifted | R30, `make check-scan` |
+| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells (52,219 for the changed top), 142,999 over all levels | R01, R31 |
 
 ## Status
 
-The RTL is frozen (run R10), with one change since, the engine clock gate's enable under a core reset, which a reset test found (run R14). The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both levels are built from this repository to GDS at full size, and CI (`make ci`) runs both flows through detailed routing and GDS.
+The RTL of release 1.2 is frozen (run R10), with one change since, the engine clock gate's enable under a core reset (run R14). Release 1.3 changes it only through the patches in `eco/`, which make applies to a copy, so `make` still rebuilds release 1.2's databases unchanged. The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both levels are built from this repository to GDS at full size, and the changed top is made from the released routed top by a scripted ECO stage (`eco.mk`, `flow/scripts/eco_top.tcl`, run R30). CI (`make ci`) runs both flows and the ECO through detailed routing and GDS.
 
-Closed: both levels pass the sign-off command's whole run (SIGNOFF PASS, run R26, excerpts in `runs/signoff_mbe_slice.txt` and `runs/signoff_lovat_mbe.txt`) and its release run (run R27). The project's own checks all pass on the routed layouts: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency window, the slice's clock report (insertion share, skew and clock path slew), SLVT share, clock gating share, idle and blur-off power, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the equivalence of both routed netlists with the RTL. The slice's share of the insertion, missed in release 1.1 at 310.4 ps, is met since the slice's clock tree is built of SLVT buffers and clock gates (run R23). A review of that change found the FIFO macros clocked early by the top's tree builder, which put the skew over every core-clock sink at 146.6 ps; they are now hung on the register tree, and the flat check judges every sink and also runs at TT (run R25, third review in `doc/design_review.rst`). The engine's DRC, open until release 1.0, was a fault of the slice's layout and is fixed (run R20).
+Closed: the slice and release 1.2's top pass the sign-off command's whole run (R31), and the slice its release run (R32). The changed top passes every check of its own configuration but the record check (R31). That configuration (`signoff/lovat_mbe_eco.toml`) includes the top's locked limits, holds pins, pin order, outline and placement to the released layout, with each exception named and explained, and bounds the frozen figures (104 cells added, 54 removed, 5 resized, 1 moved, 379 nets rerouted). The project's own checks all pass on both tops: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency windows, the clock reports with each level's clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, and the floorplan and scan targets. The bench's tests of the tile-done flag were written from the interface first and failed on release 1.2's RTL (R30). A review of release 1.2 (fourth review in `doc/design_review.rst`) and one of the change (fifth review) are answered: the idle windows are checked by net class and after a layer (R29), the bench sees the three gate-enable mutants (R28), the reset orders include a register-file reset before a core reset (R28), and the top meets the slice's 60 ps clock path slew limit (R30).
 
-Open: the neighbours' clock latency at FF (391 ps, with 361 to 419 ps accepted) is an assumption that the chip team must confirm. The remaining surviving mutants are shown to change nothing at the ports or to cost only power (run R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the 185 of its 924 windows that the sign-off command draws.
+Open: the changed top's sign-off, which needs a whole run with the figures recorded in R32 (the record check stands in `signoff/pending`), and its release run. The neighbours' clock latency at FF (387 ps, with 359 to 416 ps accepted) is an assumption that the chip team must confirm. The published stream port latency of release 1.3 (367 ps at SS) moved from release 1.2's 360 ps, so the chip's padding changes with it. The new scan links hold by 4.1 ps at FF in the flat check, the smallest margin of the engine. The sign-off command's mutation check builds the bench with its own model of the clock gate, so it cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch, and three mutants survive at the top (two gate-enable terms and one equivalent hold term, R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws. CI took 34 minutes on commit 5716337, beside a sign-off run, against the 30 that it aims at.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-test and checks that the committed test cases are what the model generates, runs the resets from random flop values, runs the sign-off command's lock, design, bench, mutation and coverage checks at both levels, synthesizes both levels and takes them at full size through placement, clock tree, detailed routing and GDS, runs the sign-off command's early checks on the placed databases, holds the placed designs to the floorplan and scan targets, fails on routed negative slack or router violations that `signoff/pending` does not list and on unrouted nets, runs the flat timing and latency window checks and their selftests, and proves both routed netlists equal to the RTL. `make signoff` rebuilds both levels and runs the whole sign-off command on each and the project's own checks; `make handoff` builds and checks the hand-off views of both levels (`doc/integration.rst` lists them). `.ci/run` installs what it needs and calls `make ci`.
+The test command is `make ci`. It runs the reference model's self-test and checks that the committed test cases are what the model generates, runs the resets from random flop values, runs the sign-off command's lock, design, bench, mutation and coverage checks at both levels, synthesizes both levels and takes them at full size through placement, clock tree, detailed routing and GDS, runs the sign-off command's early checks on the placed databases, holds the placed designs to the floorplan and scan targets, fails on routed negative slack or router violations that `signoff/pending` does not list and on unrouted nets, runs the flat timing and latency window checks and their selftests, and proves both routed netlists equal to the RTL. It then makes ECO 1 on the routed top, runs the changed top's lock, design and bench checks (beside the two levels' at the start), its router and slack checks, and proves its routed netlist equal to the patched RTL. `make signoff` rebuilds both levels, runs the whole sign-off command on each and the project's own checks, then makes ECO 1 and does the same for the changed top (`make eco-checks` runs its own checks alone). `make eco-handoff` builds and checks the hand-off views of release 1.3, and `make handoff` those of release 1.2 (`doc/integration.rst` lists them). `.ci/run` installs what it needs and calls `make ci`.
 
 The project needs these tools beyond a Debian system: the `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the team's synthesis, layout, simulation and equivalence tools. Which tool runs each step, with its version, is in `tools/README.rst`; every command line of those tools stands in `tools/tools.mk`.
 
@@ -60,6 +62,7 @@ The project needs these tools beyond a Debian system: the `signoff` command, whi
 | `constraints/` | SDC of each level for the modes `func` and `shift` |
 | `flow/` | layout settings and hook scripts of each level, grid runs, target and timing checks |
 | `scripts/` | the project's own checks and view generators |
+| `eco/` | patches of ECO 1 (RTL, bench, constraints), which make applies to a copy of the sources |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`pending`) |
 | `runs/` | table and records of the runs, layout pictures, drop maps |
 | `tools/` | everything that names the team's tools |
