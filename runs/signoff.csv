@@ -17,6 +17,24 @@ lovat_mbe,setup_slack_ns,0.035852
 lovat_mbe,synth_cells,52815
 lovat_mbe,timed_endpoints,45456
 lovat_mbe,wire_length_um,479282
+lovat_mbe-eco1,bench_bluroff_pixels_per_cycle,0.984
+lovat_mbe-eco1,bench_idle_end_ns,1751.94
+lovat_mbe-eco1,bench_idle_start_ns,333.939
+lovat_mbe-eco1,bench_source_pixels_per_cycle,0.986
+lovat_mbe-eco1,bench_updates_per_cycle,15.746
+lovat_mbe-eco1,cell_area_um2,9535.13
+lovat_mbe-eco1,core_area_um2,89278.5
+lovat_mbe-eco1,die_area_um2,89278.5
+lovat_mbe-eco1,excepted_endpoints,16
+lovat_mbe-eco1,exceptions,6
+lovat_mbe-eco1,hold_slack_ns,0.006443
+lovat_mbe-eco1,max_delays_ns,0.709
+lovat_mbe-eco1,period_ns,0.709
+lovat_mbe-eco1,power_mw,320.315
+lovat_mbe-eco1,setup_slack_ns,0.035848
+lovat_mbe-eco1,synth_cells,52219
+lovat_mbe-eco1,timed_endpoints,45476
+lovat_mbe-eco1,wire_length_um,481321
 mbe_slice,bench_bluroff_pixels_per_cycle,0.984
 mbe_slice,bench_idle_end_ns,1751.94
 mbe_slice,bench_idle_start_ns,333.939
