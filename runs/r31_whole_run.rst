@@ -1,7 +1,7 @@
 R31 Whole run of release 1.3
 ============================
 
-``make signoff`` was run from a clean checkout of commit 5716337, with ``../shared`` beside it, in an empty environment. It rebuilt both levels of release 1.2 to GDS from the frozen sources, ran the sign-off command on each and the project's own checks on the released layouts, made ECO 1 on the released top, and ran the own checks on the changed engine. The build took 85 minutes. The two levels' whole runs gave::
+``make signoff`` was run from a clean checkout of commit 5716337, with the locked limits beside it, in an empty environment. It rebuilt both levels of release 1.2 to GDS from the frozen sources, ran the sign-off command on each and the project's own checks on the released layouts, made ECO 1 on the released top, and ran the own checks on the changed engine. The build took 85 minutes. The two levels' whole runs gave::
 
   SIGNOFF PASS mbe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS lovat_mbe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
