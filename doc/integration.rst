@@ -369,7 +369,7 @@ Release 1.3 adds the tile-done flag DONE at 0x68 and its interrupt enable IRQ_EN
 Sign-off
 --------
 
-The slice is signed off as released in release 1.2 (run R26), and it passed the whole run and the release run again in release 1.3's runs R31 and R32. The changed top passed every check of its sign-off configuration but the record check in the whole run R31, whose figures it did not yet have. They were recorded in run R32, so the changed top is not yet signed off: a whole run with them and its release run remain. The table gives its timing from the sign-off command and from the project's flat check over both levels (runs R30, R31).
+Release 1.3 is signed off. In run R33, ``make signoff`` from a clean checkout gave SIGNOFF PASS for the slice, for release 1.2's top and for the changed top, and every check of the project's own passed on both tops. The changed top passed its release run in run R34 and the slice in run R32. The slice is the one signed off in release 1.2 (run R26). The table gives the changed top's timing from the sign-off command and from the project's flat check over both levels (runs R30, R33).
 
 .. list-table::
    :header-rows: 1
@@ -430,5 +430,5 @@ The items below remain open.
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
      - Estimates, because the kit's SRAM views are placeholders.
    * - surviving mutants of the top
-     - 3 in release 1.2 (run R26)
+     - 3 in releases 1.2 and 1.3 (runs R26, R33)
      - Each was shown to change nothing at the ports or to cost only power.

@@ -346,3 +346,23 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 
      - slice SIGNOFF PASS; the changed top's release run stopped after 19 checks passed
      - ``r32_release_runs.rst``
+   * - R33
+     - both, and the changed top
+     - whole run from a clean checkout of 9bda7c3, GDS and sign-off, ECO 1
+     - +27.8 (slice), +35.9 (top), +35.8 (changed top); flat +18.4
+     - 0
+     - +5.4 (slice), +9.8 (top), +6.4 (changed top); flat +4.1
+     - 0
+     - 0 at each level
+     - SIGNOFF PASS for the slice, the top and the changed top; every own check passed
+     - ``r33_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``, ``signoff_lovat_mbe_eco.txt``
+   * - R34
+     - changed top
+     - release run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF PASS with the release bars
+     - ``r34_release.rst``

@@ -6,19 +6,19 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.3 is release 1.2 with ECO 1, which adds the tile-done flag (DONE at 0x68, its interrupt enable IRQ_EN[3] and the revision 1 in ID[15:8], Lovat-MBE interface, section Registers) to the released routed top; the slice is release 1.2's. Its figures come from commit 5716337. In the whole run R31, `make signoff` from a clean checkout gave SIGNOFF PASS for the slice `mbe_slice` and for release 1.2's top `lovat_mbe`, which the frozen sources rebuild unchanged, and every one of the project's own checks passed on both the released and the changed top. The changed top's configuration (`lovat_mbe-eco1`) passed 30 of its 31 checks there, run in the same checkout once commit d1384aa had made `make signoff` write its design description; its record check failed because the new configuration had no recorded figures. They were recorded in run R32, where the slice's release run passed too. **Release 1.3 is therefore not signed off yet**: the changed top needs a whole run that passes with its recorded figures, and its release run (started in R32 and stopped with 19 checks passed). The record check's row is out of `signoff/pending` since the figures are in `runs/signoff.csv`, so the next whole run judges it. The hand-off views of release 1.3 are the changed top's and the released slice's (`make eco-handoff`).
+Release 1.3 is release 1.2 with ECO 1, which adds the tile-done flag (DONE at 0x68, its interrupt enable IRQ_EN[3] and the revision 1 in ID[15:8], Lovat-MBE interface, section Registers) to the released routed top; the slice is release 1.2's. **Release 1.3 is signed off** at commit 9bda7c3: in the whole run R33, `make signoff` from a clean checkout gave SIGNOFF PASS for the slice `mbe_slice`, for release 1.2's top `lovat_mbe`, which the frozen sources rebuild unchanged, and for the changed top (`lovat_mbe-eco1`), with its figures recorded in R32, and every one of the project's own checks passed on both the released and the changed top. The changed top's release run passed in R34 and the slice's in R32. The hand-off views of release 1.3 are the changed top's and the released slice's (`make eco-handoff`).
 
 Release 1.2 (commit 8b312fe, runs R26 and R27) is signed off at both levels. Release 1.1 (commit 2451e7c, runs R21 and R22) missed the project's own share of insertion for the slice's clock tree, and release 1.0 (commit 0a982e3) left the engine open on its DRC (run R19).
 
 ## Targets and results
 
-Figures are those of release 1.3 and come from the whole run R31 (`make signoff` from a clean checkout of commit 5716337), from the ECO's record R30 and from the runs named in the last column, whose records are in `runs/`. Where the changed top differs from release 1.2's, release 1.2's figure follows in brackets. Power and IR figures rest on the fake SRAM views and are estimates.
+Figures are those of release 1.3 and come from the whole run R33 (`make signoff` from a clean checkout of commit 9bda7c3), which gave the figures of R31 (commit 5716337) again, from the ECO's record R30 and from the runs named in the last column, whose records are in `runs/`. Where the changed top differs from release 1.2's, release 1.2's figure follows in brackets. Power and IR figures rest on the fake SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +27.8 ps, top +35.8 ps (sign-off); flat +18.4 ps | R30, R31 |
-| Hold at SS and FF, both modes | slack >= 0 | slice +5.4 ps, top +6.4 ps (sign-off; +9.8); flat +4.1 ps at FF (+8.8), +9.1 ps at TT (+16.8), on a new scan link | R30, R31 |
-| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R31 |
+| Setup, both modes, SS with 5% OCV | slack >= 0 | slice +27.8 ps, top +35.8 ps (sign-off); flat +18.4 ps | R30, R33 |
+| Hold at SS and FF, both modes | slack >= 0 | slice +5.4 ps, top +6.4 ps (sign-off; +9.8); flat +4.1 ps at FF (+8.8), +9.1 ps at TT (+16.8), on a new scan link | R30, R33 |
+| Throughput at full load | >= 15.2 updates a cycle | 15.746 | bench `workload`, R33 |
 | 1:1 layer (stated, not a limit) | | 0.986 source pixels a cycle | bench `layer11` |
 | Insertion to every core-clock flop and SRAM | <= 0.640 ns | 0.449 ns at SS (0.438) | R30, `make eco-checks` |
 | Skew across the engine / within a slice | <= 0.120 / 0.060 ns | 0.060 / 0.028 ns at SS, over every core-clock sink | R30, `make eco-checks` |
@@ -30,22 +30,22 @@ Figures are those of release 1.3 and come from the whole run R31 (`make signoff`
 | Idle standard-cell power | <= 15% of full load | 1.17% after a layer, 1.14% after reset, no clock net or gate enable in X (estimates) | R29, R30 |
 | Blur off at one pixel a cycle | <= 45% of full load | 39.5% (estimate) | R30 |
 | SRAM or clock gate enabled in an idle cycle | none | none in either window of 2,000 idle cycles | bench `idle` and `idle_layer`, R28 |
-| Static IR drop at the workload's power | top 2.0%, slice 0.4% | changed top 1.88%, slice 0.28% (estimates) | R31 |
-| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.87%, VSS 2.09% (estimates) | R30, R31 |
-| DRC | no class beyond a stock block's | clean at both levels and on the changed top | R20, R31 |
-| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels and on the changed top | R31 |
+| Static IR drop at the workload's power | top 2.0%, slice 0.4% | changed top 1.88%, slice 0.28% (estimates) | R33 |
+| Static IR drop at 1.25 times full load | 3% a rail | VDD 1.87%, VSS 2.09% (estimates) | R30, R33 |
+| DRC | no class beyond a stock block's | clean at both levels and on the changed top | R20, R33 |
+| LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels and on the changed top | R33 |
 | Slice utilization | 63% | 63.0% at the floorplan, 67.3% placed | R10, R26, `make check-targets` |
 | Channels between slices | <= 12 um | 11.86 um | `make check-targets` |
 | Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of up to 2,481, each shifted | R30, `make check-scan` |
-| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells (52,219 for the changed top), 142,999 over all levels | R01, R31 |
+| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,815 synthesized cells (52,219 for the changed top), 142,999 over all levels | R01, R33 |
 
 ## Status
 
 The RTL of release 1.2 is frozen (run R10), with one change since, the engine clock gate's enable under a core reset (run R14). Release 1.3 changes it only through the patches in `eco/`, which make applies to a copy, so `make` still rebuilds release 1.2's databases unchanged. The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both levels are built from this repository to GDS at full size, and the changed top is made from the released routed top by a scripted ECO stage (`eco.mk`, `flow/scripts/eco_top.tcl`, run R30). CI (`make ci`) runs both flows and the ECO through detailed routing and GDS.
 
-Closed: the slice and release 1.2's top pass the sign-off command's whole run (R31), and the slice its release run (R32). The changed top passes every check of its own configuration but the record check (R31). That configuration (`signoff/lovat_mbe_eco.toml`) includes the top's locked limits, holds pins, pin order, outline and placement to the released layout, with each exception named and explained, and bounds the frozen figures (104 cells added, 54 removed, 5 resized, 1 moved, 379 nets rerouted). The project's own checks all pass on both tops: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency windows, the clock reports with each level's clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, and the floorplan and scan targets. The bench's tests of the tile-done flag were written from the interface first and failed on release 1.2's RTL (R30). A review of release 1.2 (fourth review in `doc/design_review.rst`) and one of the change (fifth review) are answered: the idle windows are checked by net class and after a layer (R29), the bench sees the three gate-enable mutants (R28), the reset orders include a register-file reset before a core reset (R28), and the top meets the slice's 60 ps clock path slew limit (R30).
+Closed: the slice, release 1.2's top and the changed top pass the sign-off command's whole run from a clean checkout (R33), and the slice and the changed top their release runs (R32, R34). The changed top's configuration (`signoff/lovat_mbe_eco.toml`) includes the top's locked limits, holds pins, pin order, outline and placement to the released layout, with each exception named and explained, and bounds the frozen figures (104 cells added, 54 removed, 5 resized, 1 moved, 379 nets rerouted). The project's own checks all pass on both tops: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency windows, the clock reports with each level's clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, and the floorplan and scan targets. The bench's tests of the tile-done flag were written from the interface first and failed on release 1.2's RTL (R30). A review of release 1.2 (fourth review in `doc/design_review.rst`) and one of the change (fifth review) are answered: the idle windows are checked by net class and after a layer (R29), the bench sees the three gate-enable mutants (R28), the reset orders include a register-file reset before a core reset (R28), and the top meets the slice's 60 ps clock path slew limit (R30).
 
-Open: the changed top's sign-off, which needs a whole run with the figures recorded in R32, and its release run. The neighbours' clock latency at FF (387 ps, with 359 to 416 ps accepted) is an assumption that the chip team must confirm. The published stream port latency of release 1.3 (367 ps at SS) moved from release 1.2's 360 ps, so the chip's padding changes with it. The new scan links hold by 4.1 ps at FF in the flat check, the smallest margin of the engine. The sign-off command's mutation check builds the bench with its own model of the clock gate, so it cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch, and three mutants survive at the top (two gate-enable terms and one equivalent hold term, R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws. CI took 34 minutes on commit 5716337, beside a sign-off run, against the 30 that it aims at.
+Open: the neighbours' clock latency at FF (387 ps, with 359 to 416 ps accepted) is an assumption that the chip team must confirm. The published stream port latency of release 1.3 (367 ps at SS) moved from release 1.2's 360 ps, so the chip's padding changes with it. The new scan links hold by 4.1 ps at FF in the flat check, the smallest margin of the engine. The sign-off command's mutation check builds the bench with its own model of the clock gate, so it cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch, and three mutants survive at the top (two gate-enable terms and one equivalent hold term, R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws. CI took 34 minutes on commit 5716337, beside a sign-off run, against the 30 that it aims at.
 
 ## Building and testing
 
