@@ -46,6 +46,6 @@ Every own check passed on the released and on the changed top, with the figures 
    * - scan shift
      - 36 chains of 830 to 2,481 flops
 
-The sign-off command's mutation check left the three survivors known since R07 (the rasterizer's hold term with ``sched_valid_q`` stuck at 1, which is equivalent, and two terms of ``engine_on`` in ``lovat_mbe.sv`` line 217, which cost power alone and which the project's bench and ``make check-gate-mutants`` catch). Its DRC ran on 185 of the die's 924 windows. The gate-level equivalence of the routed netlist against the RTL rests on random simulation for 1,416 of 31,047 compare points, all in the reciprocal's product, as in R31.
+The sign-off command's mutation check left the three survivors known since R07 (the rasterizer's hold term with ``sched_valid_q`` stuck at 1, which is equivalent, and two terms of ``engine_on`` in ``lovat_mbe.sv`` line 217, which cost power alone and which the project's bench and ``make check-gate-mutants`` catch). Its DRC ran on 185 of the die's 924 windows. The command's RTL check proved 8,551 of the changed top's 9,967 register next states and all 86 outputs, and left 1,416 of 31,047 compare points, the reciprocal's product among them, to 64 random runs of 20,000 cycles, which found no difference. Its equivalence check passed its 6 items, compared with scan_en at 0.
 
 Not run in this checkout: the release runs, which R34 records.
