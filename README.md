@@ -32,7 +32,7 @@ Figures are those of release 1.3 and come from the whole run R33 (`make signoff`
 | SRAM or clock gate enabled in an idle cycle | none | none in either window of 2,000 idle cycles | bench `idle` and `idle_layer`, R28 |
 | Static IR drop at the workload's power | top 2.0%, slice 0.4% | changed top 1.88%, slice 0.28% (estimates) | R33 |
 | Static IR drop at 1.25 times full load | 3% a rail | VDD 1.87%, VSS 2.09% (estimates) | R30, R33 |
-| DRC | no class beyond a stock block's | clean at both levels and on the changed top | R20, R33 |
+| DRC | no class beyond a stock block's | none beyond at both levels and on the changed top, on the windows that the sign-off command draws (185 of 924 at the top) | R20, R33 |
 | LVS, equivalence, gate-level simulation, crossings | pass | pass at both levels and on the changed top | R33 |
 | Slice utilization | 63% | 63.0% at the floorplan, 67.3% placed | R10, R26, `make check-targets` |
 | Channels between slices | <= 12 um | 11.86 um | `make check-targets` |
