@@ -369,7 +369,7 @@ Release 1.3 adds the tile-done flag DONE at 0x68 and its interrupt enable IRQ_EN
 Sign-off
 --------
 
-Release 1.3 is signed off. In run R33, ``make signoff`` from a clean checkout gave SIGNOFF PASS for the slice, for release 1.2's top and for the changed top, and every check of the project's own passed on both tops. The changed top passed its release run in run R34 and the slice in run R32. The slice is the one signed off in release 1.2 (run R26). The table gives the changed top's timing from the sign-off command and from the project's flat check over both levels (runs R30, R33).
+Release 1.3 is signed off. In run R33, ``make signoff`` from a clean checkout gave SIGNOFF PASS for the slice, for release 1.2's top and for the changed top, and every check of the project's own passed on both tops. The changed top and the slice passed their release runs in run R34. The slice is the one signed off in release 1.2 (run R26). The table gives the changed top's timing from the sign-off command and from the project's flat check over both levels (runs R30, R33).
 
 .. list-table::
    :header-rows: 1

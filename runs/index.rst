@@ -357,12 +357,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - SIGNOFF PASS for the slice, the top and the changed top; every own check passed
      - ``r33_whole_run.rst``, ``signoff_mbe_slice.txt``, ``signoff_lovat_mbe.txt``, ``signoff_lovat_mbe_eco.txt``
    * - R34
-     - changed top
-     - release run
+     - changed top, ``mbe_slice``
+     - release runs
      - 
      - 
      - 
      - 
      - 
-     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS with the release bars at both
      - ``r34_release.rst``

@@ -6,7 +6,7 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.3 is release 1.2 with ECO 1, which adds the tile-done flag (DONE at 0x68, its interrupt enable IRQ_EN[3] and the revision 1 in ID[15:8], Lovat-MBE interface, section Registers) to the released routed top; the slice is release 1.2's. **Release 1.3 is signed off** at commit 9bda7c3: in the whole run R33, `make signoff` from a clean checkout gave SIGNOFF PASS for the slice `mbe_slice`, for release 1.2's top `lovat_mbe`, which the frozen sources rebuild unchanged, and for the changed top (`lovat_mbe-eco1`), with its figures recorded in R32, and every one of the project's own checks passed on both the released and the changed top. The changed top's release run passed in R34 and the slice's in R32. The hand-off views of release 1.3 are the changed top's and the released slice's (`make eco-handoff`).
+Release 1.3 is release 1.2 with ECO 1, which adds the tile-done flag (DONE at 0x68, its interrupt enable IRQ_EN[3] and the revision 1 in ID[15:8], Lovat-MBE interface, section Registers) to the released routed top; the slice is release 1.2's. **Release 1.3 is signed off** at commit 9bda7c3: in the whole run R33, `make signoff` from a clean checkout gave SIGNOFF PASS for the slice `mbe_slice`, for release 1.2's top `lovat_mbe`, which the frozen sources rebuild unchanged, and for the changed top (`lovat_mbe-eco1`), with its figures recorded in R32, and every one of the project's own checks passed on both the released and the changed top. The release runs of the changed top and the slice passed in R34. The hand-off views of release 1.3 are the changed top's and the released slice's (`make eco-handoff`).
 
 Release 1.2 (commit 8b312fe, runs R26 and R27) is signed off at both levels. Release 1.1 (commit 2451e7c, runs R21 and R22) missed the project's own share of insertion for the slice's clock tree, and release 1.0 (commit 0a982e3) left the engine open on its DRC (run R19).
 
@@ -43,7 +43,7 @@ Figures are those of release 1.3 and come from the whole run R33 (`make signoff`
 
 The RTL of release 1.2 is frozen (run R10), with one change since, the engine clock gate's enable under a core reset (run R14). Release 1.3 changes it only through the patches in `eco/`, which make applies to a copy, so `make` still rebuilds release 1.2's databases unchanged. The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both levels are built from this repository to GDS at full size, and the changed top is made from the released routed top by a scripted ECO stage (`eco.mk`, `flow/scripts/eco_top.tcl`, run R30). CI (`make ci`) runs both flows and the ECO through detailed routing and GDS.
 
-Closed: the slice, release 1.2's top and the changed top pass the sign-off command's whole run from a clean checkout (R33), and the slice and the changed top their release runs (R32, R34). The changed top's configuration (`signoff/lovat_mbe_eco.toml`) includes the top's locked limits, holds pins, pin order, outline and placement to the released layout, with each exception named and explained, and bounds the frozen figures (104 cells added, 54 removed, 5 resized, 1 moved, 379 nets rerouted). The project's own checks all pass on both tops: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency windows, the clock reports with each level's clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, and the floorplan and scan targets. The bench's tests of the tile-done flag were written from the interface first and failed on release 1.2's RTL (R30). A review of release 1.2 (fourth review in `doc/design_review.rst`) and one of the change (fifth review) are answered: the idle windows are checked by net class and after a layer (R29), the bench sees the three gate-enable mutants (R28), the reset orders include a register-file reset before a core reset (R28), and the top meets the slice's 60 ps clock path slew limit (R30). CI (`.ci/run` from a clean clone of commit 74c76b7, alone on the machine) passed in 27 minutes, within the 30 that it aims at.
+Closed: the slice, release 1.2's top and the changed top pass the sign-off command's whole run from a clean checkout (R33), and the slice and the changed top their release runs (R34). The changed top's configuration (`signoff/lovat_mbe_eco.toml`) includes the top's locked limits, holds pins, pin order, outline and placement to the released layout, with each exception named and explained, and bounds the frozen figures (104 cells added, 54 removed, 5 resized, 1 moved, 379 nets rerouted). The project's own checks all pass on both tops: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency windows, the clock reports with each level's clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, and the floorplan and scan targets. The bench's tests of the tile-done flag were written from the interface first and failed on release 1.2's RTL (R30). A review of release 1.2 (fourth review in `doc/design_review.rst`) and one of the change (fifth review) are answered: the idle windows are checked by net class and after a layer (R29), the bench sees the three gate-enable mutants (R28), the reset orders include a register-file reset before a core reset (R28), and the top meets the slice's 60 ps clock path slew limit (R30). CI (`.ci/run` from a clean clone of commit 74c76b7, alone on the machine) passed in 27 minutes, within the 30 that it aims at.
 
 Open: the neighbours' clock latency at FF (387 ps, with 359 to 416 ps accepted) is an assumption that the chip team must confirm. The published stream port latency of release 1.3 (367 ps at SS) moved from release 1.2's 360 ps, so the chip's padding changes with it. The new scan links hold by 4.1 ps at FF in the flat check, the smallest margin of the engine. The sign-off command's mutation check builds the bench with its own model of the clock gate, so it cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch, and three mutants survive at the top (two gate-enable terms and one equivalent hold term, R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws.
 
