@@ -37,6 +37,12 @@ $(G1550)/mbe_slice.json: $(G1550_SRC)/done scripts/grade_design.py
 # SLVT is the grade's lever on speed, within a third of the cells, so the slice's logic
 # may take it like its clock tree
 G1550_SETTINGS := SLICE_SLVT_CELLS=
+# the grade's layout settings and hooks restart the stages that read them
+G1550_SETTINGS += TOP_CONFIG='flow/lovat_mbe/config.mk flow/g1550/lovat_mbe.mk' \
+  TOP_CTS_SCRIPTS='flow/lovat_mbe/clock.mk flow/scripts/top_post_cts.tcl constraints/lovat_mbe.sdc flow/g1550/top_post_cts.tcl' \
+  TOP_FLOORPLAN_SCRIPTS='$(addprefix flow/scripts/,top_outline.tcl top_footprint.tcl top_blocks.tcl top_pins.tcl \
+  top_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl common_rc.tcl top_bump_array.tcl top_bumps.tcl) \
+  flow/g1550/top_pdn.tcl'
 G1550_MAKE = $(MAKE) --no-print-directory -C $(G1550_SRC) BUILD=$(abspath $(G1550)) THREADS=$(THREADS) \
   $(G1550_SETTINGS)
 
@@ -51,3 +57,40 @@ g1550-top: $(G1550_SRC)/done
 g1550-layout:
 	$(MAKE) -f g1550.mk g1550-slice
 	$(MAKE) -f g1550.mk g1550-top
+
+# the grade's own checks, with its published latency and its macro powers
+# The SRAMs' stated powers scale with the clock: 3 and 8 mW at 1.41 GHz are 3.30 and
+# 8.79 mW at 1.55 GHz. The bench runs at the grade's clock in the power check.
+G1550_LATENCY_WINDOW_slow := 380 80 80
+G1550_LATENCY_WINDOW_fast := 230 40 40
+G1550_CHECK_SETTINGS = LATENCY_WINDOW_slow='$(G1550_LATENCY_WINDOW_slow)' \
+  LATENCY_WINDOW_fast='$(G1550_LATENCY_WINDOW_fast)' \
+  OWN_MACRO_MW='fakeregfile_128x64 3.30 fakeram7_256x256 8.79' POWER_PERIOD_NS=0.645
+G1550_CHECKS := flat-timing check-latency clock-report-slice check-slvt check-gating check-power ir-map check-xprop \
+  check-scan check-targets
+
+.PHONY: g1550-checks
+g1550-checks:
+	$(G1550_MAKE) -k $(G1550_CHECKS) $(G1550_CHECK_SETTINGS)
+
+# both levels rebuilt to GDS, the sign-off command on each, and the own checks; every
+# step runs, and any failure fails
+.PHONY: signoff-g1550
+signoff-g1550:
+	$(MAKE) -f g1550.mk g1550-layout g1550-design
+	status=0; \
+	signoff run signoff/mbe_slice_g1550.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/lovat_mbe_g1550.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -f g1550.mk g1550-checks || status=1; \
+	exit $$status
+
+# hand-off views of the grade, into build/g1550/handoff
+.PHONY: handoff-g1550
+handoff-g1550: g1550-layout
+	$(G1550_MAKE) handoff $(G1550_CHECK_SETTINGS)
+
+# CI on the grade: the sign-off command's lock, design and bench checks at both levels
+.PHONY: g1550-function
+g1550-function: $(G1550_DESIGNS)
+	signoff run signoff/mbe_slice_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_slice_g1550
+	signoff run signoff/lovat_mbe_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_g1550

@@ -9,3 +9,19 @@ export ADDITIONAL_GDS = $(SLICE_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_22012
 export FILL_CELLS = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_LIBS,SS) $(ADDITIONAL_LIBS) $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_LIBS,FF) $(ADDITIONAL_LIBS) $(SLICE_FAST_LIB)
+
+# grid
+# denser m7 over the slices (see the script)
+export PDN_TCL = $(PROJECT_DIR)/flow/g1550/top_pdn.tcl
+
+# clock tree
+# The root wire runs 161 um up the spine from the clk pin on the south edge to the
+# engine's clock gate at the centre of the die. The tree builder puts its first
+# buffer at the pin, since the pin's outside driver is a BUFx4, and a BUFx12f every
+# 80 um or so up the spine. The nets above the leaves stay on M6 and M7, whose wider
+# tracks have the least resistance of the signal layers, with the tree builder's
+# doubled width and spacing. A bound on the buffer distance moved the first buffer
+# 42 um away from the pin, and that wire alone took 41 ps of slew at SS.
+export MIN_CLK_ROUTING_LAYER = M6
+# the FIFO macros get leaves of their own at the registers' level (see the hook)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/g1550/top_post_cts.tcl
