@@ -43,7 +43,10 @@ G1550_SETTINGS += TOP_CONFIG='flow/lovat_mbe/config.mk flow/g1550/lovat_mbe.mk' 
   TOP_FLOORPLAN_SCRIPTS='$(addprefix flow/scripts/,top_outline.tcl top_footprint.tcl top_blocks.tcl top_pins.tcl \
   top_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl common_rc.tcl top_bump_array.tcl top_bumps.tcl) \
   flow/g1550/top_pdn.tcl'
-G1550_MAKE = $(MAKE) --no-print-directory -C $(G1550_SRC) BUILD=$(abspath $(G1550)) THREADS=$(THREADS) \
+# the grade's layouts are made with eight threads; the router's results repeat exactly
+# only at a fixed thread count
+G1550_THREADS ?= 8
+G1550_MAKE = $(MAKE) --no-print-directory -C $(G1550_SRC) BUILD=$(abspath $(G1550)) THREADS=$(G1550_THREADS) \
   $(G1550_SETTINGS)
 
 # The slice is finished and its views written before the top starts, because the
@@ -61,8 +64,8 @@ g1550-layout:
 # the grade's own checks, with its published latency and its macro powers
 # The SRAMs' stated powers scale with the clock: 3 and 8 mW at 1.41 GHz are 3.30 and
 # 8.79 mW at 1.55 GHz. The bench runs at the grade's clock in the power check.
-G1550_LATENCY_WINDOW_slow := 380 80 80
-G1550_LATENCY_WINDOW_fast := 230 40 40
+G1550_LATENCY_WINDOW_slow := 354 70 54
+G1550_LATENCY_WINDOW_fast := 217 42 31
 G1550_CHECK_SETTINGS = LATENCY_WINDOW_slow='$(G1550_LATENCY_WINDOW_slow)' \
   LATENCY_WINDOW_fast='$(G1550_LATENCY_WINDOW_fast)' \
   OWN_MACRO_MW='fakeregfile_128x64 3.30 fakeram7_256x256 8.79' POWER_PERIOD_NS=0.645
@@ -89,8 +92,16 @@ signoff-g1550:
 handoff-g1550: g1550-layout
 	$(G1550_MAKE) handoff $(G1550_CHECK_SETTINGS)
 
-# CI on the grade: the sign-off command's lock, design and bench checks at both levels
+# the sign-off command's lock, design and bench checks at both levels
 .PHONY: g1550-function
 g1550-function: $(G1550_DESIGNS)
 	signoff run signoff/mbe_slice_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_slice_g1550
 	signoff run signoff/lovat_mbe_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_g1550
+
+# CI on the grade: the sign-off command's lock, design and bench checks at both levels,
+# both levels to GDS, routed slack and router violations against the open items, flat
+# timing and the clock reports
+.PHONY: ci-g1550
+ci-g1550: g1550-function
+	$(MAKE) -f g1550.mk g1550-layout
+	$(G1550_MAKE) check-slack check-route flat-timing clock-report-slice
