@@ -25,3 +25,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/g1550/top_pdn.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 # the FIFO macros get leaves of their own at the registers' level (see the hook)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/g1550/top_post_cts.tcl
+
+# timing repair
+# The top's own timing counts the register interface's outputs in the shift mode
+# from the mean arrival of its own registers, while flat timing counts them from that
+# of every register of the engine, the slices' included, which comes later; with the
+# margin of 10 ps those outputs held by -2.5 ps at FF in flat timing.
+export HOLD_SLACK_MARGIN = 20
