@@ -40,9 +40,9 @@ G1550_SETTINGS := SLICE_SLVT_CELLS=
 # the grade's layout settings and hooks restart the stages that read them
 G1550_SETTINGS += TOP_CONFIG='flow/lovat_mbe/config.mk flow/g1550/lovat_mbe.mk' \
   TOP_CTS_SCRIPTS='flow/lovat_mbe/clock.mk flow/scripts/top_post_cts.tcl constraints/lovat_mbe.sdc flow/g1550/top_post_cts.tcl' \
-  TOP_FLOORPLAN_SCRIPTS='$(addprefix flow/scripts/,top_outline.tcl top_footprint.tcl top_blocks.tcl top_pins.tcl \
-  top_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl common_rc.tcl top_bump_array.tcl top_bumps.tcl) \
-  flow/g1550/top_pdn.tcl'
+  TOP_FLOORPLAN_SCRIPTS='$(addprefix flow/scripts/,top_outline.tcl top_blocks.tcl top_post_floorplan.tcl \
+  scan_swap.tcl common_clock_gates.tcl common_rc.tcl top_bump_array.tcl top_bumps.tcl) \
+  $(addprefix flow/g1550/,top_footprint.tcl lovat_mbe_pins.txt top_pdn.tcl)'
 # the grade's layouts are made with eight threads; the router's results repeat exactly
 # only at a fixed thread count
 G1550_THREADS ?= 8
@@ -64,8 +64,8 @@ g1550-layout:
 # the grade's own checks, with its published latency and its macro powers
 # The SRAMs' stated powers scale with the clock: 3 and 8 mW at 1.41 GHz are 3.30 and
 # 8.79 mW at 1.55 GHz. The bench runs at the grade's clock in the power check.
-G1550_LATENCY_WINDOW_slow := 354 70 54
-G1550_LATENCY_WINDOW_fast := 217 42 31
+G1550_LATENCY_WINDOW_slow := 357 62 75
+G1550_LATENCY_WINDOW_fast := 217 45 38
 G1550_CHECK_SETTINGS = LATENCY_WINDOW_slow='$(G1550_LATENCY_WINDOW_slow)' \
   LATENCY_WINDOW_fast='$(G1550_LATENCY_WINDOW_fast)' \
   OWN_MACRO_MW='fakeregfile_128x64 3.30 fakeram7_256x256 8.79' POWER_PERIOD_NS=0.645
@@ -76,8 +76,8 @@ G1550_CHECKS := flat-timing check-latency clock-report-slice check-slvt check-ga
 g1550-checks:
 	$(G1550_MAKE) -k $(G1550_CHECKS) $(G1550_CHECK_SETTINGS)
 
-# both levels rebuilt to GDS, the sign-off command on each, and the own checks; every
-# step runs, and any failure fails
+# both levels rebuilt to GDS, the sign-off command on each, the own checks and the
+# drop-in check against release 1.3; every step runs, and any failure fails
 .PHONY: signoff-g1550
 signoff-g1550:
 	$(MAKE) -f g1550.mk g1550-layout g1550-design
@@ -85,6 +85,7 @@ signoff-g1550:
 	signoff run signoff/mbe_slice_g1550.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/lovat_mbe_g1550.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -f g1550.mk g1550-checks || status=1; \
+	$(MAKE) -f g1550.mk g1550-dropin || status=1; \
 	exit $$status
 
 # hand-off views of the grade, into build/g1550/handoff
@@ -105,3 +106,34 @@ g1550-function: $(G1550_DESIGNS)
 ci-g1550: g1550-function
 	$(MAKE) -f g1550.mk g1550-layout
 	$(G1550_MAKE) check-slack check-route flat-timing clock-report-slice
+
+# drop-in: each level's outline, pins and pin order against release 1.3's, from the
+# finished layouts and the abstracts; release 1.3's slice is release 1.2's
+G1550_DROPIN_PAIRS := def:mbe_slice:$(SLICE_FINAL)/mbe_slice.def:$(G1550)/mbe_slice/final/mbe_slice.def \
+  lef:mbe_slice:$(SLICE_VIEWS)/mbe_slice.lef:$(G1550)/mbe_slice/views/mbe_slice.lef \
+  def:lovat_mbe:$(ECO)/final/lovat_mbe.def:$(G1550)/lovat_mbe/final/lovat_mbe.def \
+  lef:lovat_mbe:$(ECO)/handoff/lovat_mbe.lef:$(G1550)/handoff/lovat_mbe.lef
+
+.PHONY: g1550-dropin g1550-dropin-selftest
+g1550-dropin:
+	$(MAKE) eco-handoff
+	$(MAKE) -f g1550.mk handoff-g1550
+	@status=0; for pair in $(G1550_DROPIN_PAIRS); do \
+	  python3 scripts/compare_pins.py $$(echo $$pair | tr ':' ' ') || status=1; \
+	done; exit $$status
+
+# the bad input: the slice's first signal pin moved east by 100 um
+G1550_DROPIN_BAD := $(G1550)/checks/dropin_bad.def
+g1550-dropin-selftest:
+	mkdir -p $(dir $(G1550_DROPIN_BAD))
+	awk '/^PINS/ {pins = 1} pins && /USE SIGNAL/ {signal = 1} signal && !moved && /FIXED \( / \
+	  {sub(/FIXED \( /, "FIXED ( 1"); moved = 1} {print}' \
+	  $(G1550)/mbe_slice/final/mbe_slice.def > $(G1550_DROPIN_BAD)
+	@$(call own_selftest,dropin_selftest,^FAIL pins mbe_slice def: .*pins differ,python3 scripts/compare_pins.py def mbe_slice $(SLICE_FINAL)/mbe_slice.def $(G1550_DROPIN_BAD))
+	@echo "g1550-dropin-selftest: the check fails on a slice whose first signal pin moved east"
+
+# the top's pin table, written from release 1.3's top layout; run only when that layout changes
+.PHONY: g1550-pin-table
+g1550-pin-table: $(ECO)/final/lovat_mbe.def
+	python3 scripts/pin_table.py $< flow/g1550/lovat_mbe_pins.txt \
+	  "release 1.3's top layout (build/eco/final/lovat_mbe.def, make eco-final)"

@@ -10,6 +10,11 @@ export FILL_CELLS = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_LIBS,SS) $(ADDITIONAL_LIBS) $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_LIBS,FF) $(ADDITIONAL_LIBS) $(SLICE_FAST_LIB)
 
+# floorplan
+# pins at release 1.3's places, from a table written from its top layout
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/g1550/top_footprint.tcl
+export PIN_TABLE = $(PROJECT_DIR)/flow/g1550/lovat_mbe_pins.txt
+
 # grid
 # denser m7 over the slices (see the script)
 export PDN_TCL = $(PROJECT_DIR)/flow/g1550/top_pdn.tcl
