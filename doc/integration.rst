@@ -411,6 +411,49 @@ Changes from release 1.2
 
 ECO 1 changed only the top, on its released routed layout, and the slice is reused as released. The register file gains DONE and IRQ_EN[3], and ID gives the revision (section Programming). The sources in the repository remain those of release 1.2, and ``make eco-source`` writes the RTL, bench and constraints of release 1.3 into ``build/eco/src`` by applying the patches in ``eco/``. Pins, pin order, outline, power grid and bumps are those of release 1.2. The top's constraints add the clock path slew limit of the slice (section Clocks), and to meet it the ECO put a buffer in series on the root wire of the core clock, so every core-clock sink takes the clock later. The stream port registers take it 9.7 ps later at SS and 3.8 ps later at FF. The published latency therefore rises from 360 to 367 ps at SS and from 220 to 222 ps at FF, and the padding falls from 280 to 273 ps at SS and from 171 to 165 ps at FF, with the neighbours' latency at FF now taken as 387 ps instead of 391 ps. The top's chains hold up to 2,481 flops instead of 2,479, because the ECO's five new flops are stitched into them.
 
+The 1.55 GHz grade
+------------------
+
+The grade is a faster part with release 1.3's function, ports, outlines and pins, closed at a core clock of 645 ps (1.55 GHz). It drops into the same place on the chip, with the same bumps. Release 1.3 remains as it is and is built by ``make`` as before. ``make -f g1550.mk g1550-source`` writes the grade's sources into ``build/g1550/src``, a copy of release 1.3's patched sources with the patches in ``g1550/`` applied after those in ``eco/``, and ``make -f g1550.mk g1550-layout`` builds both levels from them into ``build/g1550`` with the grade's layout settings in ``flow/g1550/``. The slice is built anew for the grade. Run R35 records how the grade was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.3
+     - Grade
+   * - ``core_clk``
+     - 709 ps
+     - 645 ps
+   * - ``axil_clk``, divided by two and aligned
+     - 1418 ps
+     - 1290 ps
+   * - port budgets
+     - as in section Port timing
+     - unchanged in ps
+   * - SLVT
+     - slices' clock trees, 2.82% of cells
+     - logic and clock trees of both levels, 13.83% of cells
+   * - top's M7 over the slices
+     - pairs at 5.4 um
+     - pairs at 1.35 um, joined to M8
+   * - published stream port latency, SS and FF
+     - 367 ps and 222 ps
+     - 357 ps and 217 ps
+   * - padding of ``clk`` and ``axil_clk``, SS and FF
+     - 273 ps and 165 ps
+     - 283 ps and 172 ps
+   * - SRAM power taken for the budgets
+     - 3 mW (128x64), 8 mW (256x256)
+     - 3.30 mW and 8.79 mW, scaled with the clock
+
+The grade's stream port registers take the clock between 334.3 and 383.8 ps at SS and between 199.3 and 229.6 ps at FF (run R35). The slacks of the port paths at zero offset allow a register to take the clock 62 ps before and 75 ps after the neighbours at SS, and 45 ps before and 38 ps after at FF, so the window from ``clk`` is 295 to 432 ps at SS and 172 to 255 ps at FF. With the neighbours at 640 ps at SS and, scaled by the grade's own ratio 217/357, at 389 ps at FF, the padding accepts neighbours' latencies from 592 to 679 ps at SS and from 364 to 416 ps at FF. The windows are narrower than release 1.3's, because the port budgets keep their figures in ps while the period is 64 ps shorter. ``make -f g1550.mk g1550-checks`` runs the latency check with the grade's figures, which are set in ``g1550.mk``.
+
+At the grade's clock the project's power check gives 152 mW of standard cells at full load and 266 mW with the SRAMs at their scaled power, estimates as for release 1.3. Idle is 1.35% and blur off 40.62% of the full-load standard-cell power. At 1.25 times full load the static drop is 1.51% on VDD and 1.62% on VSS (run R35).
+
+``make -f g1550.mk handoff-g1550`` writes the grade's views into ``build/g1550/handoff``, with the same files and checks as section Hand-off views. Both levels use SLVT in their logic, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS. ``make -f g1550.mk g1550-dropin`` compares each level's DEF and LEF with release 1.3's and fails on any difference of outline, pin name, direction, layer, shape, place or order. The top's pins are placed from ``flow/g1550/lovat_mbe_pins.txt``, which ``make -f g1550.mk g1550-pin-table`` writes from release 1.3's top layout.
+
 Open items
 ----------
 
