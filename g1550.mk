@@ -78,12 +78,15 @@ g1550-checks:
 
 # both levels rebuilt to GDS, the sign-off command on each, the own checks and the
 # drop-in check against release 1.3; every step runs, and any failure fails
+# G1550_SIGNOFF_OPTIONS=--record writes the grade's figures into runs/signoff.csv, which
+# later runs compare with
+G1550_SIGNOFF_OPTIONS ?=
 .PHONY: signoff-g1550
 signoff-g1550:
 	$(MAKE) -f g1550.mk g1550-layout g1550-design
 	status=0; \
-	signoff run signoff/mbe_slice_g1550.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/lovat_mbe_g1550.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mbe_slice_g1550.toml -j $(SIGNOFF_JOBS) $(G1550_SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/lovat_mbe_g1550.toml -j $(SIGNOFF_JOBS) $(G1550_SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -f g1550.mk g1550-checks || status=1; \
 	$(MAKE) -f g1550.mk g1550-dropin || status=1; \
 	exit $$status
