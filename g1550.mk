@@ -97,18 +97,21 @@ handoff-g1550: g1550-layout
 	$(G1550_MAKE) handoff $(G1550_CHECK_SETTINGS)
 
 # the sign-off command's lock, design and bench checks at both levels
-.PHONY: g1550-function
-g1550-function: $(G1550_DESIGNS)
+.PHONY: g1550-function g1550-function-slice g1550-function-top
+g1550-function:
+	$(MAKE) -f g1550.mk -j 2 g1550-function-slice g1550-function-top
+
+g1550-function-slice: $(G1550_DESIGNS)
 	signoff run signoff/mbe_slice_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_slice_g1550
+
+g1550-function-top: $(G1550_DESIGNS)
 	signoff run signoff/lovat_mbe_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_g1550
 
-# CI on the grade: the sign-off command's lock, design and bench checks at both levels,
-# both levels to GDS, routed slack and router violations against the open items, flat
-# timing and the clock reports
+# CI on the grade: the sign-off command's lock, design and bench checks at both levels.
+# The grade's layouts are left to its whole run, since CI must stay within the hour
+# with release 1.3's own flows in it.
 .PHONY: ci-g1550
 ci-g1550: g1550-function
-	$(MAKE) -f g1550.mk g1550-layout
-	$(G1550_MAKE) check-slack check-route flat-timing clock-report-slice
 
 # drop-in: each level's outline, pins and pin order against release 1.3's, from the
 # finished layouts and the abstracts; release 1.3's slice is release 1.2's
