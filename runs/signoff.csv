@@ -52,3 +52,20 @@ mbe_slice,setup_slack_ns,0.02784
 mbe_slice,synth_cells,22684
 mbe_slice,timed_endpoints,31072
 mbe_slice,wire_length_um,204695
+mbe_slice-g1550,bench_bluroff_pixels_per_cycle,0.984
+mbe_slice-g1550,bench_idle_end_ns,1593.8
+mbe_slice-g1550,bench_idle_start_ns,303.795
+mbe_slice-g1550,bench_source_pixels_per_cycle,0.986
+mbe_slice-g1550,bench_updates_per_cycle,15.746
+mbe_slice-g1550,cell_area_um2,4566.65
+mbe_slice-g1550,core_area_um2,13756.6
+mbe_slice-g1550,die_area_um2,14824.3
+mbe_slice-g1550,excepted_endpoints,0
+mbe_slice-g1550,exceptions,2
+mbe_slice-g1550,hold_slack_ns,0.008855
+mbe_slice-g1550,period_ns,0.645
+mbe_slice-g1550,power_mw,77.7107
+mbe_slice-g1550,setup_slack_ns,0.016789
+mbe_slice-g1550,synth_cells,22680
+mbe_slice-g1550,timed_endpoints,31072
+mbe_slice-g1550,wire_length_um,198363
