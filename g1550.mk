@@ -143,3 +143,23 @@ g1550-dropin-selftest:
 g1550-pin-table: $(ECO)/final/lovat_mbe.def
 	python3 scripts/pin_table.py $< flow/g1550/lovat_mbe_pins.txt \
 	  "release 1.3's top layout (build/eco/final/lovat_mbe.def, make eco-final)"
+
+# release 1.3's build inputs against the commit that signed it off: no file that its build
+# reads may change, and scripts/ may only gain files
+G1550_RELEASE13 ?= 9bda7c3
+G1550_RELEASE13_INPUTS := Makefile checks.mk targets.mk eco.mk rtl tb tests eco constraints model design.json \
+  designs flow/lovat_mbe flow/mbe_slice flow/scripts flow/grid tools ':(exclude)tools/README.rst' \
+  signoff/lovat_mbe.toml signoff/mbe_slice.toml signoff/lovat_mbe_eco.toml signoff/lovat_mbe.limits.toml \
+  signoff/mbe_slice.limits.toml signoff/pending
+release13_inputs = git diff --stat --exit-code $(1) -- $(G1550_RELEASE13_INPUTS) && \
+  git diff --stat --exit-code --diff-filter=MDRT $(1) -- scripts
+
+.PHONY: g1550-release13-inputs g1550-release13-inputs-selftest
+g1550-release13-inputs:
+	$(call release13_inputs,$(G1550_RELEASE13))
+	@echo "release 1.3's build inputs equal those of $(G1550_RELEASE13)"
+
+# the bad input: release 1.2's commit, whose sources ECO 1 changed since
+g1550-release13-inputs-selftest:
+	@$(call own_selftest,release13_inputs_selftest,files? changed,$(call release13_inputs,8b312fe))
+	@echo "g1550-release13-inputs-selftest: the check fails against release 1.2's commit"
