@@ -163,3 +163,13 @@ g1550-release13-inputs:
 g1550-release13-inputs-selftest:
 	@$(call own_selftest,release13_inputs_selftest,files? changed,$(call release13_inputs,8b312fe))
 	@echo "g1550-release13-inputs-selftest: the check fails against release 1.2's commit"
+
+# pictures of the grade's finished layouts and its drop maps, for runs/
+.PHONY: g1550-pictures
+g1550-pictures:
+	mkdir -p $(G1550_SRC)/runs
+	$(G1550_MAKE) pictures
+	cp $(G1550_SRC)/runs/lovat_mbe_final.png runs/lovat_mbe_g1550_final.png
+	cp $(G1550_SRC)/runs/mbe_slice_final.png runs/mbe_slice_g1550_final.png
+	cp $(G1550)/ir/lovat_mbe_ir_vdd.png runs/lovat_mbe_g1550_ir_vdd.png
+	cp $(G1550)/ir/lovat_mbe_ir_vss.png runs/lovat_mbe_g1550_ir_vss.png
