@@ -114,7 +114,8 @@ g1550-function-top: $(G1550_DESIGNS)
 ci-g1550: g1550-function
 
 # drop-in: each level's outline, pins and pin order against release 1.3's, from the
-# finished layouts and the abstracts; release 1.3's slice is release 1.2's
+# finished layouts and the abstracts; release 1.3's slice is release 1.2's. Release 1.3
+# is built as its whole run builds it, the slice and its views before the top.
 G1550_DROPIN_PAIRS := def:mbe_slice:$(SLICE_FINAL)/mbe_slice.def:$(G1550)/mbe_slice/final/mbe_slice.def \
   lef:mbe_slice:$(SLICE_VIEWS)/mbe_slice.lef:$(G1550)/mbe_slice/views/mbe_slice.lef \
   def:lovat_mbe:$(ECO)/final/lovat_mbe.def:$(G1550)/lovat_mbe/final/lovat_mbe.def \
@@ -122,6 +123,8 @@ G1550_DROPIN_PAIRS := def:mbe_slice:$(SLICE_FINAL)/mbe_slice.def:$(G1550)/mbe_sl
 
 .PHONY: g1550-dropin g1550-dropin-selftest
 g1550-dropin:
+	$(MAKE) synth-slice final-slice views-final-slice
+	$(MAKE) synth-top final-top
 	$(MAKE) eco-handoff
 	$(MAKE) -f g1550.mk handoff-g1550
 	@status=0; for pair in $(G1550_DROPIN_PAIRS); do \
