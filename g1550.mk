@@ -125,7 +125,7 @@ G1550_DROPIN_PAIRS := def:mbe_slice:$(SLICE_FINAL)/mbe_slice.def:$(G1550)/mbe_sl
 g1550-dropin:
 	$(MAKE) synth-slice final-slice views-final-slice
 	$(MAKE) synth-top final-top
-	$(MAKE) eco-handoff
+	$(MAKE) eco-final eco-handoff
 	$(MAKE) -f g1550.mk handoff-g1550
 	@status=0; for pair in $(G1550_DROPIN_PAIRS); do \
 	  python3 scripts/compare_pins.py $$(echo $$pair | tr ':' ' ') || status=1; \
