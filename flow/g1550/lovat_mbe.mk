@@ -32,6 +32,8 @@ export MIN_CLK_ROUTING_LAYER = M6
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/g1550/top_post_cts.tcl
 
 # timing repair
+# every switching port keeps a buffer (see the hook)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/g1550/top_pre_repair.tcl
 # The top's own timing counts the register interface's outputs in the shift mode
 # from the mean arrival of its own registers, while flat timing counts them from that
 # of every register of the engine, the slices' included, which comes later; with the
