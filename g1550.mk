@@ -64,8 +64,15 @@ g1550-layout:
 # the grade's own checks, with its published latency and its macro powers
 # The SRAMs' stated powers scale with the clock: 3 and 8 mW at 1.41 GHz are 3.30 and
 # 8.79 mW at 1.55 GHz. The bench runs at the grade's clock in the power check.
-G1550_LATENCY_WINDOW_slow := 357 62 75
-G1550_LATENCY_WINDOW_fast := 217 45 38
+# Each window is the published latency of the stream port registers followed by the
+# ps that a register may take the clock before and after the neighbours: the port
+# paths' slacks at zero offset on the grade's layout (run R37: input setup 30.4 ps and
+# input hold 60.5 ps at SS, output hold 43.7 ps and input hold 31.3 ps at FF), rounded
+# down. The published latency is the middle of the range of figures whose window holds
+# every register (321.9 to 363.5 ps at SS, 199.4 to 248.7 ps at FF), so that the
+# neighbours have the same room on either side.
+G1550_LATENCY_WINDOW_slow := 343 30 60
+G1550_LATENCY_WINDOW_fast := 224 43 31
 G1550_CHECK_SETTINGS = LATENCY_WINDOW_slow='$(G1550_LATENCY_WINDOW_slow)' \
   LATENCY_WINDOW_fast='$(G1550_LATENCY_WINDOW_fast)' \
   OWN_MACRO_MW='fakeregfile_128x64 3.30 fakeram7_256x256 8.79' POWER_PERIOD_NS=0.645
