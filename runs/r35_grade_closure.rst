@@ -131,4 +131,4 @@ Results of a7
 
 The smallest flat hold margins are scan links inside the slices: +26.3 ps at SS from ``u_readout.u_div.remainder_q[2][8]`` to ``remainder_q[3][9]``, +16.3 ps at TT from ``remainder_q[1][9]`` to ``remainder_q[1][8]`` and +9.2 ps at FF from ``u_rast.sample_y_q[15][4]`` to ``sample_x_q[15][4]``. The published stream port latency follows from the latency row and from the slacks of the port paths at zero offset (input setup 62.8 ps and input hold 76.0 ps at SS, output hold 45.8 ps and input hold 38.8 ps at FF): 357 ps at SS with 62 ps before and 75 ps after, and 217 ps at FF with 45 ps before and 38 ps after.
 
-Not run here: the sign-off command on the top, and the grade's whole run from a clean checkout, which R36 records.
+Not run here: the sign-off command on the top, and the grade's whole run from a clean checkout, which R36 records. The top of a7 then failed the sign-off command's port buffer check in R36; R37 records the final layouts, in which every port buffer is kept, and its figures replace those of a7 for the top and the engine, with the latency windows derived again.
