@@ -260,18 +260,18 @@ Sixth review
      - ECO 1's clock path slew repair put a buffer in series on the top's 156 um root wire and moved every core-clock sink by about 10 ps, so the published stream port latency moved from 360 to 367 ps at SS and the chip's padding with it. Release 1.2's top tree had been built with no slew limit, and the ECO paid for it.
      - serious
      - In the grade the top's constraints carry the 60 ps clock path limit from the start, and the tree is built to it with no repair after the clock tree stage. The root wire is planned: the tree builder puts a BUFx12f at the ``clk`` pin, whose outside driver is a BUFx4, and one about every 80 um up the spine to the engine's clock gate at the die centre, and every net above the leaves is routed on M6 and M7, the signal layers with the least resistance. A bound on the distance between tree buffers was tried and dropped, since it moved the first buffer 42 um from the pin. The FIFO macros' 25 fF clock pins get a BUFx12f of their own at the registers' level of the tree, since on a shared leaf they took its slew to 73 ps. The clock report gives the worst slew at each level of each tree.
-     - ``make -f g1550.mk g1550-checks`` (clock reports at both levels, each mode and corner); R35
-     - top 50.0 ps at SS, root levels 18.9, 34.9 and 36.2 ps; ``axil_clk`` 32.9 ps; slice 50.6 ps (R35)
+     - ``make -f g1550.mk g1550-checks`` (clock reports at both levels, each mode and corner); R35, R37
+     - top 52.3 ps at SS, root levels 18.9, 32.3 and 32.4 ps; ``axil_clk`` 49.9 ps; slice 50.6 ps (R37; 50.0 ps at the top in R35)
    * - W2
      - ECO 1 repaired hold at SS alone, and the engine's smallest margin, 4.1 ps at FF in flat timing, is on a new scan link. A flat margin of a few ps leaves nothing for the 4 to 6 ps by which flat timing reads hold tighter than a level's own timing.
      - minor
      - The grade's layouts repair hold at the slow and the fast corner at each level, with a margin of 10 ps in the slice and 20 ps at the top. The top's margin is wider because its own timing counts the register interface's outputs in the shift mode from the mean arrival of its own registers, which flat timing counts from every register of the engine, some 12 ps later at FF; with 10 ps those outputs held by -2.5 ps flat.
-     - flat timing of both modes at SS, TT and FF; R35
-     - smallest flat hold margins +26.3 ps at SS (``u_slice0/u_readout.u_div.remainder_q[2][8]`` to ``remainder_q[3][9]``), +16.3 ps at TT (``remainder_q[1][9]`` to ``remainder_q[1][8]``) and +9.2 ps at FF (``u_slice0/u_rast.sample_y_q[15][4]`` to ``sample_x_q[15][4]``), all scan links inside the slices; the slice's own sign-off reads +8.9 ps at FF (R35)
+     - flat timing of both modes at SS, TT and FF; R35, R37
+     - smallest flat hold margins on the final layouts: +26.3 ps at SS (scan link into ``u_slice2/u_readout.u_div.remainder_q[3][9]``), +16.3 ps at TT (scan link into ``u_slice2/u_readout.u_div.remainder_q[1][8]``), +9.2 ps at FF in the functional mode (scan link into ``u_slice0/u_rast.sample_x_q[15][4]``) and +7.5 ps at FF in the shift mode at the output ``s_axil_bresp[0]``; the slice's own sign-off reads +8.9 ps and the top's +10.7 ps at FF (R37)
    * - W3
      - Faster clocks raise the engine's power, and the top's drop at the workload's power was 1.88% against the locked 2.0% in release 1.3, so the grade's some 11% more power would take it over.
      - serious
      - M7 stands four times as dense over the slices, where the top routes no signal on M7, and joins the M8 straps there. In the grid run at the grade's full load the drop to the slices' pins fell from 2.04% to 1.58% of 0.63 V. The grade's drops at both levels, at the workload's power and at 1.25 times full load, are recorded with the drop map.
-     - the sign-off command's drop check at both levels; ``make -f g1550.mk g1550-checks`` (drop map); R35, R36
-     - at 1.25 times full load VDD 1.51% and VSS 1.62% against 3% (R35); at the workload's power see R36
+     - the sign-off command's drop check at both levels; ``make -f g1550.mk g1550-checks`` (drop map); R35, R36, R37
+     - at 1.25 times full load VDD 1.51% and VSS 1.62% against 3%; at the workload's power slice 0.26% against 0.4% (R37) and top 1.61% against 2.0% on a7's layout (R36; the sign-off command's whole run on the final layout is still to be made); every margin exceeds 10% of its limit; the top's worst drop lies where the analysis feeds the south slices' supply pins, and the slice's at two clock leaf buffers of its lane columns
 

@@ -414,7 +414,7 @@ ECO 1 changed only the top, on its released routed layout, and the slice is reus
 The 1.55 GHz grade
 ------------------
 
-The grade is a faster part with release 1.3's function, ports, outlines and pins, closed at a core clock of 645 ps (1.55 GHz). It drops into the same place on the chip, with the same bumps. Release 1.3 remains as it is and is built by ``make`` as before. ``make -f g1550.mk g1550-source`` writes the grade's sources into ``build/g1550/src``, a copy of release 1.3's patched sources with the patches in ``g1550/`` applied after those in ``eco/``, and ``make -f g1550.mk g1550-layout`` builds both levels from them into ``build/g1550`` with the grade's layout settings in ``flow/g1550/``. The slice is built anew for the grade. Run R35 records how the grade was closed.
+The grade is a faster part with release 1.3's function, ports, outlines and pins, closed at a core clock of 645 ps (1.55 GHz). It drops into the same place on the chip, with the same bumps. Release 1.3 remains as it is and is built by ``make`` as before. ``make -f g1550.mk g1550-source`` writes the grade's sources into ``build/g1550/src``, a copy of release 1.3's patched sources with the patches in ``g1550/`` applied after those in ``eco/``, and ``make -f g1550.mk g1550-layout`` builds both levels from them into ``build/g1550`` with the grade's layout settings in ``flow/g1550/``. The slice is built anew for the grade. Run R35 records how the grade was closed, and R37 its final layouts, its sign-off and release runs and its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -434,23 +434,26 @@ The grade is a faster part with release 1.3's function, ports, outlines and pins
      - unchanged in ps
    * - SLVT
      - slices' clock trees, 2.82% of cells
-     - logic and clock trees of both levels, 13.83% of cells
+     - logic and clock trees of both levels, 13.45% of cells
    * - top's M7 over the slices
      - pairs at 5.4 um
      - pairs at 1.35 um, joined to M8
    * - published stream port latency, SS and FF
      - 367 ps and 222 ps
-     - 357 ps and 217 ps
+     - 343 ps and 224 ps
+   * - room for the neighbours before and after the published latency, SS and FF
+     - 84 and 82 ps, 44 and 39 ps
+     - 30 and 60 ps, 43 and 31 ps
    * - padding of ``clk`` and ``axil_clk``, SS and FF
      - 273 ps and 165 ps
-     - 283 ps and 172 ps
+     - 297 ps and 163 ps
    * - SRAM power taken for the budgets
      - 3 mW (128x64), 8 mW (256x256)
      - 3.30 mW and 8.79 mW, scaled with the clock
 
-The grade's stream port registers take the clock between 334.3 and 383.8 ps at SS and between 199.3 and 229.6 ps at FF (run R35). The slacks of the port paths at zero offset allow a register to take the clock 62 ps before and 75 ps after the neighbours at SS, and 45 ps before and 38 ps after at FF, so the window from ``clk`` is 295 to 432 ps at SS and 172 to 255 ps at FF. With the neighbours at 640 ps at SS and, scaled by the grade's own ratio 217/357, at 389 ps at FF, the padding accepts neighbours' latencies from 592 to 679 ps at SS and from 364 to 416 ps at FF. The windows are narrower than release 1.3's, because the port budgets keep their figures in ps while the period is 64 ps shorter. ``make -f g1550.mk g1550-checks`` runs the latency check with the grade's figures, which are set in ``g1550.mk``.
+The grade's stream port registers take the clock between 333.5 and 381.9 ps at SS and between 205.7 and 230.4 ps at FF (run R37). The slacks of the port paths at zero offset allow a register to take the clock 30 ps before and 60 ps after the neighbours at SS, and 43 ps before and 31 ps after at FF. The room before is smaller at SS than in release 1.3 because the grade's period is 64 ps shorter while the port budgets keep their figures in ps, and because each stream input's port buffer is kept at its placement size, so that the input ``s_axis_tdata[31]`` reaches its queue register through that buffer, a hold buffer and a repair buffer (input setup 30.4 ps at zero offset, R37). Every register lies within a published figure's window for figures from 321.9 to 363.5 ps at SS and from 199.4 to 248.7 ps at FF; the grade publishes the middle of each range, 343 ps and 224 ps, so that the neighbours have the same room on either side, about 21 ps at SS and 25 ps at FF. The mean of the registers, 367.9 ps at SS, lies outside that range, since the earliest registers are the input queue's clock gates (``clockgate$_1655`` at 333.5 ps). With the neighbours at 640 ps at SS and, as for release 1.3, at 387 ps at FF, the padding is 297 ps at SS and 163 ps at FF, and it accepts neighbours' latencies from 619 to 660 ps at SS and from 363 to 411 ps at FF. A padding of 297 ps at SS built of the kit's LVT clock buffers, which scale by about 0.605 from SS to FF, gives 180 ps at FF, which accepts neighbours from 380 to 428 ps at FF and so still holds the assumed 387 ps. ``make -f g1550.mk g1550-checks`` runs the latency check with the grade's figures, which are set in ``g1550.mk``.
 
-At the grade's clock the project's power check gives 152 mW of standard cells at full load and 266 mW with the SRAMs at their scaled power, estimates as for release 1.3. Idle is 1.35% and blur off 40.62% of the full-load standard-cell power. At 1.25 times full load the static drop is 1.51% on VDD and 1.62% on VSS (run R35).
+At the grade's clock the project's power check gives 150.9 mW of standard cells at full load and 265.3 mW with the SRAMs at their scaled power, estimates as for release 1.3. Idle is 1.36% and blur off 40.24% of the full-load standard-cell power. At 1.25 times full load the static drop is 1.51% on VDD and 1.62% on VSS, and at the workload's power 0.26% in the slice (run R37). The sign-off command read 354.7 mW for the engine at the workload and a drop of 1.61% at the top on a7's layout (run R36); its whole run on the final layout is still to be made.
 
 ``make -f g1550.mk handoff-g1550`` writes the grade's views into ``build/g1550/handoff``, with the same files and checks as section Hand-off views. Both levels use SLVT in their logic, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS. ``make -f g1550.mk g1550-dropin`` compares each level's DEF and LEF with release 1.3's and fails on any difference of outline, pin name, direction, layer, shape, place or order. The top's pins are placed from ``flow/g1550/lovat_mbe_pins.txt``, which ``make -f g1550.mk g1550-pin-table`` writes from release 1.3's top layout.
 
@@ -475,3 +478,6 @@ The items below remain open.
    * - surviving mutants of the top
      - 3 in releases 1.2 and 1.3 (runs R26, R33)
      - Each was shown to change nothing at the ports or to cost only power.
+   * - the grade's room for the neighbours at SS
+     - 30 ps before and 60 ps after the published 343 ps (run R37)
+     - The stream inputs' port buffers are kept at their placement size, which leaves the input ``s_axis_tdata[31]`` 30.4 ps of setup at zero offset. A flow that keeps the buffers from removal but lets repair resize them has not been tried.

@@ -366,3 +366,33 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 
      - SIGNOFF PASS with the release bars at both
      - ``r34_release.rst``
+   * - R35
+     - both, 1.55 GHz grade
+     - closure at 645 ps, seven layouts of both levels to GDS, own checks
+     - +14.7 (slice), +32.4 (top); flat +14.7
+     - 0
+     - flat +9.2 at FF
+     - 0
+     - 0 at each level
+     - SLVT 13.83%; every own check passed on a7
+     - ``r35_grade_closure.rst``
+   * - R36
+     - both, 1.55 GHz grade
+     - whole run from a clean checkout of ef759fc, figures recorded
+     - +16.8 (slice), +33.2 (top)
+     - 0
+     - +8.9 (slice), +16.2 (top)
+     - 0
+     - 0 at each level
+     - slice SIGNOFF PASS; top SIGNOFF FAIL, one port without a buffer; own checks and drop-in pass
+     - ``r36_grade_whole_run.rst``
+   * - R37
+     - both, 1.55 GHz grade
+     - every port buffer kept; clean checkout of 8e4ed00: layouts, slice sign-off, top partial sign-off, own checks, drop-in
+     - +16.8 (slice), +11.3 (top, partial run); flat +11.8
+     - 0
+     - +8.9 (slice), +10.7 (top, partial run); flat +7.5 at FF
+     - 0
+     - 0 at each level
+     - slice SIGNOFF PASS; top's whole run and both release runs not made; own checks and drop-in pass; SLVT 13.45%
+     - ``r37_grade_release.rst``
