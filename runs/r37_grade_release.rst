@@ -32,7 +32,7 @@ The slice's sign-off run was then made alone on the machine with the sign-off co
 
 ``runs/signoff_mbe_slice_g1550.txt`` holds its console lines. Its slack is +16.8 ps for setup at SS and +8.9 ps for hold at FF, its drop at the workload's power 0.26% of each rail and its power 77.7 mW, as in R36.
 
-The top's whole sign-off run was started after it and stopped a few minutes later, since at the pace of these runs (the slice alone took 105 minutes, the top took about as long in R36) it could not end before the session had to close. The top's whole run, the record of its figures and the release runs of both levels are therefore still to be made. In its place a run of the sign-off command's layout, structure, timing and constraint groups on the top (``--only`` with every group but the DRC and those that simulate or rest on a simulation: bench, coverage, mutants, gatesim, rtl, power, ir, drc, levels, goals and record), into a folder of its own, gave::
+The top's whole sign-off run was started after it and stopped a few minutes later, since at the pace of these runs (the slice alone took 105 minutes, the top took about as long in R36) it could not end within the time set aside for R37. The top's whole run, the record of its figures and the release runs of both levels are therefore still to be made. In its place a run of the sign-off command's layout, structure, timing and constraint groups on the top (``--only`` with every group but the DRC and those that simulate or rest on a simulation: bench, coverage, mutants, gatesim, rtl, power, ir, drc, levels, goals and record), into a folder of its own, gave::
 
   PASS  equiv        6 of 6 items passed, 226 s
   PASS  crossings    3 of 3 items passed, 288 s
@@ -46,7 +46,7 @@ The top's whole sign-off run was started after it and stopped a few minutes late
 
 ``runs/signoff_lovat_mbe_g1550.txt`` holds its console lines. Every port now has its buffer (the electrical check's 13 items, port buffers among them, pass). The top's slack is +11.3 ps for setup at SS, on the stream input ``s_axis_tdata[31]`` into the input queue, and +10.7 ps for hold at FF in the shift mode, on ``s_axis_tdata[10]`` into the queue; at TT and FF setup holds +100.0 and +137.0 ps, and hold at SS and TT +22.1 and +17.5 ps. The top has 55,331 synthesized cells, 66,080 placed and 9,712.7 um2 of cells.
 
-R36's whole run of the top on the a7 layout passed every check but the port buffers, the simulations included; the top's netlist differs from a7's in its placement and repair, and the equivalence check above proves it equal to the RTL. A run of the grade's CI target (``make -f g1550.mk ci-g1550``) in another checkout, beside the slice's second run, was stopped by a guard on the machine's free memory before its bench compilations ended; the lock, design and bench checks that it runs are among the checks of both sign-off runs above. The CI of the project as a whole (``make ci``) passed in that checkout at commit 8e4ed00 before it.
+R36's whole run of the top on the a7 layout passed every check but the port buffers, the simulations included; the top's netlist differs from a7's in its placement and repair, and the equivalence check above proves it equal to the RTL. A run of the grade's CI target (``make -f g1550.mk ci-g1550``) in another checkout, beside the slice's second run, was stopped by a guard on the machine's free memory before its bench compilations ended. The slice's sign-off run above passed the same lock, design and bench checks, and the top's partial run its lock and design checks; the top's bench check last ran in R36, on the same RTL and bench. A second run of that target, alone on the machine from a clean checkout of c0f05b0, passed its lock and design checks at both levels and had not ended its bench compilations after 30 minutes, when R37 closed. The CI of the project as a whole (``make ci``) passed in that checkout at commit 8e4ed00 before it.
 
 Own checks
 ----------
