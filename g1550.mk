@@ -103,22 +103,35 @@ signoff-g1550:
 handoff-g1550: g1550-layout
 	$(G1550_MAKE) handoff $(G1550_CHECK_SETTINGS)
 
-# the sign-off command's lock, design and bench checks at both levels
+# the sign-off command's lock and design checks at both levels and its bench check at the
+# top. The slice's bench check runs the engine's bench through the top, as the top's does,
+# from the same files (its own probe aside), and its compilation holds some 13 GB for half
+# an hour: a third such compilation beside the changed top's and the top's would not fit
+# the machine's memory, and one after them would take CI past the hour. The slice's bench
+# check runs in the grade's whole run (signoff-g1550).
 .PHONY: g1550-function g1550-function-slice g1550-function-top
 g1550-function:
 	$(MAKE) -f g1550.mk -j 2 g1550-function-slice g1550-function-top
 
 g1550-function-slice: $(G1550_DESIGNS)
-	signoff run signoff/mbe_slice_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_slice_g1550
+	signoff run signoff/mbe_slice_g1550.toml --only lock,design --out $(SIGNOFF_OUT)/function_slice_g1550
 
 g1550-function-top: $(G1550_DESIGNS)
 	signoff run signoff/lovat_mbe_g1550.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_g1550
 
-# CI on the grade: the sign-off command's lock, design and bench checks at both levels.
-# The grade's layouts are left to its whole run, since CI must stay within the hour
+# CI on the grade: the sign-off command's lock and design checks at both levels and its
+# bench check at the top. The grade's layouts are left to its whole run, since CI must stay within the hour
 # with release 1.3's own flows in it.
 .PHONY: ci-g1550
 ci-g1550: g1550-function
+
+# the test command: release 1.3's CI and the grade's checks side by side, since the
+# bench compilations of the sign-off command (about half an hour each, one for the
+# changed top and one for the grade) set the time of CI; the two halves write into
+# folders of their own
+.PHONY: ci-all
+ci-all:
+	$(MAKE) -f g1550.mk -j 2 ci ci-g1550
 
 # drop-in: each level's outline, pins and pin order against release 1.3's, from the
 # finished layouts and the abstracts; release 1.3's slice is release 1.2's. Release 1.3
