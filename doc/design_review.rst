@@ -272,6 +272,6 @@ Sixth review
      - Faster clocks raise the engine's power, and the top's drop at the workload's power was 1.88% against the locked 2.0% in release 1.3, so the grade's some 11% more power would take it over.
      - serious
      - M7 stands four times as dense over the slices, where the top routes no signal on M7, and joins the M8 straps there. In the grid run at the grade's full load the drop to the slices' pins fell from 2.04% to 1.58% of 0.63 V. The grade's drops at both levels, at the workload's power and at 1.25 times full load, are recorded with the drop map.
-     - the sign-off command's drop check at both levels; ``make -f g1550.mk g1550-checks`` (drop map); R35, R36, R37
-     - at 1.25 times full load VDD 1.51% and VSS 1.62% against 3%; at the workload's power slice 0.26% against 0.4% (R37) and top 1.61% against 2.0% on a7's layout (R36; the sign-off command's whole run on the final layout is still to be made); every margin exceeds 10% of its limit; the top's worst drop lies where the analysis feeds the south slices' supply pins, and the slice's at two clock leaf buffers of its lane columns
+     - the sign-off command's drop check at both levels; ``make -f g1550.mk g1550-checks`` (drop map); R35, R36, R37, R38
+     - at 1.25 times full load VDD 1.51% and VSS 1.62% against 3%; at the workload's power slice 0.26% against 0.4% (R37) and top VDD 1.58% and VSS 1.61% against 2.0% on the final layout (R38); every margin exceeds 10% of its limit; the top's worst drop lies where the analysis feeds the south slices' supply pins, and the slice's at two clock leaf buffers of its lane columns
 

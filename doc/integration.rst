@@ -414,7 +414,7 @@ ECO 1 changed only the top, on its released routed layout, and the slice is reus
 The 1.55 GHz grade
 ------------------
 
-The grade is a faster part with release 1.3's function, ports, outlines and pins, closed at a core clock of 645 ps (1.55 GHz). It drops into the same place on the chip, with the same bumps. Release 1.3 remains as it is and is built by ``make`` as before. ``make -f g1550.mk g1550-source`` writes the grade's sources into ``build/g1550/src``, a copy of release 1.3's patched sources with the patches in ``g1550/`` applied after those in ``eco/``, and ``make -f g1550.mk g1550-layout`` builds both levels from them into ``build/g1550`` with the grade's layout settings in ``flow/g1550/``. The slice is built anew for the grade. Run R35 records how the grade was closed, and R37 its final layouts, its sign-off and release runs and its own checks.
+The grade is a faster part with release 1.3's function, ports, outlines and pins, closed at a core clock of 645 ps (1.55 GHz). It drops into the same place on the chip, with the same bumps. Release 1.3 remains as it is and is built by ``make`` as before. ``make -f g1550.mk g1550-source`` writes the grade's sources into ``build/g1550/src``, a copy of release 1.3's patched sources with the patches in ``g1550/`` applied after those in ``eco/``, and ``make -f g1550.mk g1550-layout`` builds both levels from them into ``build/g1550`` with the grade's layout settings in ``flow/g1550/``. The slice is built anew for the grade. Run R35 records how the grade was closed, R37 its final layouts, the slice's sign-off and its own checks, and R38 the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +453,7 @@ The grade is a faster part with release 1.3's function, ports, outlines and pins
 
 The grade's stream port registers take the clock between 333.5 and 381.9 ps at SS and between 205.7 and 230.4 ps at FF (run R37). The slacks of the port paths at zero offset allow a register to take the clock 30 ps before and 60 ps after the neighbours at SS, and 43 ps before and 31 ps after at FF. The room before is smaller at SS than in release 1.3 because the grade's period is 64 ps shorter while the port budgets keep their figures in ps, and because each stream input's port buffer is kept at its placement size, so that the input ``s_axis_tdata[31]`` reaches its queue register through that buffer, a hold buffer and a repair buffer (input setup 30.4 ps at zero offset, R37). Every register lies within a published figure's window for figures from 321.9 to 363.5 ps at SS and from 199.4 to 248.7 ps at FF; the grade publishes the middle of each range, 343 ps and 224 ps, so that the neighbours have the same room on either side, about 21 ps at SS and 25 ps at FF. The mean of the registers, 367.9 ps at SS, lies outside that range, since the earliest registers are the input queue's clock gates (``clockgate$_1655`` at 333.5 ps). With the neighbours at 640 ps at SS and, as for release 1.3, at 387 ps at FF, the padding is 297 ps at SS and 163 ps at FF, and it accepts neighbours' latencies from 619 to 660 ps at SS and from 363 to 411 ps at FF. A padding of 297 ps at SS built of the kit's LVT clock buffers, which scale by about 0.605 from SS to FF, gives 180 ps at FF, which accepts neighbours from 380 to 428 ps at FF and so still holds the assumed 387 ps. ``make -f g1550.mk g1550-checks`` runs the latency check with the grade's figures, which are set in ``g1550.mk``.
 
-At the grade's clock the project's power check gives 150.9 mW of standard cells at full load and 265.3 mW with the SRAMs at their scaled power, estimates as for release 1.3. Idle is 1.36% and blur off 40.24% of the full-load standard-cell power. At 1.25 times full load the static drop is 1.51% on VDD and 1.62% on VSS, and at the workload's power 0.26% in the slice (run R37). The sign-off command read 354.7 mW for the engine at the workload and a drop of 1.61% at the top on a7's layout (run R36); its whole run on the final layout is still to be made.
+At the grade's clock the project's power check gives 150.9 mW of standard cells at full load and 265.3 mW with the SRAMs at their scaled power, estimates as for release 1.3. Idle is 1.36% and blur off 40.24% of the full-load standard-cell power. At 1.25 times full load the static drop is 1.51% on VDD and 1.62% on VSS, and at the workload's power 0.26% in the slice (run R37). On the final layout the sign-off command reads 353.7 mW for the engine at the workload, of which 328.7 mW are the slices (each at the 77.7 mW of its own run) and the FIFO macros, and a drop at the workload's power of 1.58% on VDD and 1.61% on VSS at the top, against the locked 2.0%, and 0.26% in the slice, against 0.4% (runs R37 and R38, estimates).
 
 ``make -f g1550.mk handoff-g1550`` writes the grade's views into ``build/g1550/handoff``, with the same files and checks as section Hand-off views. Both levels use SLVT in their logic, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS. ``make -f g1550.mk g1550-dropin`` compares each level's DEF and LEF with release 1.3's and fails on any difference of outline, pin name, direction, layer, shape, place or order. The top's pins are placed from ``flow/g1550/lovat_mbe_pins.txt``, which ``make -f g1550.mk g1550-pin-table`` writes from release 1.3's top layout.
 
@@ -476,7 +476,7 @@ The items below remain open.
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
      - Estimates, because the kit's SRAM views are placeholders.
    * - surviving mutants of the top
-     - 3 in releases 1.2 and 1.3 (runs R26, R33)
+     - 3 in releases 1.2 and 1.3 and in the grade (runs R26, R33, R38)
      - Each was shown to change nothing at the ports or to cost only power.
    * - the grade's room for the neighbours at SS
      - 30 ps before and 60 ps after the published 343 ps (run R37)

@@ -35,6 +35,24 @@ lovat_mbe-eco1,setup_slack_ns,0.035848
 lovat_mbe-eco1,synth_cells,52219
 lovat_mbe-eco1,timed_endpoints,45476
 lovat_mbe-eco1,wire_length_um,481321
+lovat_mbe-g1550,bench_bluroff_pixels_per_cycle,0.984
+lovat_mbe-g1550,bench_idle_end_ns,1593.8
+lovat_mbe-g1550,bench_idle_start_ns,303.795
+lovat_mbe-g1550,bench_source_pixels_per_cycle,0.986
+lovat_mbe-g1550,bench_updates_per_cycle,15.746
+lovat_mbe-g1550,cell_area_um2,9712.73
+lovat_mbe-g1550,core_area_um2,89278.5
+lovat_mbe-g1550,die_area_um2,89278.5
+lovat_mbe-g1550,excepted_endpoints,16
+lovat_mbe-g1550,exceptions,6
+lovat_mbe-g1550,hold_slack_ns,0.010698
+lovat_mbe-g1550,max_delays_ns,0.645
+lovat_mbe-g1550,period_ns,0.645
+lovat_mbe-g1550,power_mw,353.723
+lovat_mbe-g1550,setup_slack_ns,0.011327
+lovat_mbe-g1550,synth_cells,55331
+lovat_mbe-g1550,timed_endpoints,45470
+lovat_mbe-g1550,wire_length_um,488180
 mbe_slice,bench_bluroff_pixels_per_cycle,0.984
 mbe_slice,bench_idle_end_ns,1751.94
 mbe_slice,bench_idle_start_ns,333.939
