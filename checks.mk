@@ -72,18 +72,8 @@ check-slack: $(SLICE_FINAL_ODB) $(TOP_FINAL_ODB)
 	  SLACK_BLOCK_LIB=$(BUILD)/mbe_slice/views/mbe_slice_slow.lib \
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 
-# The bench compilations of the sign-off command's function checks take about half an
-# hour each, so they run beside the layout flows rather than before them. The ECO's design
-# description ($(BUILD)/eco, which eco.mk names later) is made first, since both halves
-# read it.
-.PHONY: ci-function ci-layout
-ci: check-model check-cases macro-views macro-views-selftest sim-reset-start $(BUILD)/eco/design.json
-	$(MAKE) -j 2 ci-function ci-layout
-
-ci-function:
+ci: check-model check-cases macro-views macro-views-selftest sim-reset-start
 	$(MAKE) -j 3 function-slice function-top eco-function
-
-ci-layout:
 	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
 	$(MAKE) synth-top place-top final-top
 	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing \

@@ -125,13 +125,45 @@ g1550-function-top: $(G1550_DESIGNS)
 .PHONY: ci-g1550
 ci-g1550: g1550-function
 
-# the test command: release 1.3's CI and the grade's checks side by side, since the
-# bench compilations of the sign-off command (about half an hour each, one for the
-# changed top and one for the grade) set the time of CI; the two halves write into
-# folders of their own
-.PHONY: ci-all
-ci-all:
-	$(MAKE) -f g1550.mk -j 2 ci ci-g1550
+# The test command: release 1.3's CI and the grade's checks side by side. The bench
+# compilations of the sign-off command (about half an hour and 13 GB each, one for the
+# changed top and one for the grade) set the time of CI, so they run beside the layout
+# flows rather than before them. Release 1.3's steps are those of `make ci` (checks.mk,
+# one of release 1.3's build inputs, where they run in series), split here into what
+# comes first, the function checks and the layout flows; ci-steps holds the split to
+# `make ci`'s steps and order. The ECO's design description is made before the split,
+# since both halves read it. Each part writes into folders of its own.
+.PHONY: ci-all ci-release13 ci-prep ci-function ci-layout ci-steps ci-steps-selftest
+ci-all: ci-steps ci-steps-selftest
+	$(MAKE) -f g1550.mk -j 2 ci-release13 ci-g1550
+
+ci-release13: ci-prep $(ECO)/design.json
+	$(MAKE) -f g1550.mk -j 2 ci-function ci-layout
+
+ci-prep: check-model check-cases macro-views macro-views-selftest sim-reset-start
+
+ci-function:
+	$(MAKE) -j 3 function-slice function-top eco-function
+
+ci-layout:
+	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
+	$(MAKE) synth-top place-top final-top
+	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing \
+	  flat-timing-selftest clock-report-slice-selftest check-latency check-latency-selftest
+	$(MAKE) equiv-final-slice equiv-final-top check-route check-route-selftest
+	$(MAKE) eco-final eco-check-route eco-check-slack equiv-final-eco
+
+G1550_CI_SPLIT := ci-prep,ci-function,ci-layout
+ci-steps:
+	python3 scripts/ci_steps.py checks.mk ci g1550.mk $(G1550_CI_SPLIT)
+
+# the bad input: a split that leaves out the flat timing check
+G1550_CI_BAD := $(CHECKS_DIR)/ci_steps_bad.mk
+ci-steps-selftest:
+	mkdir -p $(CHECKS_DIR)
+	sed 's/ check-slack flat-timing / check-slack /' g1550.mk > $(G1550_CI_BAD)
+	@$(call own_selftest,ci_steps_selftest,^FAIL ci steps: group 5 differs,python3 scripts/ci_steps.py checks.mk ci $(G1550_CI_BAD) $(G1550_CI_SPLIT))
+	@echo "ci-steps-selftest: the check fails on a split that leaves out a step"
 
 # drop-in: each level's outline, pins and pin order against release 1.3's, from the
 # finished layouts and the abstracts; release 1.3's slice is release 1.2's. Release 1.3

@@ -84,7 +84,7 @@ The 1.55 GHz grade, open: neither level has had its release run. The target `mak
 
 ## Building and testing
 
-The test command is `make -f g1550.mk ci-all`, which runs `make ci` and `make -f g1550.mk ci-g1550` side by side, since the sign-off command's bench compilations (about half an hour each) set the time of CI. `make ci` runs the reference model's self-test and checks that the committed test cases are what the model generates, runs the resets from random flop values, runs the sign-off command's lock, design, bench, mutation and coverage checks at both levels and, beside them, synthesizes both levels and takes them at full size through placement, clock tree, detailed routing and GDS, runs the sign-off command's early checks on the placed databases, holds the placed designs to the floorplan and scan targets, fails on routed negative slack or router violations that `signoff/pending` does not list and on unrouted nets, runs the flat timing and latency window checks and their selftests, and proves both routed netlists equal to the RTL. It then makes ECO 1 on the routed top and runs its router and slack checks, and proves its routed netlist equal to the patched RTL; the changed top's lock, design and bench checks run beside the two levels' at the start. `make signoff` rebuilds both levels, runs the whole sign-off command on each and the project's own checks, then makes ECO 1 and does the same for the changed top (`make eco-checks` runs its own checks alone). `make eco-handoff` builds and checks the hand-off views of release 1.3, and `make handoff` those of release 1.2 (`doc/integration.rst` lists them). `make -f g1550.mk ci-g1550` runs the sign-off command's lock and design checks on both levels of the 1.55 GHz grade and its bench check on the top; the slice's bench check, which runs the same bench through the top from the same files but for its own probe, is left to the grade's whole run, since a third bench compilation of some 13 GB would not fit beside the other two and would take CI past the hour after them. `make -f g1550.mk signoff-g1550` rebuilds both levels of the grade, runs the whole sign-off command on each, every own check on the grade and the drop-in check against release 1.3 (`g1550-dropin`, which builds release 1.3 too). `make -f g1550.mk handoff-g1550` builds and checks the grade's hand-off views, and `make -f g1550.mk g1550-release13-inputs` shows that no build input of release 1.3 changed since its signed-off commit 9bda7c3. `.ci/run` installs what it needs and runs the test command.
+The test command is `make -f g1550.mk ci-all`. It runs the steps of `make ci` and, beside them, `make -f g1550.mk ci-g1550`; since the sign-off command's bench compilations (about half an hour each) set the time of CI, it runs `make ci`'s function checks beside its layout flows rather than before them, and `ci-steps` fails if that split leaves out, adds or reorders a step of `make ci`. `make ci` runs the same steps in series: it runs the reference model's self-test and checks that the committed test cases are what the model generates, runs the resets from random flop values, runs the sign-off command's lock, design, bench, mutation and coverage checks at both levels, synthesizes both levels and takes them at full size through placement, clock tree, detailed routing and GDS, runs the sign-off command's early checks on the placed databases, holds the placed designs to the floorplan and scan targets, fails on routed negative slack or router violations that `signoff/pending` does not list and on unrouted nets, runs the flat timing and latency window checks and their selftests, and proves both routed netlists equal to the RTL. It then makes ECO 1 on the routed top, runs the changed top's lock, design and bench checks (beside the two levels' at the start), its router and slack checks, and proves its routed netlist equal to the patched RTL. `make signoff` rebuilds both levels, runs the whole sign-off command on each and the project's own checks, then makes ECO 1 and does the same for the changed top (`make eco-checks` runs its own checks alone). `make eco-handoff` builds and checks the hand-off views of release 1.3, and `make handoff` those of release 1.2 (`doc/integration.rst` lists them). `make -f g1550.mk ci-g1550` runs the sign-off command's lock and design checks on both levels of the 1.55 GHz grade and its bench check on the top; the slice's bench check, which runs the same bench through the top from the same files but for its own probe, is left to the grade's whole run, since a third bench compilation of some 13 GB would not fit beside the other two and would take CI past the hour after them. `make -f g1550.mk signoff-g1550` rebuilds both levels of the grade, runs the whole sign-off command on each, every own check on the grade and the drop-in check against release 1.3 (`g1550-dropin`, which builds release 1.3 too). `make -f g1550.mk handoff-g1550` builds and checks the grade's hand-off views, and `make -f g1550.mk g1550-release13-inputs` shows that no build input of release 1.3 changed since its signed-off commit 9bda7c3. `.ci/run` installs what it needs and runs the test command.
 
 The project needs these tools beyond a Debian system: the `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the team's synthesis, layout, simulation and equivalence tools. Which tool runs each step, with its version, is in `tools/README.rst`; every command line of those tools stands in `tools/tools.mk`.
 
