@@ -131,13 +131,17 @@ ci-g1550: g1550-function
 # flows rather than before them. Release 1.3's steps are those of `make ci` (checks.mk,
 # one of release 1.3's build inputs, where they run in series), split here into what
 # comes first, the function checks and the layout flows; ci-steps holds the split to
-# `make ci`'s steps and order. The ECO's design description is made before the split,
-# since both halves read it. Each part writes into folders of its own.
+# `make ci`'s steps and order. What comes first, and the copies of the sources that the
+# ECO and the grade build from, are made in series before the split, since the copies
+# read the test cases that check-cases writes again and both halves read the ECO's.
+# Each part then writes into folders of its own.
 .PHONY: ci-all ci-release13 ci-prep ci-function ci-layout ci-steps ci-steps-selftest
 ci-all: ci-steps ci-steps-selftest
+	$(MAKE) -f g1550.mk ci-prep
+	$(MAKE) -f g1550.mk $(ECO)/design.json $(G1550_DESIGNS)
 	$(MAKE) -f g1550.mk -j 2 ci-release13 ci-g1550
 
-ci-release13: ci-prep $(ECO)/design.json
+ci-release13:
 	$(MAKE) -f g1550.mk -j 2 ci-function ci-layout
 
 ci-prep: check-model check-cases macro-views macro-views-selftest sim-reset-start

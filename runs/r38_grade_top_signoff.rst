@@ -38,11 +38,13 @@ CI
 
 CI at the last stop took 5,139 s (86 minutes), against the hour that the grade's job allows. The time is set by the sign-off command's bench compilations: the changed top's bench and the grade's, which is the engine's bench with the tile-done tests, compile into one function of 301 MB of C++ that takes about half an hour and up to 13 GB to compile, where release 1.2's bench gives 37 MB. CI compiled the changed top's bench before its layout flows, and the grade's two benches after all of release 1.3's work.
 
-Commit 667b7c1 ran the sign-off command's function checks beside the layout flows (``ci-function`` and ``ci-layout`` under ``make ci``), and release 1.3's CI beside the grade's (``make -f g1550.mk ci-all``, the new test command). It did so in ``checks.mk``, one of release 1.3's build inputs, which ``g1550-release13-inputs`` then reported as changed. The next commit leaves ``checks.mk`` as release 1.3 signed it off and makes the split in ``g1550.mk``: ``ci-all`` runs ``make ci``'s steps as ``ci-prep``, then ``ci-function`` beside ``ci-layout``, with ``ci-g1550`` beside them all, the same parallelism as 667b7c1's, and ``ci-steps`` (``scripts/ci_steps.py``) fails if the split leaves out, adds or reorders a step of ``make ci``; its selftest removes the flat timing check from a copy and sees it fail::
+Commit 667b7c1 ran the sign-off command's function checks beside the layout flows (``ci-function`` and ``ci-layout`` under ``make ci``), and release 1.3's CI beside the grade's (``make -f g1550.mk ci-all``, the new test command). It did so in ``checks.mk``, one of release 1.3's build inputs, which ``g1550-release13-inputs`` then reported as changed. The next commit leaves ``checks.mk`` as release 1.3 signed it off and makes the split in ``g1550.mk``: ``ci-all`` runs ``make ci``'s first steps (``ci-prep``, five seconds) and makes the copies of the sources that the ECO and the grade build from, in series, and then ``ci-function`` beside ``ci-layout``, with ``ci-g1550`` beside them, the same parallelism as 667b7c1's for the half hour that matters. The copies come before the split because they read the test cases, which ``check-cases`` writes again; in 667b7c1 the grade's copy could read them while they were written. ``ci-steps`` (``scripts/ci_steps.py``) fails if the split leaves out, adds or reorders a step of ``make ci``; its selftest removes the flat timing check from a copy and sees it fail::
 
   ci steps: ci-prep,ci-function,ci-layout run the 35 steps of ci in its 7 groups, in order
   FAIL ci steps: group 5 differs: ci runs check-latency ... flat-timing flat-timing-selftest, ci-prep,ci-function,ci-layout run check-latency ... flat-timing-selftest
-  ci-steps-selftest: the check fails on a split that leaves out a step Two compilations of 13 GB fit beside the flows in the machine's 47 GB; a third does not, and one after the others would take CI past the hour. The grade's CI therefore runs the sign-off command's lock and design checks at both levels and its bench check at the top. The slice's bench check runs the same bench through the top, from the same files but for its own probe; it runs in the grade's whole run (R37 and the release run below), and not in CI.
+  ci-steps-selftest: the check fails on a split that leaves out a step
+
+Two compilations of 13 GB fit beside the flows in the machine's 47 GB; a third does not, and one after the others would take CI past the hour. The grade's CI therefore runs the sign-off command's lock and design checks at both levels and its bench check at the top. The slice's bench check runs the same bench through the top, from the same files but for its own probe; it runs in the grade's whole run (R37 and the release run below), and not in CI.
 
 ``.ci/run`` was run on a clean clone of commit 667b7c1, with the locked files beside it, in an empty environment, from 10:14 to 10:54 by the machine's clock; its first 11 minutes ran beside the end of the top's DRC above. It passed in 2,393 s (40 minutes). The layout half (both levels of release 1.3 to GDS, the early, target, slack, flat timing, latency, router and equivalence checks, and ECO 1 with its checks) ended after 24 minutes; the function half after 40, where the changed top's and the grade top's bench checks passed in 2,360 and 2,381 s::
 
