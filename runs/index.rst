@@ -397,12 +397,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - slice SIGNOFF PASS; top's whole run and both release runs not made; own checks and drop-in pass; SLVT 13.45%
      - ``r37_grade_release.rst``
    * - R38
-     - top, 1.55 GHz grade; CI
-     - the top's whole sign-off run with its record, on R37's layouts (checkout moved to 509321f); CI with the function checks beside the layout flows (667b7c1)
+     - both, 1.55 GHz grade; CI
+     - the top's whole sign-off run with its record and the slice's release run, on R37's layouts (checkout moved to 509321f); CI with the function checks beside the layout flows (667b7c1, 94ff5d9)
      - +11.3 (top)
      - 0
      - +10.7 (top, FF)
      - 0
      - 0 at each level
-     - top SIGNOFF PASS, figures recorded; drop 1.61% against 2.0%; CI passed in 40 minutes
+     - top SIGNOFF PASS, figures recorded; slice release run SIGNOFF PASS; drop 1.61% against 2.0%; CI passed in 40 minutes
      - ``r38_grade_top_signoff.rst``

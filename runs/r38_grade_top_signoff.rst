@@ -1,7 +1,7 @@
-R38 The grade's top signed off, CI within the hour
-==================================================
+R38 The grade's top signed off, the slice's release run, CI within the hour
+===========================================================================
 
-R37 left the grade's top without a whole sign-off run on its final layout. R38 makes that run, records the top's figures, measures CI with the grade's checks in it, and starts the slice's release run.
+R37 left the grade's top without a whole sign-off run on its final layout. R38 makes that run, records the top's figures, measures CI with the grade's checks in it, and makes the slice's release run.
 
 The top's whole run
 -------------------
@@ -58,10 +58,24 @@ Two compilations of 13 GB fit beside the flows in the machine's 47 GB; a third d
 
 The machine's available memory fell to 15 GB while the top's DRC still ran, and to 22 GB after it, with the two compilations at 11.7 GB each.
 
+At commit 94ff5d9, whose split is the one described above, the steps in series and the layout half were run on a clean clone, in an empty environment, beside the slice's release run below (``make -f g1550.mk ci-steps ci-steps-selftest``, then ``ci-prep``, the source copies and ``ci-layout``). They passed in 1,013 s (17 minutes), with the same figures as at 667b7c1 (slice routed setup +18.4 ps, top +30.8 ps, the changed top +30.8 ps and +16.4 ps hold, flat timing and latency windows passing, and the three routed netlists proved equal to their RTL). The function half's recipes, ``ci-function`` and ``ci-g1550``, are those that ran in the 40 minutes above. The whole test command at 94ff5d9 did not run in one piece before the session closed, since its two compilations of 13 GB would not have fitted beside the slice's release run.
+
 The slice's release run
 -----------------------
 
-The slice's release run (``signoff run signoff/mbe_slice_g1550.toml -j 6 --release``, into a folder of its own) was started in the same checkout after CI had ended; this record gives its outcome once it ends.
+The slice's release run (``signoff run signoff/mbe_slice_g1550.toml -j 6 --release --out build/signoff/release/mbe_slice-g1550``) was made in the same checkout and on the same layouts after CI had ended, alone on the machine but for the steps of CI at 94ff5d9 named above in its last hour. It took 124 minutes, compared its figures with those that R36 recorded, and passed with the release bars::
+
+  PASS  slack        36 of 36 items passed, 188 s
+  PASS  drc          3 of 3 items passed, 5198 s
+  PASS  ir           2 of 2 items passed, 5244 s
+  PASS  gatesim      24 of 24 items passed, 7004 s
+  PASS  mutants      2 of 2 items passed, 7410 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS mbe_slice-g1550: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff_mbe_slice_g1550_release.txt`` holds its console lines. Its figures equal R37's: setup +16.8 ps at SS (``cfg_gate_off`` into the slice's clock gate enable), hold +8.9 ps at FF, 77.7 mW at the workload and a drop of 0.26% on each rail against 0.4%. Its mutants were all caught (30 of 30, and 20 of 20 in the control logic), and its DRC ran on 36 of the slice's 160 windows with no marker outside the 12 rules that stock blocks break too.
+
+The top's release run was not made: at 171 minutes for its whole run, it could not end within the session after the slice's.
 
 Release 1.3 against the grade
 -----------------------------

@@ -6,7 +6,7 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.4 is release 1.3, unchanged, and its 1.55 GHz grade. The grade is release 1.3's function (the tile-done flag included) closed at a core clock of 645 ps, with release 1.3's outlines, pins, pin order and port names at both levels, so it drops into the same place on the chip. Its sources are release 1.3's patched copy with the grade's own patches in `g1550/`, and `g1550.mk` builds it into `build/g1550` with the layout settings and hooks in `flow/g1550/` (section The 1.55 GHz grade of `doc/integration.rst`). **Both levels of the grade pass the sign-off command** on its final layouts: SIGNOFF PASS `mbe_slice-g1550` (R37) and SIGNOFF PASS `lovat_mbe-g1550` (R38), with their figures in `runs/signoff.csv`, and every own check and the drop-in check pass on those layouts (R37). The release runs of both levels remain to be made. Figures below come from commit 509321f (R37 and R38), whose build inputs are those of 8e4ed00.
+Release 1.4 is release 1.3, unchanged, and its 1.55 GHz grade. The grade is release 1.3's function (the tile-done flag included) closed at a core clock of 645 ps, with release 1.3's outlines, pins, pin order and port names at both levels, so it drops into the same place on the chip. Its sources are release 1.3's patched copy with the grade's own patches in `g1550/`, and `g1550.mk` builds it into `build/g1550` with the layout settings and hooks in `flow/g1550/` (section The 1.55 GHz grade of `doc/integration.rst`). **Both levels of the grade pass the sign-off command** on its final layouts: SIGNOFF PASS `mbe_slice-g1550` (R37) and SIGNOFF PASS `lovat_mbe-g1550` (R38), with their figures in `runs/signoff.csv`, and every own check and the drop-in check pass on those layouts (R37). The slice passes its release run (R38); the top's release run remains to be made. Figures below come from commit 509321f (R37 and R38), whose build inputs are those of 8e4ed00.
 
 Release 1.3 is release 1.2 with ECO 1, which adds the tile-done flag (DONE at 0x68, its interrupt enable IRQ_EN[3] and the revision 1 in ID[15:8], Lovat-MBE interface, section Registers) to the released routed top; the slice is release 1.2's. **Release 1.3 is signed off** at commit 9bda7c3: in the whole run R33, `make signoff` from a clean checkout gave SIGNOFF PASS for the slice `mbe_slice`, for release 1.2's top `lovat_mbe`, which the frozen sources rebuild unchanged, and for the changed top (`lovat_mbe-eco1`), with its figures recorded in R32, and every one of the project's own checks passed on both the released and the changed top. The release runs of the changed top and the slice passed in R34. The hand-off views of release 1.3 are the changed top's and the released slice's (`make eco-handoff`).
 
@@ -78,9 +78,9 @@ Closed: the slice, release 1.2's top and the changed top pass the sign-off comma
 
 Open: the neighbours' clock latency at FF (387 ps, with 359 to 416 ps accepted) is an assumption that the chip team must confirm. The published stream port latency of release 1.3 (367 ps at SS) moved from release 1.2's 360 ps, so the chip's padding changes with it. The new scan links hold by 4.1 ps at FF in the flat check, the smallest margin of the engine. The sign-off command's mutation check builds the bench with its own model of the clock gate, so it cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch, and three mutants survive at the top (two gate-enable terms and one equivalent hold term, R07). Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws.
 
-The 1.55 GHz grade, closed: both levels pass the sign-off command's whole run on the grade's final layouts in a clean checkout, the slice `mbe_slice-g1550` in R37 with the figures that R36 recorded and the top `lovat_mbe-g1550` in R38, which recorded its figures; the top's drop at the workload's power is 1.61% against the locked 2.0%, with 353.7 mW for the engine (estimates). Both levels' outlines, pins, pin order and port names equal release 1.3's in the DEFs and LEFs (`g1550-dropin`), and release 1.3's build inputs equal those of its signed-off commit 9bda7c3 (`g1550-release13-inputs`), so release 1.3 still builds and signs off as recorded in R33. Every own check passed on the grade's layouts in R37: flat timing of both modes at SS, TT and FF with insertion and skew, the latency windows derived again for 645 ps, the clock reports with each tree's worst slew at every level, the SLVT shares over the engine and within each level, the gating share, idle and blur-off power with the X rule, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, and the floorplan, pin and scan targets. The sixth review's three findings are answered (`doc/design_review.rst`). CI with the grade's checks beside release 1.3's (`.ci/run` on a clean clone of commit 667b7c1) passed in 40 minutes, within the hour that the grade allows it (R38).
+The 1.55 GHz grade, closed: both levels pass the sign-off command's whole run on the grade's final layouts in a clean checkout, the slice `mbe_slice-g1550` in R37 with the figures that R36 recorded and the top `lovat_mbe-g1550` in R38, which recorded its figures; the top's drop at the workload's power is 1.61% against the locked 2.0%, with 353.7 mW for the engine (estimates). The slice also passes the sign-off command's release run (`--release`, R38), with its recorded figures. Both levels' outlines, pins, pin order and port names equal release 1.3's in the DEFs and LEFs (`g1550-dropin`), and release 1.3's build inputs equal those of its signed-off commit 9bda7c3 (`g1550-release13-inputs`), so release 1.3 still builds and signs off as recorded in R33. Every own check passed on the grade's layouts in R37: flat timing of both modes at SS, TT and FF with insertion and skew, the latency windows derived again for 645 ps, the clock reports with each tree's worst slew at every level, the SLVT shares over the engine and within each level, the gating share, idle and blur-off power with the X rule, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, and the floorplan, pin and scan targets. The sixth review's three findings are answered (`doc/design_review.rst`). CI with the grade's checks beside release 1.3's (`.ci/run` on a clean clone of commit 667b7c1) passed in 40 minutes, within the hour that the grade allows it; the split was then moved out of release 1.3's `checks.mk` into `g1550.mk`, and at commit 94ff5d9 its steps in series and its layout half passed in 17 minutes, while the whole test command was not run there in one piece (R38).
 
-The 1.55 GHz grade, open: neither level has had its release run. The target `make -f g1550.mk signoff-g1550` has not yet run through in one invocation: in R37 its slice run lost a compilation to the machine's memory while another job compiled beside it, and the rest was run step by step in the same checkout (R37, R38). A sign-off run takes 105 minutes for the slice and 171 for the top on this machine and holds up to 33 GB, so the machine's 47 GB take only one at a time, and the target as a whole takes about five hours. CI runs the grade's lock and design checks at both levels but its bench check only at the top; the slice's bench check, which runs the same bench through the top, runs in the whole and release runs (R38). The grade's stream inputs leave the neighbours 30 ps before the published latency at SS, against 84 ps in release 1.3, because the period is shorter while the port budgets keep their figures in ps and because the port buffers are kept at their placement size (R37); a flow that keeps them from removal but lets repair resize them has not been tried. The top's smallest setup margin, +11.3 ps at SS, and its smallest hold margin, +10.7 ps at FF, are both on stream inputs into the input queue (R38). Three mutants of the top survive, those that R07 explains (R38). The neighbours' latency (640 ps at SS, 387 ps at FF) stays an assumption for the chip team to confirm. Power and drop figures rest on the fake SRAM views and are estimates.
+The 1.55 GHz grade, open: the top has not had its release run (its whole run takes 171 minutes, and the session closed after the slice's). The target `make -f g1550.mk signoff-g1550` has not yet run through in one invocation: in R37 its slice run lost a compilation to the machine's memory while another job compiled beside it, and the rest was run step by step in the same checkout (R37, R38). A sign-off run takes 105 minutes for the slice and 171 for the top on this machine and holds up to 33 GB, so the machine's 47 GB take only one at a time, and the target as a whole takes about five hours. CI runs the grade's lock and design checks at both levels but its bench check only at the top; the slice's bench check, which runs the same bench through the top, runs in the whole and release runs (R38). The grade's stream inputs leave the neighbours 30 ps before the published latency at SS, against 84 ps in release 1.3, because the period is shorter while the port budgets keep their figures in ps and because the port buffers are kept at their placement size (R37); a flow that keeps them from removal but lets repair resize them has not been tried. The top's smallest setup margin, +11.3 ps at SS, and its smallest hold margin, +10.7 ps at FF, are both on stream inputs into the input queue (R38). Three mutants of the top survive, those that R07 explains (R38). The neighbours' latency (640 ps at SS, 387 ps at FF) stays an assumption for the chip team to confirm. Power and drop figures rest on the fake SRAM views and are estimates.
 
 ## Building and testing
 
