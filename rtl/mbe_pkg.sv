@@ -50,13 +50,17 @@ package mbe_pkg;
   localparam logic [7:0] REG_P_WFLOOR = 8'h1C;
   localparam logic [7:0] REG_P_A0 = 8'h20;
   localparam logic [7:0] REG_P_B0 = 8'h44;
+  localparam logic [7:0] REG_DONE = 8'h68;
   localparam logic [7:0] REG_ID = 8'h7C;
-  localparam logic [31:0] ID_VALUE = 32'h4D42_0000 | LANES;
+  localparam logic [31:0] ID_VALUE = 32'h4D42_0100 | LANES;
 
   // error flag bits
   localparam int ERR_WFLOOR = 0;
   localparam int ERR_SAT = 1;
   localparam int ERR_STREAM = 2;
+
+  // done flag bits
+  localparam int DONE_TILE = 0;
 
   // pending-set defaults
   localparam logic [31:0] ONE_Q20 = 32'h0010_0000;

@@ -24,8 +24,9 @@ package mbe_tb_pkg;
   localparam logic [7:0] ADDR_P_WFLOOR = 8'h1C;
   localparam logic [7:0] ADDR_P_A0 = 8'h20;
   localparam logic [7:0] ADDR_P_B0 = 8'h44;
+  localparam logic [7:0] ADDR_DONE = 8'h68;
   localparam logic [7:0] ADDR_ID = 8'h7C;
-  localparam logic [31:0] ID_VALUE = 32'h4D42_0004;
+  localparam logic [31:0] ID_VALUE = 32'h4D42_0104;
 
   // register fields
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
@@ -38,6 +39,8 @@ package mbe_tb_pkg;
   localparam logic [31:0] ERR_WFLOOR = 32'h1;
   localparam logic [31:0] ERR_SAT = 32'h2;
   localparam logic [31:0] ERR_STREAM = 32'h4;
+  localparam logic [31:0] DONE_TILE = 32'h1;
+  localparam logic [31:0] IRQ_EN_DONE = 32'h8;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -55,7 +58,7 @@ package mbe_tb_pkg;
   endfunction
 
   function automatic bit is_mapped(logic [7:0] address);
-    return address[1:0] == 2'b00 && (address <= 8'h64 || address == ADDR_ID);
+    return address[1:0] == 2'b00 && (address <= ADDR_DONE || address == ADDR_ID);
   endfunction
 
   function automatic logic [31:0] field_mask(logic [7:0] address);
@@ -64,7 +67,8 @@ package mbe_tb_pkg;
       ADDR_COMMIT: return 32'h1;
       ADDR_STATUS: return 32'h1F;
       ADDR_ERR: return 32'h7;
-      ADDR_IRQ_EN: return 32'h7;
+      ADDR_IRQ_EN: return 32'hF;
+      ADDR_DONE: return 32'h1;
       ADDR_P_CTRL: return 32'h1;
       default: return 32'hFFFF_FFFF;
     endcase
@@ -97,6 +101,7 @@ package mbe_tb_pkg;
       ADDR_IRQ_EN: return "IRQ_EN";
       ADDR_P_CTRL: return "P_CTRL";
       ADDR_P_WFLOOR: return "P_WFLOOR";
+      ADDR_DONE: return "DONE";
       ADDR_ID: return "ID";
       default: begin
         if (address >= ADDR_P_A0 && address < ADDR_P_B0)
