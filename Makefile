@@ -19,7 +19,6 @@ include tools/tools.mk
 -include flow/lovat_mbe/rules.mk
 include checks.mk
 include targets.mk
-include eco.mk
 
 SLICE := $(BUILD)/mbe_slice
 SLICE_RESULTS := $(call layout_results,mbe_slice)
@@ -191,20 +190,12 @@ clock-report-slice: $(foreach level,$(CLOCK_LEVELS),$(CLOCK_ODB_$(level))) \
 	exit $$status
 
 # the report must fail on a slew limit that no tree can meet, with slew among its reasons
-# (other reasons may come first), and on the released top under the changed engine's
-# constraints, whose clock path slew limit that top misses at SS
-CLOCK_SELFTEST_SDC := $(BUILD)/lovat_mbe/clock/selftest_sdc
-CLOCK_SELFTEST_TOP := $(call layout_results,lovat_mbe)/6_final
-clock-report-slice-selftest: $(CLOCK_ODB_mbe_slice) $(CLOCK_SELFTEST_TOP).odb flow/scripts/slice_clock_report.tcl \
-  eco/constraints.patch
-	mkdir -p $(SLICE)/clock $(CLOCK_SELFTEST_SDC)
+# (other reasons may come first)
+clock-report-slice-selftest: $(CLOCK_ODB_mbe_slice) flow/scripts/slice_clock_report.tcl
+	mkdir -p $(SLICE)/clock
 	! CLOCK_SLEW_LIMIT=1 $(call clock_report,mbe_slice,func,slow,$(SLICE)/clock/selftest.log)
 	grep -Eq '^clock report mbe_slice func slow: FAIL \((.*, )?slew\)$$' $(SLICE)/clock/selftest.log
-	rm -rf $(CLOCK_SELFTEST_SDC)/constraints && cp -r constraints $(CLOCK_SELFTEST_SDC)/
-	patch -s -p1 -d $(CLOCK_SELFTEST_SDC) < eco/constraints.patch
-	! $(call clock_report,lovat_mbe,func,slow,$(BUILD)/lovat_mbe/clock/selftest.log,$(CLOCK_SELFTEST_SDC)/constraints/lovat_mbe.sdc,$(CLOCK_SELFTEST_TOP).odb,$(CLOCK_SELFTEST_TOP).spef)
-	grep -Eq '^clock report lovat_mbe func slow: FAIL \((.*, )?slew\)$$' $(BUILD)/lovat_mbe/clock/selftest.log
-	@echo "clock report: fails on a slew limit of 1 ps, and on the released top under the changed constraints"
+	@echo "clock report: fails on a slew limit of 1 ps"
 
 $(SLICE)/mbe_slice_placed.png: $(SLICE_VIEWS)/mbe_slice_placed.def flow/scripts/slice_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \

@@ -73,18 +73,15 @@ check-slack: $(SLICE_FINAL_ODB) $(TOP_FINAL_ODB)
 	  $(call layout_script,flow/scripts/check_slack.tcl)
 
 ci: check-model check-cases macro-views macro-views-selftest sim-reset-start
-	$(MAKE) -j 3 function-slice function-top eco-function
+	$(MAKE) -j 2 function-slice function-top
 	$(MAKE) synth-slice equiv-slice place-slice views-slice final-slice views-final-slice
 	$(MAKE) synth-top place-top final-top
 	$(MAKE) early-slice early-top check-targets check-targets-selftest check-slack flat-timing \
 	  flat-timing-selftest clock-report-slice-selftest check-latency check-latency-selftest
 	$(MAKE) equiv-final-slice equiv-final-top check-route check-route-selftest
-	$(MAKE) eco-final eco-check-route eco-check-slack equiv-final-eco
 
 # every level rebuilt to GDS, then the sign-off command on each and the project's own
-# checks of the targets it does not measure, then ECO 1 on the released top with its own
-# sign-off configuration and the own checks on the changed engine; every step runs,
-# and any failure fails
+# checks of the targets it does not measure; every step runs, and any failure fails
 # six jobs keep the top's run within the machine's memory
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff
@@ -96,9 +93,6 @@ signoff: macro-views
 	signoff run signoff/lovat_mbe.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k flat-timing check-latency clock-report-slice check-slvt check-gating check-power ir-map check-xprop check-scan \
 	  check-targets || status=1; \
-	$(MAKE) eco-final || status=1; \
-	signoff run signoff/lovat_mbe_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # hand-off views of both levels

@@ -39,10 +39,7 @@ $(G1550)/mbe_slice.json: $(G1550_SRC)/done scripts/grade_design.py
 G1550_SETTINGS := SLICE_SLVT_CELLS=
 # the grade's layout settings and hooks restart the stages that read them
 G1550_SETTINGS += TOP_CONFIG='flow/lovat_mbe/config.mk flow/g1550/lovat_mbe.mk' \
-  TOP_CTS_SCRIPTS='flow/lovat_mbe/clock.mk flow/scripts/top_post_cts.tcl constraints/lovat_mbe.sdc flow/g1550/top_post_cts.tcl' \
-  TOP_FLOORPLAN_SCRIPTS='$(addprefix flow/scripts/,top_outline.tcl top_blocks.tcl top_post_floorplan.tcl \
-  scan_swap.tcl common_clock_gates.tcl common_rc.tcl top_bump_array.tcl top_bumps.tcl) \
-  $(addprefix flow/g1550/,top_footprint.tcl lovat_mbe_pins.txt top_pdn.tcl)'
+  TOP_CTS_SCRIPTS='flow/lovat_mbe/clock.mk flow/scripts/top_post_cts.tcl constraints/lovat_mbe.sdc'
 # the grade's layouts are made with eight threads; the router's results repeat exactly
 # only at a fixed thread count
 G1550_THREADS ?= 8
@@ -200,7 +197,7 @@ g1550-dropin-selftest:
 # the top's pin table, written from release 1.3's top layout; run only when that layout changes
 .PHONY: g1550-pin-table
 g1550-pin-table: $(ECO)/final/lovat_mbe.def
-	python3 scripts/pin_table.py $< flow/g1550/lovat_mbe_pins.txt \
+	python3 scripts/pin_table.py $< flow/lovat_mbe/pins.txt \
 	  "release 1.3's top layout (build/eco/final/lovat_mbe.def, make eco-final)"
 
 # release 1.3's build inputs against the commit that signed it off: no file that its build

@@ -39,6 +39,8 @@ export CHANNEL_HEIGHT = 11.88
 export CHANNEL_HEIGHT_MAX = 12
 export PRE_FLOORPLAN_TCL = $(SCRIPTS)/top_outline.tcl
 export FOOTPRINT_TCL = $(SCRIPTS)/top_footprint.tcl
+# pins at release 1.3's places, from a table written from its top layout
+export PIN_TABLE = $(PROJECT_DIR)/flow/lovat_mbe/pins.txt
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/top_post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -67,7 +69,9 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 export SCAN_CHAIN_LIMIT = 2500
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_dont_use.tcl
+# every switching port keeps a buffer (see the hook)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_pre_repair.tcl
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_L
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_repair.tcl
 
 # later stages, each in a file of its own so that a change there restarts that stage alone

@@ -6,8 +6,8 @@ TOP_CONFIG := flow/lovat_mbe/config.mk
 # slice's own layout matches, so that the top follows their times and never rebuilds them
 TOP_SLICE_LEF := $(abspath $(BUILD)/mbe_slice/views/mbe_slice.lef)
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,top_outline.tcl top_footprint.tcl \
-  top_blocks.tcl top_pins.tcl top_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl \
-  common_rc.tcl top_pdn.tcl top_bump_array.tcl top_bumps.tcl)
+  top_blocks.tcl top_post_floorplan.tcl scan_swap.tcl common_clock_gates.tcl \
+  common_rc.tcl top_pdn.tcl top_bump_array.tcl top_bumps.tcl) flow/lovat_mbe/pins.txt
 TOP_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -40,7 +40,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 
 # setup repair on the placed design, ahead of the clock tree
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb flow/scripts/top_dont_use.tcl \
-  flow/scripts/top_repair.tcl
+  flow/scripts/top_pre_repair.tcl flow/scripts/top_repair.tcl
 	$(call layout,lovat_mbe,do-3_6_place_repair_timing)
 
 # views and pictures

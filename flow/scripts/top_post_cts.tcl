@@ -18,9 +18,13 @@ foreach inst [$block getInsts] {
 # The tree builder gives each FIFO macro a leaf of its own and may balance it
 # against the slices' clock pins rather than the registers behind them, which
 # once left the macros 100 ps early and the engine's skew over 120 ps. Each
-# macro's clock pin therefore moves to the nearest leaf of the core clock whose
-# registers arrive within 10 ps of the mean over all such leaves at the slow
-# corner, and a leaf buffer left without loads goes.
+# macro therefore takes a leaf at the level of the nearest leaf of the core clock
+# whose registers arrive within 10 ps of the mean over all such leaves at the slow
+# corner: the strongest buffer of the tree, fed from the same net as that leaf's
+# buffer and placed at the macro's clock pin, drives the macro alone. Moved onto
+# the leaf itself, the macro's 25 fF clock pin took the leaf's slew to 73 ps at SS,
+# over the 60 ps clock path limit, and a BUFx4 like the leaf's took 85 ps. A leaf
+# buffer left without loads goes.
 estimate_parasitics -placement
 set leaf_arrivals {}
 foreach net [$block getNets] {
@@ -74,10 +78,39 @@ foreach inst $fifo_macros {
   }
   lassign $best net distance mean
   set old_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  set leaf_driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set feed ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set feed [$iterm getNet]
+    }
+  }
+  if {$feed eq ""} {
+    error "top clock tree: the leaf buffer [$leaf_driver getName] has no input net"
+  }
+  set macro_name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set buffer [odb::dbInst_create $block $buffer_master fifo_clkbuf_$macro_name]
+  set macro_net [odb::dbNet_create $block fifo_clknet_$macro_name]
+  $macro_net setSigType CLOCK
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $macro_net
+    }
+  }
   $clock_pin disconnect
-  $clock_pin connect $net
-  puts [format "fifo clock: %s from %s (%.1f ps) to %s (registers at %.1f ps, mean of leaves %.1f ps, %.1f um away)" \
-    [$inst getName] [$old_net getName] $old_arrival [$net getName] $mean $leaf_target \
+  $clock_pin connect $macro_net
+  puts [format "fifo clock: %s from %s (%.1f ps) to %s beside %s (registers at %.1f ps, mean of leaves %.1f ps, %.1f um away)" \
+    [$inst getName] [$old_net getName] $old_arrival [$buffer getName] [$net getName] $mean $leaf_target \
     [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 
   set loads 0
@@ -102,6 +135,49 @@ estimate_parasitics -placement
 foreach inst $fifo_macros {
   puts [format "fifo clock: %s at %.1f ps" [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
 }
+
+# clock gates sized for the clock path slew limit
+# A gate drives its registers without a buffer between, and the smallest gates
+# left a few leaves just over the 60 ps limit at SS once routed (61.1 ps behind an
+# ICGx1 in the mapper). Each gate whose loads see more than the target with
+# placement parasitics steps up the ladder until they see less.
+set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_target $::env(CLOCK_GATE_SLEW_TARGET)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc ::gate_load_slew {gate} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+set resized 0
+set worst_gate 0.0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set step [lsearch -exact $gate_ladder [get_property $gate ref_name]]
+  if {$step < 0} continue
+  set before [::gate_load_slew $gate]
+  set worst_gate [expr {max($worst_gate, $before)}]
+  set slew $before
+  while {$slew > $gate_target && $step < [llength $gate_ladder] - 1} {
+    incr step
+    replace_cell $gate [lindex $gate_ladder $step]
+    set slew [::gate_load_slew $gate]
+  }
+  if {$slew != $before} {
+    puts [format "clock gates: %s to %s, loads' slew %.1f to %.1f ps" [get_full_name $gate] \
+      [lindex $gate_ladder $step] $before $slew]
+    incr resized
+  }
+}
+puts [format "clock gates: %d resized for a load slew of %s ps at most, the worst was %.1f ps" \
+  $resized $gate_target $worst_gate]
 
 # register clock against the core clock
 # Both ports rise together, but the core clock's registers wait for the slices'

@@ -3,8 +3,8 @@ source $::env(SCRIPTS)/top_dont_use.tcl
 # port buffers
 # Sign-off wants a buffer between every switching port and the logic. Placement's
 # own repairs can take a port's buffer out where its path is critical, and on the
-# grade's first layouts s_axis_tvalid reached the input queue's clock gate enables
-# with none. A port left without one gets it back here, and every port buffer is
+# first layouts of the 1.55 GHz grade s_axis_tvalid reached the input queue's clock
+# gate enables with none. A port left without one gets it back here, and every port buffer is
 # then kept as it stands through timing repair.
 set block [ord::get_db_block]
 set clock_ports {}
@@ -13,7 +13,7 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set port_buffer [lindex [get_lib_cells BUFx3_ASAP7_75t_SL] 0]
+set port_buffer [lindex [get_lib_cells $::env(PORT_BUFFER_CELL)] 0]
 set micron [$block getDbUnitsPerMicron]
 set added 0
 foreach term [$block getBTerms] {
