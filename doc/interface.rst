@@ -161,7 +161,7 @@ A beat with ``s_axis_tuser`` = 0 is a pixel. Its ``tdata`` is ``{key[9:0], cr[9:
 
 Bits that no field names are reserved and must be 0. The engine ignores them.
 
-A tile opens with a tile header and stays open up to and including the beat that carries ``s_axis_tlast``. That beat can be of any kind, so a tile header with ``tlast`` is an empty tile. The beats are checked at the port in arrival order:
+A tile opens with a tile header and stays open up to and including the beat that carries ``s_axis_tlast``. That beat can be of any kind, so a tile header with ``tlast`` is an empty tile. Each beat is checked as the port takes it, in arrival order and whatever the FIFO holds:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ A tile opens with a tile header and stays open up to and including the beat that
    * - Beat
      - Outcome
    * - tile header, no tile open
-     - opens a tile (and closes it again if ``tlast`` is set)
+     - opens a tile with no run open (and closes it again if ``tlast`` is set)
    * - run header, tile open
      - opens a run, which replaces any run already open
    * - pixel, run open
@@ -186,6 +186,8 @@ A tile opens with a tile header and stays open up to and including the beat that
    * - any beat but a tile header, after a core reset and before the first tile header
      - discarded without an error, ``tlast`` ignored
 
+A discarded beat leaves the open run and k as they are. A STREAM error sets ERR.STREAM within 4 ``clk`` cycles of the offending beat's handshake.
+
 Every tile that opens produces exactly one output tile, whether or not it held pixels or errors.
 
 Output stream
@@ -193,7 +195,7 @@ Output stream
 
 An output tile is 2,048 pixel beats in raster order: row 0 from x = 0 to 63, then row 1, up to row 31. ``m_axis_tdata`` has the source pixel format ``{key, cr, cb, y}``. ``m_axis_tuser`` is 1 on the first beat of the tile and ``m_axis_tlast`` on the last. Output tiles leave in the order in which their tile headers arrived. The output carries no tile address, and the receiver takes it from that order. ``m_axis_tvalid`` may fall between beats of a tile, and ``m_axis_tready`` may fall at any time.
 
-At full load with ``m_axis_tready`` held high, the last output beat of a layer leaves within 4,096 cycles (two tiles' readout) of the layer's last source beat, because the FIFO and the slices hold less than one tile's readout of work when the source stream ends.
+At full load with ``m_axis_tready`` held high, the last output beat of a layer leaves within 4,096 + 3,072 x 4/``LANES`` cycles of the layer's last source beat. The FIFO can fill at full load, and ``s_axis_tready`` then falls at times.
 
 Arithmetic
 ----------
@@ -311,7 +313,7 @@ The broadcast hands each end-of-tile marker and each streak of four or more samp
 
 Since x moves by at most one from a sample to the next, a short streak reaches exactly the slices of its samples' x values, whether or not the samples lie in the tile. Each slice walks the streak in chunks of 16 samples (chunk k holds samples 16k to 16k + 15 that exist). In a chunk, the slice's own in-tile samples are grouped by bank, and in each cycle every lane takes the lowest-numbered sample still pending in its bank. A chunk therefore takes max(1, largest number of samples on one bank) cycles in that slice. Chunks and streaks are taken in order.
 
-The table gives the cycles that a 16-sample streak takes in the slowest of the four slices, which sets the rate of a stream of such streaks. A slope s is a minor step of s pixels for each major step (step = 256·s), so sample i lies at minor offset floor(i·s + 1/2). The slope is positive when x and y grow together, with y counting rows downwards. The figures hold for all start points that keep the streak inside the tile and for both directions of travel. The streaks that the mapper makes with L = 15 and dmin = round(15·s) give the same counts.
+The table gives the cycles that a 16-sample streak takes in the slowest of the four slices. A stream of identical such streaks takes exactly these cycles a streak, and a stream of them from varied start points at most these. A slope s is a minor step of s pixels for each major step (step = 256·s), so sample i lies at minor offset floor(i·s + 1/2). The slope is positive when x and y grow together, with y counting rows downwards. The figures hold for all start points that keep the streak inside the tile and for both directions of travel. The streaks that the mapper makes with L = 15 and dmin = round(15·s) give the same counts.
 
 .. list-table::
    :header-rows: 1
@@ -489,13 +491,13 @@ The register file is an AXI4-Lite slave on ``axil_clk`` with an 8-bit byte addre
    * - 0x00
      - CTRL
      - RW
-     - [0] ENABLE, the source stream is accepted. [1] GATE_OFF, every clock gate is forced open.
+     - [0] ENABLE, the source stream is accepted. [1] GATE_OFF, every clock gate is forced open. ``s_axis_tready`` follows ENABLE 2 ``axil_clk`` cycles after the write's handshake.
      - 0
    * - 0x04
      - COMMIT
      - W1S
      - [0] GO. Writing 1 requests a commit. It reads 1 until the core takes the pending set, then 0. Writing 0 does nothing.
-     - 1
+     - 1, whatever the core reset does
    * - 0x08
      - STATUS
      - RO
@@ -583,7 +585,7 @@ The registers P_CTRL, P_WFLOOR, P_A0 to P_A8 and P_B0 to P_B8 form the pending s
 Flags and interrupt
 ~~~~~~~~~~~~~~~~~~~
 
-The flags are held in core-clock flops, where a one-cycle event cannot be missed, and ERR and DONE read them directly. WFLOOR is set by a pixel dropped at the W floor, SAT by a saturating sum and STREAM by a beat that breaks the beat rules. DONE.TILE is set in the core cycle in which the last pixel of an output tile is accepted on the output stream, which is the event that TILES counts. A flag stays set until software clears it or a register-file reset. ``irq`` is the OR over ERR & IRQ_EN[2:0] and DONE.TILE & IRQ_EN[3], registered on ``axil_clk``.
+The flags are held in core-clock flops, where a one-cycle event cannot be missed, and ERR and DONE read them directly. WFLOOR is set by a pixel dropped at the W floor, SAT by a saturating sum and STREAM by a beat that breaks the beat rules. DONE.TILE is set in the core cycle in which the last pixel of an output tile is accepted on the output stream, which is the event that TILES counts. A flag stays set until software clears it or a register-file reset. ``irq`` is the OR over ERR & IRQ_EN[2:0] and DONE.TILE & IRQ_EN[3], registered on ``axil_clk``. It follows a flag set, a clear or an IRQ_EN write within 3 ``axil_clk`` cycles of the set or of the write's handshake.
 
 DONE.TILE is set by an event at the output port, so the W1C rule can be stated there. A tile whose last pixel is accepted up to and including the next ``axil_clk`` edge after the one that takes the clear is cleared with it, and a tile accepted at any later ``clk`` edge leaves the flag set. A clear of DONE reaches ``irq`` at the same edge as a clear of ERR.
 
@@ -591,6 +593,8 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``axil_rst_n`` the register file. Both assert asynchronously and are released through synchronizers inside the engine, so either may be released at any time. ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles, which is the same time. Both resets are together when they are low over a common interval of at least 8 ``clk`` cycles. Lovat-MBE specification, section Resets, derives these lengths.
+
+Resets that are low together for fewer than 8 ``clk`` cycles, a register-file reset that starts within 2 ``clk`` cycles after ``rst_n`` rises, or a core reset that starts within 5 ``axil_clk`` cycles after ``axil_rst_n`` rises either keep the active set or return it to its defaults (and BLUR_ACTIVE with it). Everything else is as for each reset alone. GO reads 1 after every register-file reset, whatever the core reset does.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +662,7 @@ A register-file reset in mid-traffic clears ENABLE, so ``s_axis_tready`` falls a
      - Afterwards
    * - ``s_axis_tready``
      - 0 under a core reset, from the third ``clk`` edge after ``rst_n`` falls (the synchronizer and the first stage of the reset tree). A beat taken in those two cycles belongs to the interrupted tile and is dropped with it. Under a register-file reset it falls with ENABLE, within 5 ``axil_clk`` cycles of the assertion.
-     - After a core reset, 0 until the clear sweep ends, at least 128 ``clk`` cycles after ``rst_n`` rises, then 1 if ENABLE is 1. After a register-file reset, 0 until software sets ENABLE.
+     - After a core reset, 0 until the clear sweep ends, then 1 if ENABLE is 1. The first beat can then be taken at the 136th ``clk`` edge after ``rst_n`` rises, or at the 137th where the release falls so close before an edge that the synchronizer takes it one edge later, which is 135 to about 136 cycles after the rise for a release at any phase. After a register-file reset, 0 until software sets ENABLE.
    * - ``m_axis_tvalid``
      - 0 under a core reset, from the third ``clk`` edge after ``rst_n`` falls. Unaffected by a register-file reset.
      - After a core reset, 0 until the first new output tile is ready.
@@ -688,9 +692,9 @@ A reset can meet a transfer between the two clocks. Where it lands inside the tr
      - The register is 0 either way.
    * - Commit, with its start-of-field header near the reset
      - Either GO is 0 and the new set is active, or GO stays 1 and the old set is active. A header taken after the reset commits.
-     - GO is 1 and either set is active, or GO is 0 and the defaults are active. The next start-of-field header commits the defaults.
+     - GO is 1 and the set that was active, the new set or the defaults are active, or GO is 0 and the defaults are active. While GO is 1, the next start-of-field header commits the pending set.
    * - A beat that breaks the beat rules, taken just before the reset
-     - STREAM is set or not.
+     - A beat taken 2 or more ``clk`` cycles before ``rst_n`` falls sets STREAM, whatever the FIFO holds. One taken later sets it or not.
      - STREAM is 0 after the reset.
    * - The last pixel of an output tile, accepted near the reset
      - A last pixel accepted up to and including the first ``clk`` edge after ``rst_n`` falls sets DONE. One accepted at the second edge, the last at which ``m_axis_tvalid`` can still be high, does not.
