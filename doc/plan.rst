@@ -25,7 +25,7 @@ Units and pipeline
      - 3,072-beat FIFO in two ``fakeram7_256x256``
    * - top
      - ``mbe_mapper``
-     - active coefficient set and commit, forward differencing of X, Y and W for both transforms, two reciprocals a pixel, streak setup
+     - active coefficient set and commit, run multipliers and forward differencing of X, Y and W for each transform, two reciprocals a pixel, streak setup
    * - top
      - ``mbe_bcast``
      - broadcast of streaks and end-of-tile markers, a buffer of two entries for each slice, short streaks only to the slices that own one of their x values
@@ -57,7 +57,7 @@ Units and pipeline
      - wrappers
      - ``mbe_rf_128x64`` (``fakeregfile_128x64``), ``mbe_sram_256x256`` (``fakeram7_256x256``), ``mbe_icg`` (the kit's clock gate, test enable ``scan_en``), ``mbe_sync`` (two-flop reset synchronizer, asynchronous assertion, synchronous release)
 
-Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication, and each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
+Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication in one cycle, because each transform has its own set of run multipliers. The close transform's set is loaded only while blur is on. Each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
 
 The broadcast accepts a streak only when all four of its slice buffers can take it, and passes a streak of fewer than four samples only to the slices that own one of its x values (Lovat-MBE interface, section Slices and banks). The other slices neither buffer nor rasterize it and keep their gates closed, which matters with blur off, where every streak has one sample. Each slice therefore sees its own streaks and every end-of-tile marker in the mapper's order. At the end of a tile, the mapper sends an end-of-tile marker behind the tile's last streak. Each slice swaps its buffers when its lanes have drained the marker and its readout has finished the previous tile. The merge then takes the slices' readout streams in turn and counts each tile whose last pixel has left, and the same event sets DONE.
 
@@ -217,9 +217,9 @@ Throughput
 
 Each lane retires one update a cycle, so the engine retires 4 slices x ``LANES`` lanes = 16 updates a cycle.
 
-Full load is the sustained run with long diagonal streaks. Every streak is a 45-degree diagonal of 16 samples lying wholly inside its tile, every tile has at least 2,048 source pixels (a minified layer), runs hold at least 32 pixels, and the source stream is always valid. A 45-degree streak puts four samples in each slice on four different banks, and each streak takes one cycle (Lovat-MBE interface, section Slices and banks). Each run header costs one beat without a streak, so 32 pixels take 33 cycles and the ceiling is 16 x 32/33 = 15.5 updates a cycle. The target is 95% of 16, which is 15.2, leaving about 0.3 update a cycle for tile headers, end-of-tile markers and pipeline fill. With at least 2,048 streaks a tile, a tile's accumulation lasts at least as long as the 2,048-cycle readout of the tile before it, and the buffer swap does not wait. The readout stays hidden.
+Full load is the sustained run with long diagonal streaks. Every streak is a 45-degree diagonal of 16 samples lying wholly inside its tile, every tile has at least 2,048 source pixels (a minified layer), runs hold at least 32 pixels, and the source stream is always valid. A 45-degree streak puts four samples in each slice on four different banks, and each streak takes one cycle (Lovat-MBE interface, section Slices and banks). Each run header costs one beat without a streak, so 32 pixels take 33 cycles and the ceiling is 16 x 32/33 = 15.5 updates a cycle. The target is 95% of 16, which is 15.2, leaving about 0.3 update a cycle for tile headers, end-of-tile markers and pipeline fill. A tile of 64 runs of 32 pixels then costs the mapper 2,048 + 64 beats plus the tile header and the end-of-tile marker, about 2,121 cycles in the engine as built, which is 15.45 updates a cycle. The source delivers 2,113 beats a tile, so over a long layer the FIFO slowly fills and ``s_axis_tready`` falls at times (Lovat-MBE interface, section Output stream). With at least 2,048 streaks a tile, a tile's accumulation lasts at least as long as the 2,048-cycle readout of the tile before it, and the buffer swap does not wait. The readout stays hidden.
 
-The bench measures ``FIGURE updates_per_cycle`` as the lane updates retired (in-tile samples) over the cycles from the first to the last source beat accepted in the full-load run.
+The bench's full-load run is the sustained run at the least favourable point of the definition of full load: runs of 32 pixels, tiles of 2,048 source pixels, 45-degree streaks of 16 samples inside the tile, the source always valid, ``m_axis_tready`` high, and 96 tiles. ``FIGURE updates_per_cycle`` is its in-tile samples (lane updates retired) over the cycles from the first source beat accepted to the last output beat, less one tile's readout of 2,048 cycles, so the engine, not the source, sets the figure.
 
 A layer at 1:1 scale behaves differently. Its source stream carries each pixel once for every tile that its streak touches. A 45-degree streak of 16 samples touches a given tile from (64 + 15)(32 + 15) - 2 x 120 = 3,473 start points, where the two corner triangles of 120 points each pass the tile diagonally without entering it. At 1:1 scale a tile is covered by 2,048 source pixels, whose streaks put 32,768 samples in it, and it receives 3,473 streaks, 1.7 a source pixel, or 9.4 in-tile samples a streak. At one streak a cycle that layer retires about 9.4 updates a cycle. The source stream, not the lanes, limits it, and the layer11 bench run reports its rate.
 
@@ -256,7 +256,7 @@ Resets
 
 ``rst_n`` resets the core and ``axil_rst_n`` the register file. Each passes ``mbe_sync`` (two flops, asynchronous assertion, synchronous release) on its own clock and is then distributed through registers as a synchronous reset, because the kit's scan flops have no asynchronous reset. The synchronizer flops are the only flops outside the scan chains. The core tree has a top stage and one stage for each slice, placed as one registered copy a slice. The register-file tree has one stage on ``axil_clk`` and a copy in core-clock timing for the error flags, DONE and the active set. While a reset is asserted, the enables of the clock gates under it are forced on, so that gated flops see the reset.
 
-Each reset's outcome, alone and together, is given in Lovat-MBE interface, section Resets. The active set is reset only when both resets are asserted together. A register-file reset alone raises GO, so the defaults are taken at the next start-of-field header and the tile in flight finishes on the set it started with. A core reset alone keeps the registers that software writes, the error flags, DONE and both coefficient sets.
+Each reset's outcome, alone and together, is given in Lovat-MBE interface, section Resets. The active set is reset only in a cycle in which both resets are asserted inside the engine, and that section gives the port timings at which this can happen. A register-file reset raises GO, so the defaults are taken at the next start-of-field header, and without a core reset the tile in flight finishes on the set it started with. A core reset alone keeps the registers that software writes, the error flags, DONE and both coefficient sets.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -299,7 +299,7 @@ That is 2 synchronizer stages, 2 tree stages and 1 cycle of gate opening, 5 cycl
 
 That is 2 synchronizer stages, 1 tree stage and 1 cycle of gate opening, exactly the required 4 ``axil_clk`` cycles. The synchronizer's asynchronous assertion reaches the stage two cycles sooner in practice, and that is the margin. The two minimum lengths are the same time, 5.67 ns.
 
-The release travels the same path. After ``rst_n`` rises, the slices leave reset 4 cycles later and their clear sweep takes 128 more. ``s_axis_tready`` therefore rises no earlier than 132 cycles after the release. After ``axil_rst_n`` rises, the ready signals of the register file rise after the synchronizer, the stage and their own flop, within 5 ``axil_clk`` cycles, counting one for a release that falls close to an edge.
+The release travels the same path. Counting from the first edge after ``rst_n`` rises, the synchronizer output rises at edge 2, the top stage at edge 3, the slice stage at edge 4 and the slices' own reset register at edge 5. The clear sweep writes the 128 addresses at edges 6 to 133, and its last write also ends the slices' clearing. The top's CLEARING register falls at edge 134 and the registered ``s_axis_tready`` rises at edge 135, so the first beat can be taken at edge 136. That edge lies 135 to 136 cycles after the release, by its phase. A release so close before an edge that the synchronizer takes it one edge later moves the first beat to edge 137, still about 136 cycles after the release. After ``axil_rst_n`` rises, the ready signals of the register file rise after the synchronizer, the stage and their own flop, within 5 ``axil_clk`` cycles, counting one for a release that falls close to an edge.
 
 Modes and scan
 --------------
@@ -442,7 +442,7 @@ Slices route M1 to M6, with their supply pins on M6. The top routes signals up t
 Power and IR
 ------------
 
-The kit's Liberty for the macros carries placeholder internal power on its clock pins, about 7 mW for each register file at the core clock. Power figures therefore take each ``fakeregfile_128x64`` at 3 mW and each ``fakeram7_256x256`` at 8 mW, and they are estimates. For sign-off the flow writes copies of the two Liberty files without their internal power into the build folder (``make macro-views``), and the sign-off configuration adds the stated power to each instance. The macros come to 4 x 16 x 3 + 2 x 8 = 208 mW. On the outline of the frozen RTL (0.089 mm2) that is about 2.3 W/mm2, and with the standard cells at full load (about 136 mW at the typical corner, run R09) the engine draws about 3.9 W/mm2, more than the 3 W/mm2 that the first plan assumed for an outline of 0.135 mm2.
+The kit's Liberty for the macros carries placeholder internal power on its clock pins, about 7 mW for each register file at the core clock. Power figures therefore take each ``fakeregfile_128x64`` at 3 mW and each ``fakeram7_256x256`` at 8 mW, and they are estimates. For sign-off the flow writes copies of the two Liberty files without their internal power into the build folder (``make macro-views``), and the sign-off configuration adds the stated power to each instance. The macros come to 4 x 16 x 3 + 2 x 8 = 208 mW. On the outline of the frozen RTL (0.089 mm2) that is about 2.3 W/mm2, and with the standard cells at full load (about 136 mW at the typical corner, run R09) the engine draws about 3.9 W/mm2, more than the 3 W/mm2 that the first plan assumed for an outline of 0.135 mm2. Full-load power, the reference of the idle and blur-off budgets, and the load of the drop map come from the settled part of the bench's full-load run (section Throughput), between its ``FIGURE load_start_ns`` and ``FIGURE load_end_ns``.
 
 The static IR limit is 3% per rail at 1.25 times full-load power. Static drop scales with current, so the limit is 2.4% at the full-load workload. The drops of the two levels add along the path from the bumps to a cell, and the budget is shared as 2.0% for the top (bumps, M9 and M8, M7 to the slices' M6 pins, and the top's cells) and 0.4% within a slice (M6 pins down to the rails and to the macros' M4 supply stripes). The top takes the larger share because it carries the whole engine's current from bumps 50 um apart, while inside a slice the M6 pins cover the slice and the path down to any rail is short. A macro column draws about 11 W/mm2 over its area, and the slice's share is spent mostly on feeding the columns from M5 and M6. The grid (strap widths on M7 to M9, feed points across each bump's pad) is designed and proven by a grid run at about 3 W/mm2 at each level before the first full pass, and sign-off checks the drop on the routed design.
 
