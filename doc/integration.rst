@@ -33,7 +33,7 @@ Resets
      - 4 ``axil_clk`` cycles
      - CTRL, IRQ_EN, ERR, DONE and the pending set return to their defaults and COMMIT.GO is raised. ENABLE falls, so the source stream waits at the port, and the work already accepted completes on the active set.
 
-The two minimum times are both 5.67 ns. Only the two resets together, low over a common interval of at least 8 ``clk`` cycles, return the active coefficient set to its defaults. Lovat-MBE interface, section Resets, gives the value of every register and the behaviour of every port during and after either reset and both. The AXI4-Lite master must be reset with ``axil_rst_n``. Both resets must be held inactive in the shift mode.
+The two minimum times are both 5.67 ns. Lovat-MBE interface, section Resets, gives the value of every register and the behaviour of every port during and after either reset and both, including when the active coefficient set returns to its defaults and the outcome of two resets asserted close together. The AXI4-Lite master must be reset with ``axil_rst_n``. Both resets must be held inactive in the shift mode.
 
 Port timing
 -----------
