@@ -218,9 +218,10 @@ module lovat_mbe
     end
   end
 
-  // the gate opens in the first cycle of a core reset, so that the registers behind
-  // it are reset at the same edge as those on the free-running clock
-  assign engine_enable = engine_on | ~core_rst_n;
+  // the gate opens in the first cycle of either reset, so that the registers behind
+  // it are reset at the same edge as those on the free-running clock; the mapper's
+  // commit acknowledge is under the register-file reset
+  assign engine_enable = engine_on | ~core_rst_n | ~reg_rst_n;
 
   mbe_icg u_engine_icg (
     .clk_in      (clk),

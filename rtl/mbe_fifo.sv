@@ -226,4 +226,30 @@ module mbe_fifo
 
   assign empty = (fill == 3'd0) & ~write_valid & (stored == '0) & ~(|loaded) & ~(|held) & ~out_valid;
 
+  // checks
+  // Each qualifier starts at 0 by its initializer, not a reset, and rises one
+  // edge after the first reset edge of its side, since from a random start
+  // state the values sampled at that edge are still random.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+  logic read_reset_seen = 1'b0;
+  logic read_checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      read_reset_seen <= 1'b1;
+    end
+    read_checks_on <= read_reset_seen;
+  end
+
+  a_write_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on || !read_checks_on) !write_valid || (stored < POINTER_BITS'(WORDS)));
+  a_fetch_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on || !read_checks_on) !fetch || (stored != '0));
+
 endmodule

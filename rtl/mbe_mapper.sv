@@ -76,12 +76,20 @@ module mbe_mapper (
       active_b[8] <= ONE_Q28;
       active_blur <= 1'b0;
       active_wfloor <= WFLOOR_DEFAULT;
-      commit_ack_toggle <= 1'b0;
     end else if (commit) begin
       active_a <= p_a;
       active_b <= p_b;
       active_blur <= p_blur;
       active_wfloor <= p_wfloor;
+    end
+  end
+
+  // the register-file reset alone decides the acknowledge, as it decides the
+  // request, so GO is 1 after it whatever the core reset does
+  always_ff @(posedge clk) begin
+    if (!reg_rst_n) begin
+      commit_ack_toggle <= 1'b0;
+    end else if (commit) begin
       commit_ack_toggle <= request;
     end
   end
@@ -118,8 +126,7 @@ module mbe_mapper (
   assign head_sof = head[16];
 
   // token issue
-  // a pixel that ends a tile issues a second token for the marker, and a run
-  // header with blur on issues one token for each transform
+  // a pixel that ends a tile issues a second token for the marker
   logic             phase;
   logic             split;
   logic             final_phase;
@@ -129,7 +136,6 @@ module mbe_mapper (
   logic [LAST:1]    tk_valid;
   logic [LAST:1]    tk_pix;
   logic [LAST:1]    tk_run;
-  logic [LAST:1]    tk_close;
   logic [LAST:1]    tk_tile;
   logic [LAST:1]    tk_eot;
   logic [LAST:1]    tk_blur;
@@ -137,7 +143,7 @@ module mbe_mapper (
   logic [39:0]      tk_data [1:PAYLOAD_LAST];
 
   assign advance = ~st_valid | st_ready;
-  assign split = (head_pixel & head_last) | (head_run & active_blur);
+  assign split = head_pixel & head_last;
   assign final_phase = ~split | phase;
 
   // a commit waits until no earlier token still needs the old set
@@ -169,7 +175,6 @@ module mbe_mapper (
     if (issue) begin
       tk_pix[1] <= head_pixel & ~phase;
       tk_run[1] <= head_run;
-      tk_close[1] <= head_run & phase;
       tk_tile[1] <= head_tile;
       tk_eot[1] <= head_last & final_phase;
       tk_blur[1] <= active_blur;
@@ -180,7 +185,6 @@ module mbe_mapper (
       if (advance && tk_valid[stage-1]) begin
         tk_pix[stage] <= tk_pix[stage-1];
         tk_run[stage] <= tk_run[stage-1];
-        tk_close[stage] <= tk_close[stage-1];
         tk_tile[stage] <= tk_tile[stage-1];
         tk_eot[stage] <= tk_eot[stage-1];
         tk_blur[stage] <= tk_blur[stage-1];
@@ -204,87 +208,68 @@ module mbe_mapper (
   assign live = tk_valid & tk_pix & ~tk_drop;
   assign live_close = live & tk_blur;
 
-  // run-header products for w
-  logic [31:0] w_coef_u;
-  logic [31:0] w_coef_v;
-  logic [31:0] w_bias;
-  logic [31:0] w_step;
+  // run-header products
+  // each transform has its own multipliers, so that a run header loads both
+  // in one token; the close set loads only with blur on
   logic [3:0]  w_header;
+  logic [3:0]  w_close_header;
+  logic [3:0]  xy_header;
+  logic [3:0]  xy_close_header;
+
+  assign w_header[0] = issue & head_run;
+  assign w_close_header[0] = issue & head_run & active_blur;
+  for (genvar stage = 1; stage < 4; stage++) begin : g_w_header
+    assign w_header[stage] = advance & tk_valid[stage] & tk_run[stage];
+    assign w_close_header[stage] = w_header[stage] & tk_blur[stage];
+  end
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_xy_header
+    assign xy_header[stage] = advance & tk_valid[XY_SUM-3+stage] & tk_run[XY_SUM-3+stage];
+    assign xy_close_header[stage] = xy_header[stage] & tk_blur[XY_SUM-3+stage];
+  end
+
+  // open transform products
   logic [23:0] w_low_first;
   logic [23:0] w_low_second;
   logic [23:0] w_low_third;
   logic [23:0] w_high;
-
-  assign w_coef_u = phase ? active_b[6] : active_a[6];
-  assign w_coef_v = phase ? active_b[7] : active_a[7];
-  assign w_bias = tk_close[W_SUM-2] ? active_b[8] : active_a[8];
-  assign w_step = tk_close[W_SUM-2] ? active_b[6] : active_a[6];
-
-  assign w_header[0] = issue & head_run;
-  for (genvar stage = 1; stage < 4; stage++) begin : g_w_header
-    assign w_header[stage] = advance & tk_valid[stage] & tk_run[stage];
-  end
+  logic [23:0] x_low_first;
+  logic [23:0] x_low_second;
+  logic [23:0] x_low_third;
+  logic [23:0] x_high;
+  logic [23:0] y_low_first;
+  logic [23:0] y_low_second;
+  logic [23:0] y_low_third;
+  logic [23:0] y_high;
 
   mbe_runmul #(
     .BIAS_SHIFT(0)
   ) u_w_sum (
     .clk       (clk),
     .load      (w_header),
-    .coef_u    (w_coef_u),
-    .coef_v    (w_coef_v),
+    .coef_u    (active_a[6]),
+    .coef_v    (active_a[7]),
     .u         (tk_data[W_SUM-2][11:0]),
     .v         (tk_data[W_SUM-2][23:12]),
-    .bias      (w_bias),
-    .step      (w_step),
+    .bias      (active_a[8]),
+    .step      (active_a[6]),
     .low_first (w_low_first),
     .low_second(w_low_second),
     .low_third (w_low_third),
     .high      (w_high)
   );
 
-  // run-header products for x and y
-  logic [31:0] x_coef_u;
-  logic [31:0] x_coef_v;
-  logic [31:0] x_bias;
-  logic [31:0] x_step;
-  logic [23:0] x_low_first;
-  logic [23:0] x_low_second;
-  logic [23:0] x_low_third;
-  logic [23:0] x_high;
-  logic [31:0] y_coef_u;
-  logic [31:0] y_coef_v;
-  logic [31:0] y_bias;
-  logic [31:0] y_step;
-  logic [23:0] y_low_first;
-  logic [23:0] y_low_second;
-  logic [23:0] y_low_third;
-  logic [23:0] y_high;
-  logic [3:0]  xy_header;
-
-  for (genvar stage = 0; stage < 4; stage++) begin : g_xy_header
-    assign xy_header[stage] = advance & tk_valid[XY_SUM-3+stage] & tk_run[XY_SUM-3+stage];
-  end
-
-  assign x_coef_u = tk_close[XY_SUM-3] ? active_b[0] : active_a[0];
-  assign x_coef_v = tk_close[XY_SUM-3] ? active_b[1] : active_a[1];
-  assign x_bias = tk_close[XY_SUM-2] ? active_b[2] : active_a[2];
-  assign x_step = tk_close[XY_SUM-2] ? active_b[0] : active_a[0];
-  assign y_coef_u = tk_close[XY_SUM-3] ? active_b[3] : active_a[3];
-  assign y_coef_v = tk_close[XY_SUM-3] ? active_b[4] : active_a[4];
-  assign y_bias = tk_close[XY_SUM-2] ? active_b[5] : active_a[5];
-  assign y_step = tk_close[XY_SUM-2] ? active_b[3] : active_a[3];
-
   mbe_runmul #(
     .BIAS_SHIFT(8)
   ) u_x_sum (
     .clk       (clk),
     .load      (xy_header),
-    .coef_u    (x_coef_u),
-    .coef_v    (x_coef_v),
+    .coef_u    (active_a[0]),
+    .coef_v    (active_a[1]),
     .u         (tk_data[XY_SUM-2][11:0]),
     .v         (tk_data[XY_SUM-2][23:12]),
-    .bias      (x_bias),
-    .step      (x_step),
+    .bias      (active_a[2]),
+    .step      (active_a[0]),
     .low_first (x_low_first),
     .low_second(x_low_second),
     .low_third (x_low_third),
@@ -296,16 +281,81 @@ module mbe_mapper (
   ) u_y_sum (
     .clk       (clk),
     .load      (xy_header),
-    .coef_u    (y_coef_u),
-    .coef_v    (y_coef_v),
+    .coef_u    (active_a[3]),
+    .coef_v    (active_a[4]),
     .u         (tk_data[XY_SUM-2][11:0]),
     .v         (tk_data[XY_SUM-2][23:12]),
-    .bias      (y_bias),
-    .step      (y_step),
+    .bias      (active_a[5]),
+    .step      (active_a[3]),
     .low_first (y_low_first),
     .low_second(y_low_second),
     .low_third (y_low_third),
     .high      (y_high)
+  );
+
+  // close transform products
+  logic [23:0] close_w_low_first;
+  logic [23:0] close_w_low_second;
+  logic [23:0] close_w_low_third;
+  logic [23:0] close_w_high;
+  logic [23:0] close_x_low_first;
+  logic [23:0] close_x_low_second;
+  logic [23:0] close_x_low_third;
+  logic [23:0] close_x_high;
+  logic [23:0] close_y_low_first;
+  logic [23:0] close_y_low_second;
+  logic [23:0] close_y_low_third;
+  logic [23:0] close_y_high;
+
+  mbe_runmul #(
+    .BIAS_SHIFT(0)
+  ) u_w_close_sum (
+    .clk       (clk),
+    .load      (w_close_header),
+    .coef_u    (active_b[6]),
+    .coef_v    (active_b[7]),
+    .u         (tk_data[W_SUM-2][11:0]),
+    .v         (tk_data[W_SUM-2][23:12]),
+    .bias      (active_b[8]),
+    .step      (active_b[6]),
+    .low_first (close_w_low_first),
+    .low_second(close_w_low_second),
+    .low_third (close_w_low_third),
+    .high      (close_w_high)
+  );
+
+  mbe_runmul #(
+    .BIAS_SHIFT(8)
+  ) u_x_close_sum (
+    .clk       (clk),
+    .load      (xy_close_header),
+    .coef_u    (active_b[0]),
+    .coef_v    (active_b[1]),
+    .u         (tk_data[XY_SUM-2][11:0]),
+    .v         (tk_data[XY_SUM-2][23:12]),
+    .bias      (active_b[2]),
+    .step      (active_b[0]),
+    .low_first (close_x_low_first),
+    .low_second(close_x_low_second),
+    .low_third (close_x_low_third),
+    .high      (close_x_high)
+  );
+
+  mbe_runmul #(
+    .BIAS_SHIFT(8)
+  ) u_y_close_sum (
+    .clk       (clk),
+    .load      (xy_close_header),
+    .coef_u    (active_b[3]),
+    .coef_v    (active_b[4]),
+    .u         (tk_data[XY_SUM-2][11:0]),
+    .v         (tk_data[XY_SUM-2][23:12]),
+    .bias      (active_b[5]),
+    .step      (active_b[3]),
+    .low_first (close_y_low_first),
+    .low_second(close_y_low_second),
+    .low_third (close_y_low_third),
+    .high      (close_y_high)
   );
 
   // tile origin, taken where the coordinates become tile-local
@@ -328,22 +378,18 @@ module mbe_mapper (
   logic [11:0] close_y;
   logic [1:0]  w_run;
   logic [1:0]  w_pixel;
-  logic [1:0]  w_close;
   logic [1:0]  w_blur;
   logic [1:0]  xy_run;
   logic [1:0]  xy_pixel;
-  logic [1:0]  xy_close;
   logic [1:0]  xy_blur;
 
   // the accumulators take advance as an enable of their own
   for (genvar half = 0; half < 2; half++) begin : g_acc
     assign w_run[half] = tk_valid[W_SUM+half] & tk_run[W_SUM+half];
     assign w_pixel[half] = tk_valid[W_SUM+half] & tk_pix[W_SUM+half];
-    assign w_close[half] = tk_close[W_SUM+half];
     assign w_blur[half] = tk_blur[W_SUM+half];
     assign xy_run[half] = tk_valid[XY_SUM+half] & tk_run[XY_SUM+half];
     assign xy_pixel[half] = tk_valid[XY_SUM+half] & tk_pix[XY_SUM+half];
-    assign xy_close[half] = tk_close[XY_SUM+half];
     assign xy_blur[half] = tk_blur[XY_SUM+half];
   end
 
@@ -356,14 +402,14 @@ module mbe_mapper (
     .wfloor      (active_wfloor),
     .origin_x    (origin_x),
     .origin_y    (origin_y),
-    .w_load      (w_run & ~w_close),
+    .w_load      (w_run),
     .w_step      (w_pixel),
     .w_low_first (w_low_first),
     .w_low_second(w_low_second),
     .w_low_third (w_low_third),
     .w_high      (w_high),
     .w_fail      (open_fail),
-    .xy_load     (xy_run & ~xy_close),
+    .xy_load     (xy_run),
     .xy_step     (xy_pixel),
     .x_low_first (x_low_first),
     .x_low_second(x_low_second),
@@ -387,23 +433,23 @@ module mbe_mapper (
     .wfloor      (active_wfloor),
     .origin_x    (origin_x),
     .origin_y    (origin_y),
-    .w_load      (w_run & w_close),
+    .w_load      (w_run & w_blur),
     .w_step      (w_pixel & w_blur),
-    .w_low_first (w_low_first),
-    .w_low_second(w_low_second),
-    .w_low_third (w_low_third),
-    .w_high      (w_high),
+    .w_low_first (close_w_low_first),
+    .w_low_second(close_w_low_second),
+    .w_low_third (close_w_low_third),
+    .w_high      (close_w_high),
     .w_fail      (close_fail),
-    .xy_load     (xy_run & xy_close),
+    .xy_load     (xy_run & xy_blur),
     .xy_step     (xy_pixel & xy_blur),
-    .x_low_first (x_low_first),
-    .x_low_second(x_low_second),
-    .x_low_third (x_low_third),
-    .x_high      (x_high),
-    .y_low_first (y_low_first),
-    .y_low_second(y_low_second),
-    .y_low_third (y_low_third),
-    .y_high      (y_high),
+    .x_low_first (close_x_low_first),
+    .x_low_second(close_x_low_second),
+    .x_low_third (close_x_low_third),
+    .x_high      (close_x_high),
+    .y_low_first (close_y_low_first),
+    .y_low_second(close_y_low_second),
+    .y_low_third (close_y_low_third),
+    .y_high      (close_y_high),
     .load        ({11{advance}} & live_close[LOCAL:W_FULL]),
     .local_x     (close_x),
     .local_y     (close_y)

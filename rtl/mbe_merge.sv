@@ -38,6 +38,23 @@ module mbe_merge
   logic [OUT_BITS-1:0]               spare_beat;
   logic                              out_load;
 
+  // check qualifier
+  // It starts at 0 by its initializer, not a reset, and rises one edge after
+  // the reset has been seen at three edges in a row. The slices' reset stage
+  // and gates take that long to reach every slice flop, and a shorter pulse
+  // from a random start state resets the merge but leaves the readout random.
+  logic [1:0]                        reset_edges = 2'd0;
+  logic                              checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+    checks_on <= checks_on | (reset_edges == 2'd3);
+  end
+
   // slice queues
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
     logic [1:0] count_next;
@@ -70,6 +87,7 @@ module mbe_merge
       end
     end
 
+    a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) count[slice] <= 2'd2);
   end
 
   // raster order
@@ -139,5 +157,7 @@ module mbe_merge
 
   // tile_done is counted on the ungated clock, so it keeps the gate open
   assign busy = (|count) | m_axis_tvalid | spare_valid | tile_done;
+
+  a_slice_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !fire || (up_entry[DATA_BITS] == (pixel >= PIXEL_BITS'(TILE_PIXELS - SLICES))));
 
 endmodule

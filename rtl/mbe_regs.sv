@@ -202,14 +202,14 @@ module mbe_regs
     end
   end
 
-  // a register-file reset raises GO against the mapper's acknowledge, so the
-  // defaults are committed at the next start of field, and a GO written while
-  // one is pending leaves it pending
+  // a register-file reset sets the request here and clears the mapper's
+  // acknowledge on clk, so GO is 1 and the defaults are committed at the next
+  // start of field; a GO written while one is pending leaves it pending
   assign commit_pending = commit_req_toggle ^ commit_ack_toggle;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n_sync) begin
-      commit_req_toggle <= ~commit_ack_toggle;
+      commit_req_toggle <= 1'b1;
     end else if (write_pending && write_word == WORD_COMMIT && write_strobe[0] && write_data[0] && !commit_pending) begin
       commit_req_toggle <= ~commit_req_toggle;
     end
