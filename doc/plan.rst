@@ -254,7 +254,7 @@ Uncertainty is 0.021 ns for setup and 0.008 ns for hold on all clocks, with 5% O
 Resets
 ------
 
-``rst_n`` resets the core and ``axil_rst_n`` the register file. Each passes ``mbe_sync`` (two flops, asynchronous assertion, synchronous release) on its own clock and is then distributed through registers as a synchronous reset, because the kit's scan flops have no asynchronous reset. The synchronizer flops are the only flops outside the scan chains. The core tree has a top stage and one stage for each slice, placed as one registered copy a slice. The register-file tree has one stage on ``axil_clk`` and a copy in core-clock timing for the error flags, DONE and the active set. While a reset is asserted, the enables of the clock gates under it are forced on, so that gated flops see the reset.
+``rst_n`` resets the core and ``axil_rst_n`` the register file. Each passes ``mbe_sync`` (two flops, asynchronous assertion, synchronous release) on its own clock and is then distributed through registers as a synchronous reset, because the kit's scan flops have no asynchronous reset. The synchronizer flops are the only flops outside the scan chains. The core tree has a top stage and one stage for each slice, placed as one registered copy a slice. The register-file tree has one stage on ``axil_clk`` and a copy in core-clock timing for the error flags, DONE, the active set and the mapper's commit acknowledge. While a reset is asserted, the enables of the clock gates under it are forced on, so that gated flops see the reset. The engine gate is forced on by either reset, since the commit acknowledge sits behind it.
 
 Each reset's outcome, alone and together, is given in Lovat-MBE interface, section Resets. The active set is reset only in a cycle in which both resets are asserted inside the engine, and that section gives the port timings at which this can happen. A register-file reset raises GO, so the defaults are taken at the next start-of-field header, and without a core reset the tile in flight finishes on the set it started with. A core reset alone keeps the registers that software writes, the error flags, DONE and both coefficient sets.
 
