@@ -419,8 +419,8 @@ module mbe_tb;
 
   // the master samples at rising edges of axil_clk and drives at the next falling edge of clk, so that
   // every simulator sees settled inputs at the edge that takes them
-  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            input int aw_delay, input int w_delay, input bit align, output logic [1:0] response);
+  task automatic axil_write_transfer(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                     input int aw_delay, input int w_delay, input bit align, output logic [1:0] response);
     bit aw_done;
     bit w_done;
     bit aw_fire;
@@ -486,8 +486,8 @@ module mbe_tb;
     end
   endtask
 
-  task automatic axil_read(input logic [7:0] address, input bit align, output logic [31:0] data,
-                           output logic [1:0] response);
+  task automatic axil_read_transfer(input logic [7:0] address, input bit align, output logic [31:0] data,
+                                    output logic [1:0] response);
     bit ar_done;
     bit ar_fire;
     bit r_fire;
@@ -529,6 +529,63 @@ module mbe_tb;
         finished = 1'b1;
       end
     end
+  endtask
+
+
+  // one process drives each channel pair; the tasks below hand it the request and wait,
+  // which keeps the simulator from copying the whole handshake into every caller
+  logic [7:0]  write_request_address;
+  logic [31:0] write_request_data;
+  logic [3:0]  write_request_strobe;
+  int          write_request_aw_delay;
+  int          write_request_w_delay;
+  bit          write_request_align;
+  logic [1:0]  write_request_response;
+  bit          write_request_pending = 1'b0;
+  logic [7:0]  read_request_address;
+  bit          read_request_align;
+  logic [31:0] read_request_data;
+  logic [1:0]  read_request_response;
+  bit          read_request_pending = 1'b0;
+
+  initial begin : write_master
+    forever begin
+      wait (write_request_pending);
+      axil_write_transfer(write_request_address, write_request_data, write_request_strobe, write_request_aw_delay,
+                          write_request_w_delay, write_request_align, write_request_response);
+      write_request_pending = 1'b0;
+    end
+  end
+
+  initial begin : read_master
+    forever begin
+      wait (read_request_pending);
+      axil_read_transfer(read_request_address, read_request_align, read_request_data, read_request_response);
+      read_request_pending = 1'b0;
+    end
+  end
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            input int aw_delay, input int w_delay, input bit align, output logic [1:0] response);
+    write_request_address = address;
+    write_request_data = data;
+    write_request_strobe = strobe;
+    write_request_aw_delay = aw_delay;
+    write_request_w_delay = w_delay;
+    write_request_align = align;
+    write_request_pending = 1'b1;
+    wait (!write_request_pending);
+    response = write_request_response;
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, input bit align, output logic [31:0] data,
+                           output logic [1:0] response);
+    read_request_address = address;
+    read_request_align = align;
+    read_request_pending = 1'b1;
+    wait (!read_request_pending);
+    data = read_request_data;
+    response = read_request_response;
   endtask
 
   function automatic logic [1:0] expected_response(logic [7:0] address, bit write);
@@ -2580,8 +2637,179 @@ module mbe_tb;
   endtask
 
   // test selection
+  // each step of a test runs in a process of its own, which the sequencer below starts
+  // in turn, so that no single process of the compiled bench holds every test
+  typedef enum int {
+    STEP_NONE,
+    STEP_WORKLOAD,
+    STEP_LAYER11,
+    STEP_BLUROFF,
+    STEP_IDLE,
+    STEP_IDLE_LAYER,
+    STEP_RANDOM,
+    STEP_BACKPRESSURE,
+    STEP_REGS,
+    STEP_DONE,
+    STEP_DONE_IRQ,
+    STEP_COMMIT,
+    STEP_SLOPES,
+    STEP_SATURATE,
+    STEP_ERRORS,
+    STEP_DONE_RESETS,
+    STEP_RESETS,
+    STEP_RESET_CROSSINGS,
+    STEP_RESET_START
+  } step_t;
+
+  step_t step = STEP_NONE;
+
+  initial begin : run_workload
+    forever begin
+      wait (step == STEP_WORKLOAD);
+      test_workload();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_layer11
+    forever begin
+      wait (step == STEP_LAYER11);
+      test_layer11();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_bluroff
+    forever begin
+      wait (step == STEP_BLUROFF);
+      test_bluroff();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_idle
+    forever begin
+      wait (step == STEP_IDLE);
+      test_idle();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_idle_layer
+    forever begin
+      wait (step == STEP_IDLE_LAYER);
+      test_idle_layer();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_random
+    forever begin
+      wait (step == STEP_RANDOM);
+      test_random();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_backpressure
+    forever begin
+      wait (step == STEP_BACKPRESSURE);
+      test_backpressure();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_regs
+    forever begin
+      wait (step == STEP_REGS);
+      test_regs();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_done
+    forever begin
+      wait (step == STEP_DONE);
+      test_done();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_done_irq
+    forever begin
+      wait (step == STEP_DONE_IRQ);
+      test_done_irq();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_commit
+    forever begin
+      wait (step == STEP_COMMIT);
+      test_stream_case("commit", 1'b0, 1'b0);
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_slopes
+    forever begin
+      wait (step == STEP_SLOPES);
+      test_slopes();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_saturate
+    forever begin
+      wait (step == STEP_SATURATE);
+      test_saturate();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_errors
+    forever begin
+      wait (step == STEP_ERRORS);
+      test_errors();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_done_resets
+    forever begin
+      wait (step == STEP_DONE_RESETS);
+      test_done_resets();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_resets
+    forever begin
+      wait (step == STEP_RESETS);
+      test_resets();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_reset_crossings
+    forever begin
+      wait (step == STEP_RESET_CROSSINGS);
+      test_reset_crossings();
+      step = STEP_NONE;
+    end
+  end
+
+  initial begin : run_reset_start
+    forever begin
+      wait (step == STEP_RESET_START);
+      test_reset_start();
+      step = STEP_NONE;
+    end
+  end
+
   initial begin : sequencer
     int unsigned seed;
+    step_t steps[$];
     seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -2591,34 +2819,30 @@ module mbe_tb;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload": test_workload();
-      "layer11": test_layer11();
-      "bluroff": test_bluroff();
-      "idle": test_idle();
-      "idle_layer": test_idle_layer();
-      "random": test_random();
-      "backpressure": test_backpressure();
-      "regs": begin
-        test_regs();
-        test_done();
-        test_done_irq();
-      end
-      "commit": test_stream_case("commit", 1'b0, 1'b0);
-      "slopes": test_slopes();
-      "saturate": test_saturate();
-      "errors": test_errors();
-      "done": test_done();
-      "done_irq": test_done_irq();
-      "done_resets": test_done_resets();
-      "resets": begin
-        test_resets();
-        test_reset_crossings();
-        test_done_resets();
-      end
-      "reset_crossings": test_reset_crossings();
-      "reset_start": test_reset_start();
+      "workload": steps = {STEP_WORKLOAD};
+      "layer11": steps = {STEP_LAYER11};
+      "bluroff": steps = {STEP_BLUROFF};
+      "idle": steps = {STEP_IDLE};
+      "idle_layer": steps = {STEP_IDLE_LAYER};
+      "random": steps = {STEP_RANDOM};
+      "backpressure": steps = {STEP_BACKPRESSURE};
+      "regs": steps = {STEP_REGS, STEP_DONE, STEP_DONE_IRQ};
+      "commit": steps = {STEP_COMMIT};
+      "slopes": steps = {STEP_SLOPES};
+      "saturate": steps = {STEP_SATURATE};
+      "errors": steps = {STEP_ERRORS};
+      "done": steps = {STEP_DONE};
+      "done_irq": steps = {STEP_DONE_IRQ};
+      "done_resets": steps = {STEP_DONE_RESETS};
+      "resets": steps = {STEP_RESETS, STEP_RESET_CROSSINGS, STEP_DONE_RESETS};
+      "reset_crossings": steps = {STEP_RESET_CROSSINGS};
+      "reset_start": steps = {STEP_RESET_START};
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+    foreach (steps[index]) begin
+      step = steps[index];
+      wait (step == STEP_NONE);
+    end
 
     wait_clk(10);
     if (checks == 0)
