@@ -35,15 +35,17 @@ module mbe_mapper (
   import mbe_pkg::*;
 
   // token stages
-  // w is summed at W_SUM and complete at W_FULL, x and y are summed at
-  // XY_SUM, the points are tile-local at LOCAL and the streak is set up after
+  // the open transform sums w at W_SUM and has it complete at W_FULL, sums x
+  // and y at XY_SUM and is tile-local at LOCAL. The close transform runs one
+  // stage behind it, and the streak is set up from SETUP.
   localparam int W_SUM = 3;
   localparam int W_FULL = W_SUM + 2;
   localparam int XY_SUM = 8;
   localparam int LOCAL = 15;
-  localparam int KEY = LOCAL + 4;
-  localparam int COLOR = LOCAL + 6;
-  localparam int LAST = LOCAL + 7;
+  localparam int SETUP = LOCAL + 2;
+  localparam int KEY = SETUP + 3;
+  localparam int COLOR = SETUP + 5;
+  localparam int LAST = SETUP + 6;
   localparam int PAYLOAD_LAST = COLOR;
 
   // active coefficient set
@@ -132,6 +134,7 @@ module mbe_mapper (
   logic             final_phase;
   logic             advance;
   logic             hold;
+  logic             run_gap;
   logic             issue;
   logic [LAST:1]    tk_valid;
   logic [LAST:1]    tk_pix;
@@ -146,9 +149,15 @@ module mbe_mapper (
   assign split = head_pixel & head_last;
   assign final_phase = ~split | phase;
 
-  // a commit waits until no earlier token still needs the old set
-  assign hold = head_tile & head_sof & pending & (|tk_valid[XY_SUM:1]);
-  assign issue = head_valid & advance & ~hold;
+  // a commit waits until no earlier token still needs the old set, and the
+  // close transform takes its last x and y step at XY_SUM + 2
+  assign hold = head_tile & head_sof & pending & (|tk_valid[XY_SUM+1:1]);
+
+  // a run header right behind a run header with blur on would meet its close
+  // products in the run multipliers, so it waits a cycle and leaves a gap
+  assign run_gap = head_run & tk_valid[1] & tk_run[1] & tk_blur[1];
+
+  assign issue = head_valid & advance & ~hold & ~run_gap;
   assign head_pop = issue & final_phase;
   assign commit = rst_n & issue & head_tile & head_sof & pending;
 
@@ -161,6 +170,7 @@ module mbe_mapper (
   end
 
   // token pipeline
+  logic             open_fail;
   logic             fail;
 
   always_ff @(posedge clk) begin
@@ -197,165 +207,151 @@ module mbe_mapper (
       end
     end
     if (advance && tk_valid[W_FULL]) begin
-      tk_drop[W_FULL+1] <= tk_pix[W_FULL] & fail;
+      tk_drop[W_FULL+1] <= tk_pix[W_FULL] & open_fail;
+    end
+    if (advance && tk_valid[W_FULL+1]) begin
+      tk_drop[W_FULL+2] <= fail;
     end
   end
 
   // stage enables
+  logic [LAST:1] pixel;
+  logic [LAST:1] close_pixel;
+  logic [LAST:1] open_run;
+  logic [LAST:1] close_run;
   logic [LAST:1] live;
   logic [LAST:1] live_close;
 
-  assign live = tk_valid & tk_pix & ~tk_drop;
+  assign pixel = tk_valid & tk_pix;
+  assign close_pixel = pixel & tk_blur;
+  assign open_run = tk_valid & tk_run;
+  assign close_run = open_run & tk_blur;
+  assign live = pixel & ~tk_drop;
   assign live_close = live & tk_blur;
 
   // run-header products
-  // each transform has its own multipliers, so that a run header loads both
-  // in one token; the close set loads only with blur on
+  // both transforms share the run multipliers. A run header's close products
+  // pass each stage a cycle after its open products, while the token behind
+  // it, which needs no multiplier, stands where the header stood.
   logic [3:0]  w_header;
-  logic [3:0]  w_close_header;
   logic [3:0]  xy_header;
-  logic [3:0]  xy_close_header;
+  logic        w_close_coef;
+  logic        w_close_offset;
+  logic        xy_close_coef;
+  logic        xy_close_offset;
 
-  assign w_header[0] = issue & head_run;
-  assign w_close_header[0] = issue & head_run & active_blur;
+  assign w_header[0] = (issue & head_run) | (advance & close_run[1]);
   for (genvar stage = 1; stage < 4; stage++) begin : g_w_header
-    assign w_header[stage] = advance & tk_valid[stage] & tk_run[stage];
-    assign w_close_header[stage] = w_header[stage] & tk_blur[stage];
+    assign w_header[stage] = advance & (open_run[stage] | close_run[stage+1]);
   end
 
   for (genvar stage = 0; stage < 4; stage++) begin : g_xy_header
-    assign xy_header[stage] = advance & tk_valid[XY_SUM-3+stage] & tk_run[XY_SUM-3+stage];
-    assign xy_close_header[stage] = xy_header[stage] & tk_blur[XY_SUM-3+stage];
+    assign xy_header[stage] = advance & (open_run[XY_SUM-3+stage] | close_run[XY_SUM-2+stage]);
   end
 
-  // open transform products
+  assign w_close_coef = close_run[1];
+  assign w_close_offset = close_run[W_SUM];
+  assign xy_close_coef = close_run[XY_SUM-2];
+  assign xy_close_offset = close_run[XY_SUM];
+
+  // bias less one step
+  // both sets are subtracted and the difference selected, so that the select
+  // stays off the subtraction
+  function automatic logic [47:0] offset(input logic [31:0] bias, input logic [31:0] step, input int shift);
+    offset = (48'($signed(bias)) <<< shift) - 48'($signed(step));
+  endfunction
+
+  // run start
+  // registered beside the coefficients, so that no select stands in front of
+  // the multipliers
+  logic [23:0] w_start;
+  logic [23:0] xy_start;
+
+  always_ff @(posedge clk) begin
+    if (w_header[0]) begin
+      w_start <= w_close_coef ? tk_data[1][23:0] : head[23:0];
+    end
+    if (xy_header[0]) begin
+      xy_start <= xy_close_coef ? tk_data[XY_SUM-2][23:0] : tk_data[XY_SUM-3][23:0];
+    end
+  end
+
+  // w products
+  logic [31:0] w_coef_u;
+  logic [31:0] w_coef_v;
+  logic [47:0] w_offset;
   logic [23:0] w_low_first;
   logic [23:0] w_low_second;
   logic [23:0] w_low_third;
   logic [23:0] w_high;
-  logic [23:0] x_low_first;
-  logic [23:0] x_low_second;
-  logic [23:0] x_low_third;
-  logic [23:0] x_high;
-  logic [23:0] y_low_first;
-  logic [23:0] y_low_second;
-  logic [23:0] y_low_third;
-  logic [23:0] y_high;
 
-  mbe_runmul #(
-    .BIAS_SHIFT(0)
-  ) u_w_sum (
+  assign w_coef_u = w_close_coef ? active_b[6] : active_a[6];
+  assign w_coef_v = w_close_coef ? active_b[7] : active_a[7];
+  assign w_offset = w_close_offset ? offset(active_b[8], active_b[6], 0) : offset(active_a[8], active_a[6], 0);
+
+  mbe_runmul u_w_sum (
     .clk       (clk),
     .load      (w_header),
-    .coef_u    (active_a[6]),
-    .coef_v    (active_a[7]),
-    .u         (tk_data[W_SUM-2][11:0]),
-    .v         (tk_data[W_SUM-2][23:12]),
-    .bias      (active_a[8]),
-    .step      (active_a[6]),
+    .coef_u    (w_coef_u),
+    .coef_v    (w_coef_v),
+    .u         (w_start[11:0]),
+    .v         (w_start[23:12]),
+    .offset    (w_offset),
     .low_first (w_low_first),
     .low_second(w_low_second),
     .low_third (w_low_third),
     .high      (w_high)
   );
 
-  mbe_runmul #(
-    .BIAS_SHIFT(8)
-  ) u_x_sum (
+  // x and y products
+  logic [31:0] x_coef_u;
+  logic [31:0] x_coef_v;
+  logic [47:0] x_offset;
+  logic [23:0] x_low_first;
+  logic [23:0] x_low_second;
+  logic [23:0] x_low_third;
+  logic [23:0] x_high;
+  logic [31:0] y_coef_u;
+  logic [31:0] y_coef_v;
+  logic [47:0] y_offset;
+  logic [23:0] y_low_first;
+  logic [23:0] y_low_second;
+  logic [23:0] y_low_third;
+  logic [23:0] y_high;
+
+  assign x_coef_u = xy_close_coef ? active_b[0] : active_a[0];
+  assign x_coef_v = xy_close_coef ? active_b[1] : active_a[1];
+  assign x_offset = xy_close_offset ? offset(active_b[2], active_b[0], 8) : offset(active_a[2], active_a[0], 8);
+  assign y_coef_u = xy_close_coef ? active_b[3] : active_a[3];
+  assign y_coef_v = xy_close_coef ? active_b[4] : active_a[4];
+  assign y_offset = xy_close_offset ? offset(active_b[5], active_b[3], 8) : offset(active_a[5], active_a[3], 8);
+
+  mbe_runmul u_x_sum (
     .clk       (clk),
     .load      (xy_header),
-    .coef_u    (active_a[0]),
-    .coef_v    (active_a[1]),
-    .u         (tk_data[XY_SUM-2][11:0]),
-    .v         (tk_data[XY_SUM-2][23:12]),
-    .bias      (active_a[2]),
-    .step      (active_a[0]),
+    .coef_u    (x_coef_u),
+    .coef_v    (x_coef_v),
+    .u         (xy_start[11:0]),
+    .v         (xy_start[23:12]),
+    .offset    (x_offset),
     .low_first (x_low_first),
     .low_second(x_low_second),
     .low_third (x_low_third),
     .high      (x_high)
   );
 
-  mbe_runmul #(
-    .BIAS_SHIFT(8)
-  ) u_y_sum (
+  mbe_runmul u_y_sum (
     .clk       (clk),
     .load      (xy_header),
-    .coef_u    (active_a[3]),
-    .coef_v    (active_a[4]),
-    .u         (tk_data[XY_SUM-2][11:0]),
-    .v         (tk_data[XY_SUM-2][23:12]),
-    .bias      (active_a[5]),
-    .step      (active_a[3]),
+    .coef_u    (y_coef_u),
+    .coef_v    (y_coef_v),
+    .u         (xy_start[11:0]),
+    .v         (xy_start[23:12]),
+    .offset    (y_offset),
     .low_first (y_low_first),
     .low_second(y_low_second),
     .low_third (y_low_third),
     .high      (y_high)
-  );
-
-  // close transform products
-  logic [23:0] close_w_low_first;
-  logic [23:0] close_w_low_second;
-  logic [23:0] close_w_low_third;
-  logic [23:0] close_w_high;
-  logic [23:0] close_x_low_first;
-  logic [23:0] close_x_low_second;
-  logic [23:0] close_x_low_third;
-  logic [23:0] close_x_high;
-  logic [23:0] close_y_low_first;
-  logic [23:0] close_y_low_second;
-  logic [23:0] close_y_low_third;
-  logic [23:0] close_y_high;
-
-  mbe_runmul #(
-    .BIAS_SHIFT(0)
-  ) u_w_close_sum (
-    .clk       (clk),
-    .load      (w_close_header),
-    .coef_u    (active_b[6]),
-    .coef_v    (active_b[7]),
-    .u         (tk_data[W_SUM-2][11:0]),
-    .v         (tk_data[W_SUM-2][23:12]),
-    .bias      (active_b[8]),
-    .step      (active_b[6]),
-    .low_first (close_w_low_first),
-    .low_second(close_w_low_second),
-    .low_third (close_w_low_third),
-    .high      (close_w_high)
-  );
-
-  mbe_runmul #(
-    .BIAS_SHIFT(8)
-  ) u_x_close_sum (
-    .clk       (clk),
-    .load      (xy_close_header),
-    .coef_u    (active_b[0]),
-    .coef_v    (active_b[1]),
-    .u         (tk_data[XY_SUM-2][11:0]),
-    .v         (tk_data[XY_SUM-2][23:12]),
-    .bias      (active_b[2]),
-    .step      (active_b[0]),
-    .low_first (close_x_low_first),
-    .low_second(close_x_low_second),
-    .low_third (close_x_low_third),
-    .high      (close_x_high)
-  );
-
-  mbe_runmul #(
-    .BIAS_SHIFT(8)
-  ) u_y_close_sum (
-    .clk       (clk),
-    .load      (xy_close_header),
-    .coef_u    (active_b[3]),
-    .coef_v    (active_b[4]),
-    .u         (tk_data[XY_SUM-2][11:0]),
-    .v         (tk_data[XY_SUM-2][23:12]),
-    .bias      (active_b[5]),
-    .step      (active_b[3]),
-    .low_first (close_y_low_first),
-    .low_second(close_y_low_second),
-    .low_third (close_y_low_third),
-    .high      (close_y_high)
   );
 
   // tile origin, taken where the coordinates become tile-local
@@ -370,28 +366,13 @@ module mbe_mapper (
   end
 
   // open and close transforms
-  logic        open_fail;
+  // the close transform loads and steps a stage after the open one, and the
+  // accumulators take advance as an enable of their own
   logic        close_fail;
   logic [11:0] open_x;
   logic [11:0] open_y;
   logic [11:0] close_x;
   logic [11:0] close_y;
-  logic [1:0]  w_run;
-  logic [1:0]  w_pixel;
-  logic [1:0]  w_blur;
-  logic [1:0]  xy_run;
-  logic [1:0]  xy_pixel;
-  logic [1:0]  xy_blur;
-
-  // the accumulators take advance as an enable of their own
-  for (genvar half = 0; half < 2; half++) begin : g_acc
-    assign w_run[half] = tk_valid[W_SUM+half] & tk_run[W_SUM+half];
-    assign w_pixel[half] = tk_valid[W_SUM+half] & tk_pix[W_SUM+half];
-    assign w_blur[half] = tk_blur[W_SUM+half];
-    assign xy_run[half] = tk_valid[XY_SUM+half] & tk_run[XY_SUM+half];
-    assign xy_pixel[half] = tk_valid[XY_SUM+half] & tk_pix[XY_SUM+half];
-    assign xy_blur[half] = tk_blur[XY_SUM+half];
-  end
 
   mbe_xform u_open (
     .clk         (clk),
@@ -402,15 +383,15 @@ module mbe_mapper (
     .wfloor      (active_wfloor),
     .origin_x    (origin_x),
     .origin_y    (origin_y),
-    .w_load      (w_run),
-    .w_step      (w_pixel),
+    .w_load      (open_run[W_SUM+1:W_SUM]),
+    .w_step      (pixel[W_SUM+1:W_SUM]),
     .w_low_first (w_low_first),
     .w_low_second(w_low_second),
     .w_low_third (w_low_third),
     .w_high      (w_high),
     .w_fail      (open_fail),
-    .xy_load     (xy_run),
-    .xy_step     (xy_pixel),
+    .xy_load     (open_run[XY_SUM+1:XY_SUM]),
+    .xy_step     (pixel[XY_SUM+1:XY_SUM]),
     .x_low_first (x_low_first),
     .x_low_second(x_low_second),
     .x_low_third (x_low_third),
@@ -433,48 +414,60 @@ module mbe_mapper (
     .wfloor      (active_wfloor),
     .origin_x    (origin_x),
     .origin_y    (origin_y),
-    .w_load      (w_run & w_blur),
-    .w_step      (w_pixel & w_blur),
-    .w_low_first (close_w_low_first),
-    .w_low_second(close_w_low_second),
-    .w_low_third (close_w_low_third),
-    .w_high      (close_w_high),
+    .w_load      (close_run[W_SUM+2:W_SUM+1]),
+    .w_step      (close_pixel[W_SUM+2:W_SUM+1]),
+    .w_low_first (w_low_first),
+    .w_low_second(w_low_second),
+    .w_low_third (w_low_third),
+    .w_high      (w_high),
     .w_fail      (close_fail),
-    .xy_load     (xy_run & xy_blur),
-    .xy_step     (xy_pixel & xy_blur),
-    .x_low_first (close_x_low_first),
-    .x_low_second(close_x_low_second),
-    .x_low_third (close_x_low_third),
-    .x_high      (close_x_high),
-    .y_low_first (close_y_low_first),
-    .y_low_second(close_y_low_second),
-    .y_low_third (close_y_low_third),
-    .y_high      (close_y_high),
-    .load        ({11{advance}} & live_close[LOCAL:W_FULL]),
+    .xy_load     (close_run[XY_SUM+2:XY_SUM+1]),
+    .xy_step     (close_pixel[XY_SUM+2:XY_SUM+1]),
+    .x_low_first (x_low_first),
+    .x_low_second(x_low_second),
+    .x_low_third (x_low_third),
+    .x_high      (x_high),
+    .y_low_first (y_low_first),
+    .y_low_second(y_low_second),
+    .y_low_third (y_low_third),
+    .y_high      (y_high),
+    .load        ({11{advance}} & live_close[LOCAL+1:W_FULL+1]),
     .local_x     (close_x),
     .local_y     (close_y)
   );
 
   // w floor test
-  assign fail = open_fail | (tk_blur[W_FULL] & close_fail);
+  // the open test marks the pixel a stage ahead of the close test
+  assign fail = tk_pix[W_FULL+1] & (tk_drop[W_FULL+1] | (tk_blur[W_FULL+1] & close_fail));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wfloor_error <= 1'b0;
     end else begin
-      wfloor_error <= advance & tk_valid[W_FULL] & tk_pix[W_FULL] & fail;
+      wfloor_error <= advance & tk_valid[W_FULL+1] & fail;
     end
   end
 
   // streak setup
-  // with blur off the close point is the open point, so the streak is one sample
+  // the open point waits a stage for the close point; with blur off the close
+  // point is the open point, so the streak is one sample
+  logic [11:0] open_x_q;
+  logic [11:0] open_y_q;
+
+  always_ff @(posedge clk) begin
+    if (advance && live[LOCAL+1]) begin
+      open_x_q <= open_x;
+      open_y_q <= open_y;
+    end
+  end
+
   mbe_streak u_streak (
     .clk      (clk),
-    .load     ({7{advance}} & live[LAST:LOCAL+1]),
-    .open_x   (open_x),
-    .open_y   (open_y),
-    .close_x  (tk_blur[LOCAL+1] ? close_x : open_x),
-    .close_y  (tk_blur[LOCAL+1] ? close_y : open_y),
+    .load     ({7{advance}} & live[LAST:SETUP]),
+    .open_x   (open_x_q),
+    .open_y   (open_y_q),
+    .close_x  (tk_blur[SETUP] ? close_x : open_x_q),
+    .close_y  (tk_blur[SETUP] ? close_y : open_y_q),
     .key      (tk_data[KEY][39:30]),
     .color    (tk_data[COLOR][29:0]),
     .x0       (st_x0),

@@ -1,14 +1,11 @@
-module mbe_runmul #(
-  parameter int BIAS_SHIFT = 0
-) (
+module mbe_runmul (
   input  logic        clk,
   input  logic [3:0]  load,
   input  logic [31:0] coef_u,
   input  logic [31:0] coef_v,
   input  logic [11:0] u,
   input  logic [11:0] v,
-  input  logic [31:0] bias,
-  input  logic [31:0] step,
+  input  logic [47:0] offset,
   output logic [23:0] low_first,
   output logic [23:0] low_second,
   output logic [23:0] low_third,
@@ -29,8 +26,6 @@ module mbe_runmul #(
   // partial products by four-bit digit
   logic signed [35:0] u_part_q [3];
   logic signed [35:0] v_part_q [3];
-  logic [31:0]        bias_q;
-  logic [31:0]        step_q;
 
   always_ff @(posedge clk) begin
     if (load[1]) begin
@@ -38,12 +33,12 @@ module mbe_runmul #(
         u_part_q[digit] <= $signed(coef_u_q) * $signed({1'b0, u[4*digit +: 4]});
         v_part_q[digit] <= $signed(coef_v_q) * $signed({1'b0, v[4*digit +: 4]});
       end
-      bias_q <= bias;
-      step_q <= step;
     end
   end
 
   // three partial sums of the value at the first pixel minus one step
+  // the offset (bias less one step) comes straight from the active set, which
+  // holds still while a run header is in flight
   logic [47:0] first_q;
   logic [47:0] second_q;
   logic [47:0] third_q;
@@ -52,7 +47,7 @@ module mbe_runmul #(
     if (load[2]) begin
       first_q <= 48'(u_part_q[0]) + (48'(u_part_q[1]) <<< 4) + (48'(u_part_q[2]) <<< 8);
       second_q <= 48'(v_part_q[0]) + (48'(v_part_q[1]) <<< 4) + (48'(v_part_q[2]) <<< 8);
-      third_q <= (48'($signed(bias_q)) <<< BIAS_SHIFT) - 48'($signed(step_q));
+      third_q <= offset;
     end
   end
 
