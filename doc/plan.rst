@@ -25,7 +25,7 @@ Units and pipeline
      - 3,072-beat FIFO in two ``fakeram7_256x256``
    * - top
      - ``mbe_mapper``
-     - active coefficient set and commit, run multipliers and forward differencing of X, Y and W for each transform, two reciprocals a pixel, streak setup
+     - active coefficient set and commit, run multipliers shared by the two transforms, forward differencing of X, Y and W for each transform, two reciprocals a pixel, streak setup
    * - top
      - ``mbe_bcast``
      - broadcast of streaks and end-of-tile markers, a buffer of two entries for each slice, short streaks only to the slices that own one of their x values
@@ -57,7 +57,7 @@ Units and pipeline
      - wrappers
      - ``mbe_rf_128x64`` (``fakeregfile_128x64``), ``mbe_sram_256x256`` (``fakeram7_256x256``), ``mbe_icg`` (the kit's clock gate, test enable ``scan_en``), ``mbe_sync`` (two-flop reset synchronizer, asynchronous assertion, synchronous release)
 
-Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication in one cycle, because each transform has its own set of run multipliers. The close transform's set is loaded only while blur is on. Each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
+Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication and takes one cycle. The close transform's datapath runs one token stage behind the open one, so the three run multipliers take a header's close products in the cycle after its open products, while the token behind the header, which needs no multiplier, passes. The close products are formed only while blur is on. Two run headers with blur on would then meet in the multipliers, so a run header waits one cycle behind another, and an empty run with blur on costs two cycles. Each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
 
 The broadcast accepts a streak only when all four of its slice buffers can take it, and passes a streak of fewer than four samples only to the slices that own one of its x values (Lovat-MBE interface, section Slices and banks). The other slices neither buffer nor rasterize it and keep their gates closed, which matters with blur off, where every streak has one sample. Each slice therefore sees its own streaks and every end-of-tile marker in the mapper's order. At the end of a tile, the mapper sends an end-of-tile marker behind the tile's last streak. Each slice swaps its buffers when its lanes have drained the marker and its readout has finished the previous tile. The merge then takes the slices' readout streams in turn and counts each tile whose last pixel has left, and the same event sets DONE.
 
