@@ -200,9 +200,13 @@ check-route-selftest:
 
 # latency of the stream port registers against their window, flat over both levels
 # Each corner is checked in a run of its own. Each window is the published latency of those registers
-# in ps, followed by the ps that one of them may sit before and after it.
-LATENCY_WINDOW_slow := 360 85 83
-LATENCY_WINDOW_fast := 220 45 39
+# in ps, followed by the ps that one of them may sit before and after it: the port paths' slacks at
+# zero offset on the final layout, rounded down (run R39: input setup 61.6 ps and input hold 83.9 ps
+# at SS, output hold 45.4 ps and input hold 42.2 ps at FF). The published latency is the middle of
+# the range of figures whose window holds every register (266.2 to 358.8 ps at SS, 179.8 to
+# 226.2 ps at FF), so that the neighbours have the same room on either side.
+LATENCY_WINDOW_slow := 312 61 83
+LATENCY_WINDOW_fast := 203 45 42
 LATENCY_OUT ?= $(BUILD)/lovat_mbe/latency
 LATENCY_TOP_RESULTS ?= $(call layout_results,lovat_mbe)
 LATENCY_SDC_FILE ?= constraints/lovat_mbe.sdc
