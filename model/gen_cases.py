@@ -162,22 +162,28 @@ def touches(coefficient_set, tile_x, tile_y, u, v):
 
 def workload():
     case = Case("workload")
-    open_transform = coefficients(0.75, 0, 320.125, 0, 0.5, 64.25)
+    open_transform = coefficients(0.25, 0, 0, 0, 0.25, 0)
     active = mbe.CoefficientSet(open_transform, shifted(open_transform, 15, 15), 1, mbe.WFLOOR_DEFAULT)
     case.program(active)
-    for index, tile_y in enumerate((2, 3, 4)):
-        case.tile(5, tile_y, sof=int(index == 0))
-        case.rows([(64 * index + row, 0, 64) for row in range(32)], lambda u, v: texture(u, v, 1))
+
+    # 96 tiles, each 16 rows of four runs of 32 pixels that cover it at 4:1; the tile addresses
+    # repeat every 16 tiles, and the pixel values change with each round
+    for index in range(96):
+        tile_x, tile_y = 1 + index % 4, 1 + (index // 4) % 4
+        case.tile(tile_x, tile_y, sof=int(index == 0))
+        rows = [(128 * tile_y + 4 * row, 256 * tile_x + 32 * run, 256 * tile_x + 32 * run + 32)
+                for row in range(16) for run in range(4)]
+        case.rows(rows, lambda u, v, seed=1 + index // 16: texture(u, v, seed))
         case.end_tile()
 
         # every streak must be a full 45-degree diagonal inside the tile
-        for row in range(32):
-            for u in range(64):
-                v = 64 * index + row
+        for v, start, stop in rows:
+            for u in range(start, stop):
                 x0, y0 = mbe.map_point(active.open, u, v)
                 x1, y1 = mbe.map_point(active.close, u, v)
                 assert (x1 - x0, y1 - y0) == (15, 15)
-                assert 320 <= x0 and x1 < 384 and 32 * tile_y <= y0 and y1 < 32 * tile_y + 32
+                assert 64 * tile_x <= x0 and x1 < 64 * tile_x + 64
+                assert 32 * tile_y <= y0 and y1 < 32 * tile_y + 32
     return case
 
 
