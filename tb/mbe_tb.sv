@@ -158,6 +158,7 @@ module mbe_tb;
   longint last_accept_cycle = -1;
   bit accept_watch = 1'b0;
   int accept_misses = 0;
+  longint source_waits = 0;
 
   function automatic bit source_gap();
     int unsigned draw;
@@ -187,6 +188,8 @@ module mbe_tb;
     end
     if (accept_watch && !accepted)
       accept_misses++;
+    if (s_axis_tvalid && s_axis_tready !== 1'b1)
+      source_waits++;
 
     if (source_hold) begin
       s_axis_tvalid <= 1'b0;
@@ -952,6 +955,11 @@ module mbe_tb;
     write_register(ADDR_ERR, 32'h7);
     expect_register(ADDR_ERR, 32'h0, "after clearing every flag");
     expect_irq(1'b0, "after clearing every flag");
+
+    // an invalid header that waits at the port behind a full FIFO
+    commit_slow_set();
+    check_stream_behind_full_fifo(1'b0);
+    check_stream_behind_full_fifo(1'b1);
   endtask
 
   // idle
@@ -1062,6 +1070,111 @@ module mbe_tb;
     settle();
     wait_output_done();
     wait_map_idle();
+  endtask
+
+  // Every pixel of the slow set maps to a vertical streak of 64 samples down column 9 from row 0,
+  // which takes slice 1 ten cycles, so a long run fills the source FIFO and s_axis_tready then paces
+  // the source. A 64-sample streak weighs each sample at its key, so column 9 of every row reads back
+  // the pixel itself, with the key at its 1023 limit, and every other pixel of the tile reads 0.
+  localparam int SLOW_PIXELS = 3600;
+  localparam int SLOW_COLUMN = 9;
+  localparam logic [39:0] SLOW_PIXEL = {10'd1023, 10'd300, 10'd500, 10'd700};
+
+  task automatic commit_slow_set();
+    logic [31:0] open_set[9];
+    logic [31:0] close_set[9];
+    open_set = '{32'h0, 32'h0, 32'h0000_9000, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h1000_0000};
+    close_set = open_set;
+    close_set[5] = 32'h0003_F000;
+    watchdog_cycles = cycle + 200000;
+    write_register(ADDR_P_CTRL, 32'h1);
+    write_register(ADDR_P_WFLOOR, reset_value(ADDR_P_WFLOOR));
+    foreach (open_set[k]) begin
+      write_register(ADDR_P_A0 + 8'(4 * k), open_set[k]);
+      write_register(ADDR_P_B0 + 8'(4 * k), close_set[k]);
+    end
+    wait_map_idle();
+    write_register(ADDR_COMMIT, 32'h1);
+    send_empty_tile(1'b1);
+    expect_register(ADDR_COMMIT, 32'h0, "after the slow set was committed");
+  endtask
+
+  // The invalid header comes right behind the last pixel of the slow run and is taken while the FIFO
+  // is full. STREAM must be set within a few cycles of its handshake, so a read started at the
+  // handshake shows it, and a register-file reset asserted at the next edge clears it.
+  task automatic check_stream_behind_full_fifo(input bit register_reset);
+    beat_t tile[$];
+    beat_t run;
+    logic [31:0] flags;
+    logic [31:0] first_flags;
+    logic [31:0] status;
+    longint taken;
+    longint answered;
+    longint seen;
+    int invalid_count;
+    string when;
+    when = register_reset ? "with a register-file reset after the invalid header" : "after the invalid header";
+    write_register(ADDR_ERR, 32'h7);
+    expect_register(ADDR_ERR, 32'h0, "before the slow run");
+
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      tile.push_back({pixel == 0, pixel == TILE_PIXELS - 1, pixel % TILE_WIDTH == SLOW_COLUMN ? SLOW_PIXEL : 40'h0});
+    run = '0;
+    run[41] = 1'b1;
+    run[39:38] = 2'b01;
+    @(negedge clk);
+    case_name = "slow tile";
+    expect_tiles(tile, empty_tiles);
+    empty_tiles++;
+    source_beats.push_back(tile_header(0, 0, 1'b0, 1'b0));
+    source_beats.push_back(run);
+    repeat (SLOW_PIXELS)
+      source_beats.push_back({2'b00, SLOW_PIXEL});
+    source_beats.push_back(invalid_header(1'b0));
+    invalid_count = source_beats.size();
+    source_waits = 0;
+    send_limit = source_beats.size();
+    wait (source_position == invalid_count);
+    taken = last_accept_cycle;
+    settle();
+    check(source_waits > SLOW_PIXELS / 10,
+          $sformatf("the source waited %0d cycles, so the FIFO did not fill", source_waits));
+
+    if (register_reset) begin
+      axil_rst_n = 1'b0;
+      wait_clk(2 * AXIL_RESET_CYCLES);
+      axil_rst_n = 1'b1;
+      ctrl_value = '0;
+      write_register(ADDR_CTRL, CTRL_ENABLE);
+      ctrl_value = CTRL_ENABLE;
+      wait_clk(300);
+      expect_register(ADDR_ERR, 32'h0, when);
+    end else begin
+      read_register(ADDR_ERR, first_flags);
+      answered = cycle;
+      flags = first_flags;
+      while (!flags[2] && cycle - taken < 4000)
+        read_register(ADDR_ERR, flags);
+      seen = cycle;
+      read_register(ADDR_STATUS, status);
+      $display("errors: STREAM read back %0d cycles after an invalid header taken behind a full FIFO, the first read answered after %0d (source waited %0d cycles)",
+               seen - taken, answered - taken, source_waits);
+      check(flags[2] === 1'b1, "ERR.STREAM was not set by an invalid header inside a tile");
+      check(status[STATUS_MAP_IDLE] === 1'b0, "the FIFO drained before STREAM was seen, so the check lost its load");
+      check(first_flags[2] === 1'b1,
+            $sformatf("ERR reads %h in a read started at the handshake of an invalid header behind a full FIFO, answered %0d cycles after it, and STREAM first read back after %0d",
+                      first_flags, answered - taken, seen - taken));
+      check(flags === ERR_STREAM, $sformatf("ERR reads %h %s, expected STREAM alone", flags, when));
+    end
+
+    // a run header with tlast ends the tile
+    run[40] = 1'b1;
+    source_beats.push_back(run);
+    send_limit = source_beats.size();
+    wait (source_position == source_beats.size());
+    settle();
+    wait_output_done();
+    expect_register(ADDR_ERR, register_reset ? 32'h0 : ERR_STREAM, $sformatf("at the end of the slow tile %s", when));
   endtask
 
   task automatic check_read_write_registers();
