@@ -1721,6 +1721,54 @@ module mbe_tb;
     expect_register(ADDR_ERR, 32'h0, "at the end");
   endtask
 
+  // A register-file reset raises GO whatever a core reset that follows it does. Each round starts from
+  // both resets and takes one commit, then releases axil_rst_n in the high or the low half of axil_clk
+  // and lets rst_n fall gap clk cycles later. A pending set written afterwards without GO is taken at
+  // the next start-of-field header.
+  task automatic check_commit_after_close_resets(input bit low_half, input int gap);
+    string when;
+    when = $sformatf("after a core reset that fell %0d cycles after a register-file reset released with axil_clk %s",
+                     gap, low_half ? "low" : "high");
+    // both resets leave GO set, so the first start-of-field header takes one commit
+    start_clean();
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    ctrl_value = CTRL_ENABLE;
+    send_empty_tile(1'b1);
+    expect_register(ADDR_COMMIT, 32'h0, "after one commit");
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b0, "BLUR_ACTIVE", "after one commit");
+
+    @(posedge axil_clk);
+    @(negedge clk);
+    if (low_half)
+      @(negedge clk);
+    axil_rst_n = 1'b0;
+    wait_clk(2 * AXIL_RESET_CYCLES);
+    axil_rst_n = 1'b1;
+    ctrl_value = '0;
+    wait_clk(gap);
+    rst_n = 1'b0;
+    wait_clk(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_clear_done();
+    expect_register(ADDR_COMMIT, 32'h1, when);
+    expect_field(ADDR_STATUS, STATUS_PENDING, 1'b1, "COMMIT_PENDING", when);
+
+    write_register(ADDR_P_CTRL, 32'h1);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    ctrl_value = CTRL_ENABLE;
+    send_empty_tile(1'b1);
+    expect_register(ADDR_COMMIT, 32'h0, {"at the first start-of-field header ", when});
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b1, "BLUR_ACTIVE",
+                 {"at the first start-of-field header ", when, ", with blur written to the pending set"});
+  endtask
+
+  task automatic test_commit_after_close_resets();
+    watchdog_cycles = cycle + 100000;
+    for (int low_half = 0; low_half < 2; low_half++)
+      for (int gap = 3; gap <= 4; gap++)
+        check_commit_after_close_resets(low_half, gap);
+  endtask
+
   // resets across the clock crossings
   localparam int AXIL_RESET_WINDOW = 5;
   localparam int TRANSFER_TIMEOUT = 400;
@@ -2766,6 +2814,7 @@ module mbe_tb;
         test_resets();
         test_reset_crossings();
         test_done_resets();
+        test_commit_after_close_resets();
       end
       "reset_crossings": test_reset_crossings();
       "reset_start": test_reset_start();
