@@ -9,7 +9,8 @@ module mbe_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXIL_RESET_CYCLES = 4;
   localparam int AXIL_TIMEOUT = 20000;
-  localparam int FULL_LOAD_DRAIN_CYCLES = 2 * TILE_PIXELS;
+  localparam int FIFO_BEATS = 3072;
+  localparam real FULL_LOAD_TARGET = 15.2;
   localparam int IRQ_DELAY = 4;
 
   // clocks and resets
@@ -157,6 +158,7 @@ module mbe_tb;
   longint last_accept_cycle = -1;
   bit accept_watch = 1'b0;
   int accept_misses = 0;
+  longint source_waits = 0;
 
   function automatic bit source_gap();
     int unsigned draw;
@@ -186,6 +188,8 @@ module mbe_tb;
     end
     if (accept_watch && !accepted)
       accept_misses++;
+    if (s_axis_tvalid && s_axis_tready !== 1'b1)
+      source_waits++;
 
     if (source_hold) begin
       s_axis_tvalid <= 1'b0;
@@ -208,6 +212,8 @@ module mbe_tb;
   longint tiles_received = 0;
   longint tile_start_cycle = -1;
   longint last_output_cycle = -1;
+  realtime tile_start_times[$];
+  realtime tile_end_times[$];
   bit sink_random = 1'b0;
   bit sink_hold = 1'b0;
   bit reset_edge_handshake = 1'b0;
@@ -247,10 +253,14 @@ module mbe_tb;
         checks++;
         expected_position++;
         last_output_cycle = cycle;
-        if (got[41])
+        if (got[41]) begin
           tile_start_cycle = cycle;
-        if (got[40])
+          tile_start_times.push_back($realtime);
+        end
+        if (got[40]) begin
           tiles_received++;
+          tile_end_times.push_back($realtime);
+        end
         if (expected_position % TILE_PIXELS == stall_pixel)
           stall_left = stall_length;
       end
@@ -848,16 +858,48 @@ module mbe_tb;
 
   task automatic test_workload();
     real rate;
+    real period;
+    longint window;
+    longint drain;
+    longint drain_bound;
+    int first;
+    int last;
+    int lanes;
+    logic [31:0] id;
+    tile_start_times.delete();
+    tile_end_times.delete();
     test_stream_case("workload", 1'b0, 1'b0);
-    rate = real'(case_meta["updates"]) / real'(window_cycles());
-    $display("FIGURE updates_per_cycle %0.3f", rate);
-    check(rate >= 15.2, $sformatf("updates_per_cycle %0.3f is below 15.2", rate));
 
-    // the FIFO can hide a slow core behind a short run, so the last tile must also leave in time
-    $display("workload: last output beat %0d cycles after the last source beat", last_output_cycle - last_accept_cycle);
-    check(last_output_cycle - last_accept_cycle <= FULL_LOAD_DRAIN_CYCLES,
-          $sformatf("the last output beat left %0d cycles after the last source beat, more than %0d",
-                    last_output_cycle - last_accept_cycle, FULL_LOAD_DRAIN_CYCLES));
+    // first source beat taken to last output beat, less the last tile's readout
+    window = last_output_cycle - first_accept_cycle + 1 - TILE_PIXELS;
+    rate = real'(case_meta["updates"]) / real'(window);
+    $display("FIGURE updates_per_cycle %0.3f", rate);
+
+    // settled part of the run: the first output beat of the third tile to the last output beat of the
+    // last-but-one tile, while the source, the slices and the readout are all busy
+    first = 2;
+    last = int'(case_meta["tiles"]) - 2;
+    check(first < last && tile_start_times.size() > first && tile_end_times.size() > last,
+          $sformatf("the workload has %0d output tiles, too few for a settled window", tile_end_times.size()));
+    period = (tile_start_times[last] - tile_start_times[first]) / (period_ns * 1ns) / real'(last - first);
+    $display("workload: an output tile every %0.1f cycles from tile %0d to tile %0d", period, first, last);
+    $display("FIGURE load_start_ns %0.3f", tile_start_times[first] / 1ns);
+    $display("FIGURE load_end_ns %0.3f", tile_end_times[last] / 1ns);
+    check(rate >= FULL_LOAD_TARGET,
+          $sformatf("updates_per_cycle %0.3f is below %0.1f (%0d updates in %0d cycles)", rate, FULL_LOAD_TARGET,
+                    case_meta["updates"], window));
+
+    // the FIFO and the slices hold less than one tile's readout when the source ends, and the FIFO's
+    // share drains at the lanes' rate
+    read_register(ADDR_ID, id);
+    lanes = int'(id[7:0]);
+    check(lanes == 1 || lanes == 2 || lanes == 4, $sformatf("ID reads %h, LANES must be 1, 2 or 4", id));
+    drain = last_output_cycle - last_accept_cycle;
+    drain_bound = 2 * TILE_PIXELS + FIFO_BEATS * 4 / lanes;
+    $display("workload: last output beat %0d cycles after the last source beat, bound %0d", drain, drain_bound);
+    check(drain <= drain_bound,
+          $sformatf("the last output beat left %0d cycles after the last source beat, more than %0d", drain,
+                    drain_bound));
   endtask
 
   task automatic test_layer11();
@@ -970,6 +1012,11 @@ module mbe_tb;
     write_register(ADDR_ERR, 32'h7);
     expect_register(ADDR_ERR, 32'h0, "after clearing every flag");
     expect_irq(1'b0, "after clearing every flag");
+
+    // an invalid header that waits at the port behind a full FIFO
+    commit_slow_set();
+    check_stream_behind_full_fifo(1'b0);
+    check_stream_behind_full_fifo(1'b1);
   endtask
 
   // idle
@@ -1080,6 +1127,111 @@ module mbe_tb;
     settle();
     wait_output_done();
     wait_map_idle();
+  endtask
+
+  // Every pixel of the slow set maps to a vertical streak of 64 samples down column 9 from row 0,
+  // which takes slice 1 ten cycles, so a long run fills the source FIFO and s_axis_tready then paces
+  // the source. A 64-sample streak weighs each sample at its key, so column 9 of every row reads back
+  // the pixel itself, with the key at its 1023 limit, and every other pixel of the tile reads 0.
+  localparam int SLOW_PIXELS = 3600;
+  localparam int SLOW_COLUMN = 9;
+  localparam logic [39:0] SLOW_PIXEL = {10'd1023, 10'd300, 10'd500, 10'd700};
+
+  task automatic commit_slow_set();
+    logic [31:0] open_set[9];
+    logic [31:0] close_set[9];
+    open_set = '{32'h0, 32'h0, 32'h0000_9000, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h1000_0000};
+    close_set = open_set;
+    close_set[5] = 32'h0003_F000;
+    watchdog_cycles = cycle + 200000;
+    write_register(ADDR_P_CTRL, 32'h1);
+    write_register(ADDR_P_WFLOOR, reset_value(ADDR_P_WFLOOR));
+    foreach (open_set[k]) begin
+      write_register(ADDR_P_A0 + 8'(4 * k), open_set[k]);
+      write_register(ADDR_P_B0 + 8'(4 * k), close_set[k]);
+    end
+    wait_map_idle();
+    write_register(ADDR_COMMIT, 32'h1);
+    send_empty_tile(1'b1);
+    expect_register(ADDR_COMMIT, 32'h0, "after the slow set was committed");
+  endtask
+
+  // The invalid header comes right behind the last pixel of the slow run and is taken while the FIFO
+  // is full. STREAM must be set within a few cycles of its handshake, so a read started at the
+  // handshake shows it, and a register-file reset asserted at the next edge clears it.
+  task automatic check_stream_behind_full_fifo(input bit register_reset);
+    beat_t tile[$];
+    beat_t run;
+    logic [31:0] flags;
+    logic [31:0] first_flags;
+    logic [31:0] status;
+    longint taken;
+    longint answered;
+    longint seen;
+    int invalid_count;
+    string when;
+    when = register_reset ? "with a register-file reset after the invalid header" : "after the invalid header";
+    write_register(ADDR_ERR, 32'h7);
+    expect_register(ADDR_ERR, 32'h0, "before the slow run");
+
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      tile.push_back({pixel == 0, pixel == TILE_PIXELS - 1, pixel % TILE_WIDTH == SLOW_COLUMN ? SLOW_PIXEL : 40'h0});
+    run = '0;
+    run[41] = 1'b1;
+    run[39:38] = 2'b01;
+    @(negedge clk);
+    case_name = "slow tile";
+    expect_tiles(tile, empty_tiles);
+    empty_tiles++;
+    source_beats.push_back(tile_header(0, 0, 1'b0, 1'b0));
+    source_beats.push_back(run);
+    repeat (SLOW_PIXELS)
+      source_beats.push_back({2'b00, SLOW_PIXEL});
+    source_beats.push_back(invalid_header(1'b0));
+    invalid_count = source_beats.size();
+    source_waits = 0;
+    send_limit = source_beats.size();
+    wait (source_position == invalid_count);
+    taken = last_accept_cycle;
+    settle();
+    check(source_waits > SLOW_PIXELS / 10,
+          $sformatf("the source waited %0d cycles, so the FIFO did not fill", source_waits));
+
+    if (register_reset) begin
+      axil_rst_n = 1'b0;
+      wait_clk(2 * AXIL_RESET_CYCLES);
+      axil_rst_n = 1'b1;
+      ctrl_value = '0;
+      write_register(ADDR_CTRL, CTRL_ENABLE);
+      ctrl_value = CTRL_ENABLE;
+      wait_clk(300);
+      expect_register(ADDR_ERR, 32'h0, when);
+    end else begin
+      read_register(ADDR_ERR, first_flags);
+      answered = cycle;
+      flags = first_flags;
+      while (!flags[2] && cycle - taken < 4000)
+        read_register(ADDR_ERR, flags);
+      seen = cycle;
+      read_register(ADDR_STATUS, status);
+      $display("errors: STREAM read back %0d cycles after an invalid header taken behind a full FIFO, the first read answered after %0d (source waited %0d cycles)",
+               seen - taken, answered - taken, source_waits);
+      check(flags[2] === 1'b1, "ERR.STREAM was not set by an invalid header inside a tile");
+      check(status[STATUS_MAP_IDLE] === 1'b0, "the FIFO drained before STREAM was seen, so the check lost its load");
+      check(first_flags[2] === 1'b1,
+            $sformatf("ERR reads %h in a read started at the handshake of an invalid header behind a full FIFO, answered %0d cycles after it, and STREAM first read back after %0d",
+                      first_flags, answered - taken, seen - taken));
+      check(flags === ERR_STREAM, $sformatf("ERR reads %h %s, expected STREAM alone", flags, when));
+    end
+
+    // a run header with tlast ends the tile
+    run[40] = 1'b1;
+    source_beats.push_back(run);
+    send_limit = source_beats.size();
+    wait (source_position == source_beats.size());
+    settle();
+    wait_output_done();
+    expect_register(ADDR_ERR, register_reset ? 32'h0 : ERR_STREAM, $sformatf("at the end of the slow tile %s", when));
   endtask
 
   task automatic check_read_write_registers();
@@ -1624,6 +1776,54 @@ module mbe_tb;
     check(expected_position == slots_queued * TILE_PIXELS, "the tiles after both resets did not complete");
     expect_register(ADDR_TILES, 32'(slots_queued - 9), "after the tiles that follow both resets");
     expect_register(ADDR_ERR, 32'h0, "at the end");
+  endtask
+
+  // A register-file reset raises GO whatever a core reset that follows it does. Each round starts from
+  // both resets and takes one commit, then releases axil_rst_n in the high or the low half of axil_clk
+  // and lets rst_n fall gap clk cycles later. A pending set written afterwards without GO is taken at
+  // the next start-of-field header.
+  task automatic check_commit_after_close_resets(input bit low_half, input int gap);
+    string when;
+    when = $sformatf("after a core reset that fell %0d cycles after a register-file reset released with axil_clk %s",
+                     gap, low_half ? "low" : "high");
+    // both resets leave GO set, so the first start-of-field header takes one commit
+    start_clean();
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    ctrl_value = CTRL_ENABLE;
+    send_empty_tile(1'b1);
+    expect_register(ADDR_COMMIT, 32'h0, "after one commit");
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b0, "BLUR_ACTIVE", "after one commit");
+
+    @(posedge axil_clk);
+    @(negedge clk);
+    if (low_half)
+      @(negedge clk);
+    axil_rst_n = 1'b0;
+    wait_clk(2 * AXIL_RESET_CYCLES);
+    axil_rst_n = 1'b1;
+    ctrl_value = '0;
+    wait_clk(gap);
+    rst_n = 1'b0;
+    wait_clk(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_clear_done();
+    expect_register(ADDR_COMMIT, 32'h1, when);
+    expect_field(ADDR_STATUS, STATUS_PENDING, 1'b1, "COMMIT_PENDING", when);
+
+    write_register(ADDR_P_CTRL, 32'h1);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    ctrl_value = CTRL_ENABLE;
+    send_empty_tile(1'b1);
+    expect_register(ADDR_COMMIT, 32'h0, {"at the first start-of-field header ", when});
+    expect_field(ADDR_STATUS, STATUS_BLUR, 1'b1, "BLUR_ACTIVE",
+                 {"at the first start-of-field header ", when, ", with blur written to the pending set"});
+  endtask
+
+  task automatic test_commit_after_close_resets();
+    watchdog_cycles = cycle + 100000;
+    for (int low_half = 0; low_half < 2; low_half++)
+      for (int gap = 3; gap <= 4; gap++)
+        check_commit_after_close_resets(low_half, gap);
   endtask
 
   // resets across the clock crossings
@@ -2658,7 +2858,8 @@ module mbe_tb;
     STEP_DONE_RESETS,
     STEP_RESETS,
     STEP_RESET_CROSSINGS,
-    STEP_RESET_START
+    STEP_RESET_START,
+    STEP_COMMIT_AFTER_CLOSE_RESETS
   } step_t;
 
   step_t step = STEP_NONE;
@@ -2807,6 +3008,14 @@ module mbe_tb;
     end
   end
 
+  initial begin : run_commit_after_close_resets
+    forever begin
+      wait (step == STEP_COMMIT_AFTER_CLOSE_RESETS);
+      test_commit_after_close_resets();
+      step = STEP_NONE;
+    end
+  end
+
   initial begin : sequencer
     int unsigned seed;
     step_t steps[$];
@@ -2834,7 +3043,7 @@ module mbe_tb;
       "done": steps = {STEP_DONE};
       "done_irq": steps = {STEP_DONE_IRQ};
       "done_resets": steps = {STEP_DONE_RESETS};
-      "resets": steps = {STEP_RESETS, STEP_RESET_CROSSINGS, STEP_DONE_RESETS};
+      "resets": steps = {STEP_RESETS, STEP_RESET_CROSSINGS, STEP_DONE_RESETS, STEP_COMMIT_AFTER_CLOSE_RESETS};
       "reset_crossings": steps = {STEP_RESET_CROSSINGS};
       "reset_start": steps = {STEP_RESET_START};
       default: fail($sformatf("unknown test '%s'", test_name));
