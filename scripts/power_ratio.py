@@ -34,6 +34,9 @@ def windows(work, files):
         period = figure(text, "period_ns")
         if name in IDLE_RUNS:
             start, end = figure(text, "idle_start_ns"), figure(text, "idle_end_ns")
+        elif name == "workload":
+            # the settled part of the sustained run, which the bench bounds
+            start, end = figure(text, "load_start_ns"), figure(text, "load_end_ns")
         else:
             start, end = figure(text, "accept_first_ns"), figure(text, "accept_last_ns") + period
         if not 0 < start < end:

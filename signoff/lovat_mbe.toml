@@ -63,4 +63,7 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 # the specification takes each RAM at a fixed power, and its view carries none of its own; the
 # slices bring their register files' power from their own runs
 [power]
+# the settled part of the sustained full-load run, as the bench bounds it
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 macro_mw.fakeram7_256x256 = 8.0

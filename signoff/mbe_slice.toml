@@ -66,4 +66,7 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 
 # the specification takes each macro at a fixed power; the views carry none of their own
 [power]
+# the settled part of the sustained full-load run, as the bench bounds it
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 macro_mw.fakeregfile_128x64 = 3.0
