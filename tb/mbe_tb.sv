@@ -156,6 +156,7 @@ module mbe_tb;
   int gap_left = 0;
   longint first_accept_cycle = -1;
   longint last_accept_cycle = -1;
+  realtime last_accept_time = 0;
   bit accept_watch = 1'b0;
   int accept_misses = 0;
   longint source_waits = 0;
@@ -184,6 +185,7 @@ module mbe_tb;
       if (first_accept_cycle < 0)
         first_accept_cycle = cycle;
       last_accept_cycle = cycle;
+      last_accept_time = $realtime;
       source_position++;
     end
     if (accept_watch && !accepted)
@@ -876,7 +878,8 @@ module mbe_tb;
     $display("FIGURE updates_per_cycle %0.3f", rate);
 
     // settled part of the run: the first output beat of the third tile to the last output beat of the
-    // last-but-one tile, while the source, the slices and the readout are all busy
+    // last-but-one tile or the last source beat, whichever comes first, while the source, the slices and
+    // the readout are all busy
     first = 2;
     last = int'(case_meta["tiles"]) - 2;
     check(first < last && tile_start_times.size() > first && tile_end_times.size() > last,
@@ -884,7 +887,8 @@ module mbe_tb;
     period = (tile_start_times[last] - tile_start_times[first]) / (period_ns * 1ns) / real'(last - first);
     $display("workload: an output tile every %0.1f cycles from tile %0d to tile %0d", period, first, last);
     $display("FIGURE load_start_ns %0.3f", tile_start_times[first] / 1ns);
-    $display("FIGURE load_end_ns %0.3f", tile_end_times[last] / 1ns);
+    $display("FIGURE load_end_ns %0.3f", (tile_end_times[last] < last_accept_time ? tile_end_times[last]
+                                          : last_accept_time) / 1ns);
     check(rate >= FULL_LOAD_TARGET,
           $sformatf("updates_per_cycle %0.3f is below %0.1f (%0d updates in %0d cycles)", rate, FULL_LOAD_TARGET,
                     case_meta["updates"], window));
