@@ -3,14 +3,14 @@ Lovat-MBE integration notes
 
 The DVE processor carries four Lovat-MBE engines, one for each effects channel. An engine sits between the channel's transform unit, which drives its source stream, and the compositor, which takes its output stream. Both streams cross between the blocks without retiming. Software reaches the engine through an AXI4-Lite slave. The engine is a hard macro of 273.726 x 326.16 um with its own power grid fed from bumps. Its behaviour is specified in Lovat-MBE interface and its architecture in Lovat-MBE specification.
 
-These notes describe release 1.3. It is release 1.2 with ECO 1, which adds the tile-done flag to the top level on its released routed layout and leaves the slice as released (section Changes from release 1.2).
+These notes describe release 1.5. Its top is laid out anew from release 1.3's function with four repairs, in release 1.3's outline and pins, and its slice is release 1.2's (section Changes from release 1.3).
 
 Clocks
 ------
 
 The engine takes the core clock on ``clk`` and the register clock on ``axil_clk``, with the periods given in Lovat-MBE specification, section Clocks. ``axil_clk`` must be divided by two from the same source as ``clk``, with every rising edge aligned to a rising edge of ``clk`` at the engine's ports. The engine times every transfer between the two clocks and has no synchronizers between them, so any offset between the two edges at the ports comes directly off the margin of those transfers. The engine builds both trees from its ports and balances them against each other.
 
-The constraints of both levels limit the slew on every clock path to 60 ps. On the top the worst clock pin sees 59.3 ps at SS (run R30).
+The constraints of both levels limit the slew on every clock path to 60 ps. On the top the worst clock pin sees 50.1 ps at SS (run R39).
 
 In the shift mode, ``scan_clk`` (10 ns) drives both clock ports with aligned edges.
 
@@ -86,7 +86,7 @@ Stream clock latency
 
 The stream budgets hold only when the port registers on both sides of a stream take the clock at the same time. The transform unit and the compositor have their stream port registers at the chip's insertion limit of 0.640 ns at SS, and the engine's tree is shorter. The engine's tree is kept as built. The chip's clock distribution instead delays the engine's clock pins by the difference, so that the engine's stream port registers take the clock together with the neighbours'. ``axil_clk`` must be padded by the same amount as ``clk``, because their rising edges must stay aligned at the engine's ports.
 
-The stream port registers are the 133 flops and 28 register-level clock gates that capture a stream input or launch a stream output. The latency of each is taken from the ``clk`` pin to its clock pin, midway between the early and the late arrival with 5% OCV, on the routed layout timed flat over both levels. The engine publishes one figure for them close to their mean, here and in its SS and FF Liberty views, and the padding is the neighbours' latency less that figure.
+The stream port registers are the 164 flops and register-level clock gates that capture a stream input or launch a stream output. The latency of each is taken from the ``clk`` pin to its clock pin, midway between the early and the late arrival with 5% OCV, on the routed layout timed flat over both levels. The engine publishes one figure for them close to their mean, here and in its SS and FF Liberty views, and the padding is the neighbours' latency less that figure.
 
 .. list-table::
    :header-rows: 1
@@ -99,19 +99,19 @@ The stream port registers are the 133 flops and 28 register-level clock gates th
      - Neighbours' latency
      - Padding
    * - SS
-     - 367 ps
-     - 346.1 ps
-     - 380.8 ps
+     - 312 ps
+     - 297.8 ps
+     - 349.2 ps
      - 640 ps
-     - 273 ps
+     - 328 ps
    * - FF
-     - 222 ps
-     - 207.1 ps
-     - 232.5 ps
-     - 387 ps
-     - 165 ps
+     - 203 ps
+     - 181.2 ps
+     - 221.8 ps
+     - 416 ps
+     - 213 ps
 
-The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS (222/367), which is that of the top's LVT tree, on the assumption that the neighbours' trees and the padding are built of the same kit's LVT clock buffers. With the padding above, the window accepts neighbours' latencies from 572 to 703 ps at SS and from 359 to 416 ps at FF (section Latency window). A tree that scales like the slice's SLVT tree (0.64 times its SS latency at FF, 410 ps) would come near the upper end. The chip team must confirm both figures for the neighbours.
+The neighbours' latency at FF is taken as 640 ps scaled by the engine's own ratio of published latency at FF to SS (203/312), which is that of the top's LVT tree, on the assumption that the neighbours' trees and the padding are built of the same kit's LVT clock buffers. With the padding above, the window accepts neighbours' latencies from 594 to 687 ps at SS and from 393 to 439 ps at FF (section Latency window). A tree that scales like the slice's SLVT tree (0.64 times its SS latency at FF, 410 ps) also lies inside. The chip team must confirm both figures for the neighbours.
 
 Latency window
 ~~~~~~~~~~~~~~
@@ -128,36 +128,36 @@ A register that takes the clock later than the neighbours by some offset loses t
      - Register
    * - input setup
      - SS
-     - 84.9
-     - ``u_merge.m_axis_tlast``
+     - 61.6
+     - ``u_axis_in.entry[1][35]``
    * - input setup
      - FF
-     - 211.1
-     - ``u_axis_in.count[0]``
+     - 198.8
+     - ``u_axis_in.write_slot``
    * - input hold
      - SS
-     - 82.5
-     - ``u_axis_in.entry[0][4]``
+     - 83.9
+     - ``u_axis_in.entry[0][16]``
    * - input hold
      - FF
-     - 39.5
-     - ``u_merge.tile_done``
+     - 42.2
+     - ``u_axis_in.entry[0][16]``
    * - output setup
      - SS
-     - 107.7
+     - 114.3
      - ``u_axis_in.s_axis_tready``
    * - output setup
      - FF
-     - 222.3
+     - 232.6
      - ``u_axis_in.s_axis_tready``
    * - output hold
      - SS
-     - 108.9
-     - ``u_merge.m_axis_tdata[17]``
+     - 110.7
+     - ``u_merge.m_axis_tdata[2]``
    * - output hold
      - FF
-     - 44.9
-     - ``u_merge.m_axis_tdata[17]``
+     - 45.4
+     - ``u_merge.m_axis_tdata[2]``
 
 A stream port register may take the clock before the neighbours by the smaller of the input setup and output hold slacks, and after them by the smaller of the input hold and output setup slacks, each rounded down to a whole ps. The window follows from these allowances around the neighbours' latency, or around the published latency when it is read from the ``clk`` pin. The chip's padding holds as long as the neighbours' latency less the padding lies between the latest register's latency less the allowance after and the earliest register's latency plus the allowance before.
 
@@ -172,19 +172,19 @@ A stream port register may take the clock before the neighbours by the smaller o
      - Window from ``clk``
      - Neighbours' latency less padding
    * - SS
-     - 84 ps
-     - 82 ps
-     - 556 to 722 ps
-     - 283 to 449 ps
-     - 298.8 to 430.1 ps
+     - 61 ps
+     - 83 ps
+     - 579 to 723 ps
+     - 251 to 395 ps
+     - 266.2 to 358.8 ps
    * - FF
-     - 44 ps
-     - 39 ps
-     - 343 to 426 ps
-     - 178 to 261 ps
-     - 193.5 to 251.1 ps
+     - 45 ps
+     - 42 ps
+     - 371 to 458 ps
+     - 158 to 245 ps
+     - 179.8 to 226.2 ps
 
-Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances of release 1.3 are set once, in ``eco.mk``, and ``make eco-checks`` runs the check on the changed top with them. Those of release 1.2 stay in ``checks.mk`` for ``make check-latency`` on the released layout. A layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R30 the figures above.
+Sign-off counts the port budgets from the mean clock arrival over all of the engine's registers, which leaves an offset from the neighbours unseen. ``make check-latency`` therefore reads the latency of every stream port register on the final layout at SS and at FF, and fails when one lies outside the window. It also times the stream ports against a clock that carries the neighbours' latency at both ends of the last column, and fails on a negative slack or on allowances larger than the slacks at zero offset. The published latencies and allowances are set once, in ``checks.mk``. A layout change that moves the stream port registers needs new published figures. Run R13 records the check, and run R39 the figures above.
 
 Pins
 ----
@@ -239,9 +239,9 @@ The engine has full scan with 36 chains, which the layout stitches by location. 
      - 830 to 834
    * - 4 in the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - at most 2,481
+     - 2,460
 
-In the shift mode ``scan_en`` is 1, ``scan_clk`` drives ``clk`` and ``axil_clk`` with aligned edges, and both resets are held inactive. ``scan_en`` is also the test enable of every clock gate, so the gates are transparent while it is high. The longest chain shifts in 24.8 us. The kit's scan flops have only an inverted output, so the data is inverted at every stage of a chain. The four flops of the two reset synchronizers are outside the chains. ``make check-scan`` traces the 36 chains in the routed databases, shifts 64 bits through each of them in simulation and requires the bits to come out after the chain's length (830 to 2,481 flops, run R30).
+In the shift mode ``scan_en`` is 1, ``scan_clk`` drives ``clk`` and ``axil_clk`` with aligned edges, and both resets are held inactive. ``scan_en`` is also the test enable of every clock gate, so the gates are transparent while it is high. The longest chain shifts in 24.6 us. The kit's scan flops have only an inverted output, so the data is inverted at every stage of a chain. The four flops of the two reset synchronizers are outside the chains. ``make check-scan`` traces the 36 chains in the routed databases, shifts 64 bits through each of them in simulation and requires the bits to come out after the chain's length (830 to 2,460 flops, run R39).
 
 Power
 -----

@@ -186,7 +186,7 @@ A tile opens with a tile header and stays open up to and including the beat that
    * - any beat but a tile header, after a core reset and before the first tile header
      - discarded without an error, ``tlast`` ignored
 
-A discarded beat leaves the open run and k as they are. A STREAM error sets ERR.STREAM within 4 ``clk`` cycles of the offending beat's handshake.
+A discarded beat leaves the open run and k as they are. A STREAM error sets ERR.STREAM at the third ``clk`` edge after the offending beat's handshake, whatever the FIFO holds. A discarded beat that carries ``tlast`` enters the FIFO as an empty run header with ``tlast``, which ends the tile.
 
 Every tile that opens produces exactly one output tile, whether or not it held pixels or errors.
 
@@ -587,6 +587,8 @@ Flags and interrupt
 
 The flags are held in core-clock flops, where a one-cycle event cannot be missed, and ERR and DONE read them directly. WFLOOR is set by a pixel dropped at the W floor, SAT by a saturating sum and STREAM by a beat that breaks the beat rules. DONE.TILE is set in the core cycle in which the last pixel of an output tile is accepted on the output stream, which is the event that TILES counts. A flag stays set until software clears it or a register-file reset. ``irq`` is the OR over ERR & IRQ_EN[2:0] and DONE.TILE & IRQ_EN[3], registered on ``axil_clk``. It follows a flag set, a clear or an IRQ_EN write within 3 ``axil_clk`` cycles of the set or of the write's handshake.
 
+STREAM is set by an event at the source port, so the W1C rule can be stated there too. A beat that breaks the beat rules and is taken up to and including the ``axil_clk`` edge that takes the clear is cleared with it, and one taken at any later ``clk`` edge leaves the flag set.
+
 DONE.TILE is set by an event at the output port, so the W1C rule can be stated there. A tile whose last pixel is accepted up to and including the next ``axil_clk`` edge after the one that takes the clear is cleared with it, and a tile accepted at any later ``clk`` edge leaves the flag set. A clear of DONE reaches ``irq`` at the same edge as a clear of ERR.
 
 Resets
@@ -594,7 +596,7 @@ Resets
 
 ``rst_n`` resets the core and ``axil_rst_n`` the register file. Both assert asynchronously and are released through synchronizers inside the engine, so either may be released at any time. ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles, which is the same time. Both resets are together when they are low over a common interval of at least 8 ``clk`` cycles. Lovat-MBE specification, section Resets, derives these lengths.
 
-Resets that are low together for fewer than 8 ``clk`` cycles, a register-file reset that starts within 2 ``clk`` cycles after ``rst_n`` rises, or a core reset that starts within 5 ``axil_clk`` cycles after ``axil_rst_n`` rises either keep the active set or return it to its defaults (and BLUR_ACTIVE with it). Everything else is as for each reset alone. GO reads 1 after every register-file reset, whatever the core reset does.
+Resets that are low together for fewer than 8 ``clk`` cycles, a register-file reset that starts within 2 ``clk`` cycles after ``rst_n`` rises, or a core reset that starts within 5 ``axil_clk`` cycles after ``axil_rst_n`` rises either keep the active set or return it to its defaults (and BLUR_ACTIVE with it). Everything else is as for each reset alone. GO is 1 when a register-file reset ends, whatever the core reset does, and stays 1 until the mapper takes a start-of-field header.
 
 .. list-table::
    :header-rows: 1

@@ -57,7 +57,7 @@ Units and pipeline
      - wrappers
      - ``mbe_rf_128x64`` (``fakeregfile_128x64``), ``mbe_sram_256x256`` (``fakeram7_256x256``), ``mbe_icg`` (the kit's clock gate, test enable ``scan_en``), ``mbe_sync`` (two-flop reset synchronizer, asynchronous assertion, synchronous release)
 
-Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication and takes one cycle. The close transform's datapath runs one token stage behind the open one, so the three run multipliers take a header's close products in the cycle after its open products, while the token behind the header, which needs no multiplier, passes. The close products are formed only while blur is on. Two run headers with blur on would then meet in the multipliers, so a run header waits one cycle behind another, and an empty run with blur on costs two cycles. Each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
+Beats enter through the port registers of ``mbe_axis_in`` at one a cycle. Only beats that pass the beat rules reach the FIFO, and a discarded beat that carries ``tlast`` reaches it as an empty run header that ends the tile. The mapper takes one beat a cycle from the FIFO, headers included, because a run header that held the stream for its multiplications would cost throughput (section Throughput). A tile header sets the tile origin and, when it starts a field while a commit is pending, loads the active set. A run header loads X, Y and W of both transforms by multiplication and takes one cycle. The close transform's datapath runs one token stage behind the open one, so the three run multipliers take a header's close products in the cycle after its open products, while the token behind the header, which needs no multiplier, passes. The close products are formed only while blur is on. Two run headers with blur on would then meet in the multipliers, so a run header waits one cycle behind another, and an empty run with blur on followed by a run header costs two cycles. A run header that carries ``tlast`` is followed by a tile header and costs one. A start-of-field tile header that finds a commit pending waits until no token ahead of it is still in the first 9 stages, where the active set is read, so each commit costs up to 9 cycles, once a field. Each pixel then adds c0, c3 and c6. Two pipelined reciprocals turn (X, Y, W) into the open and close points, and the streak setup computes N, the minor step and the weighted colour. With blur off, only the open transform is evaluated and the close datapath is clock gated.
 
 The broadcast accepts a streak only when all four of its slice buffers can take it, and passes a streak of fewer than four samples only to the slices that own one of its x values (Lovat-MBE interface, section Slices and banks). The other slices neither buffer nor rasterize it and keep their gates closed, which matters with blur off, where every streak has one sample. Each slice therefore sees its own streaks and every end-of-tile marker in the mapper's order. At the end of a tile, the mapper sends an end-of-tile marker behind the tile's last streak. Each slice swaps its buffers when its lanes have drained the marker and its readout has finished the previous tile. The merge then takes the slices' readout streams in turn and counts each tile whose last pixel has left, and the same event sets DONE.
 
@@ -217,7 +217,7 @@ Throughput
 
 Each lane retires one update a cycle, so the engine retires 4 slices x ``LANES`` lanes = 16 updates a cycle.
 
-Full load is the sustained run with long diagonal streaks. Every streak is a 45-degree diagonal of 16 samples lying wholly inside its tile, every tile has at least 2,048 source pixels (a minified layer), runs hold at least 32 pixels, and the source stream is always valid. A 45-degree streak puts four samples in each slice on four different banks, and each streak takes one cycle (Lovat-MBE interface, section Slices and banks). Each run header costs one beat without a streak, so 32 pixels take 33 cycles and the ceiling is 16 x 32/33 = 15.5 updates a cycle. The target is 95% of 16, which is 15.2, leaving about 0.3 update a cycle for tile headers, end-of-tile markers and pipeline fill. A tile of 64 runs of 32 pixels then costs the mapper 2,048 + 64 beats plus the tile header and the end-of-tile marker, about 2,121 cycles in the engine as built, which is 15.45 updates a cycle. The source delivers 2,113 beats a tile, so over a long layer the FIFO slowly fills and ``s_axis_tready`` falls at times (Lovat-MBE interface, section Output stream). With at least 2,048 streaks a tile, a tile's accumulation lasts at least as long as the 2,048-cycle readout of the tile before it, and the buffer swap does not wait. The readout stays hidden.
+Full load is the sustained run with long diagonal streaks. Every streak is a 45-degree diagonal of 16 samples lying wholly inside its tile, every tile has at least 2,048 source pixels (a minified layer), runs hold at least 32 pixels, and the source stream is always valid. A 45-degree streak puts four samples in each slice on four different banks, and each streak takes one cycle (Lovat-MBE interface, section Slices and banks). Each run header costs one beat without a streak, so 32 pixels take 33 cycles and the ceiling is 16 x 32/33 = 15.5 updates a cycle. The target is 95% of 16, which is 15.2, leaving about 0.3 update a cycle for tile headers, end-of-tile markers and pipeline fill. A tile of 64 runs of 32 pixels then costs the mapper 2,048 + 64 beats plus the tile header and the end-of-tile marker, about 2,121 cycles in the engine as built, which is 15.45 updates a cycle. The source delivers 2,113 beats a tile, so over a long layer the FIFO slowly fills and ``s_axis_tready`` falls at times (Lovat-MBE interface, section Output stream). At 9 beats a tile the FIFO's 512 words take about 340 tiles to fill, so in the bench's run of 96 tiles it rises to 142 words and ``s_axis_tready`` stays high. With at least 2,048 streaks a tile, a tile's accumulation lasts at least as long as the 2,048-cycle readout of the tile before it, and the buffer swap does not wait. The readout stays hidden.
 
 The bench's full-load run is the sustained run at the least favourable point of the definition of full load: runs of 32 pixels, tiles of 2,048 source pixels, 45-degree streaks of 16 samples inside the tile, the source always valid, ``m_axis_tready`` high, and 96 tiles. ``FIGURE updates_per_cycle`` is its in-tile samples (lane updates retired) over the cycles from the first source beat accepted to the last output beat, less one tile's readout of 2,048 cycles, so the engine, not the source, sets the figure.
 
@@ -293,9 +293,9 @@ That is 2 synchronizer stages, 2 tree stages and 1 cycle of gate opening, 5 cycl
    * - 2
      - synchronizer output
    * - 3
-     - register-file stage, which forces the register-level gate enables, and one ``clk`` cycle later its core-clock copy
+     - register-file stage, which forces the register-level gate enables, and one ``clk`` cycle later its core-clock copy, which forces the engine gate enable
    * - 4
-     - every register-file flop, and the error flags and DONE on ``clk`` at the same edge
+     - every register-file flop, and the error flags, DONE and the mapper's commit acknowledge, behind the engine gate, on ``clk`` at the same edge
 
 That is 2 synchronizer stages, 1 tree stage and 1 cycle of gate opening, exactly the required 4 ``axil_clk`` cycles. The synchronizer's asynchronous assertion reaches the stage two cycles sooner in practice, and that is the margin. The two minimum lengths are the same time, 5.67 ns.
 
@@ -341,7 +341,7 @@ Every gate is an ``mbe_icg`` with ``scan_en`` on its test enable. Enables are fo
    * - engine
      - top, spine centre
      - mapper, broadcast, merge, FIFO read side, the four slices
-     - FIFO not empty, or mapper, broadcast, merge or a slice busy or clearing, or core reset
+     - FIFO not empty, or mapper, broadcast, merge or a slice busy or clearing, or either reset
    * - slice
      - each slice, at its clock pin
      - all of the slice
@@ -442,7 +442,7 @@ Slices route M1 to M6, with their supply pins on M6. The top routes signals up t
 Power and IR
 ------------
 
-The kit's Liberty for the macros carries placeholder internal power on its clock pins, about 7 mW for each register file at the core clock. Power figures therefore take each ``fakeregfile_128x64`` at 3 mW and each ``fakeram7_256x256`` at 8 mW, and they are estimates. For sign-off the flow writes copies of the two Liberty files without their internal power into the build folder (``make macro-views``), and the sign-off configuration adds the stated power to each instance. The macros come to 4 x 16 x 3 + 2 x 8 = 208 mW. On the outline of the frozen RTL (0.089 mm2) that is about 2.3 W/mm2, and with the standard cells at full load (about 136 mW at the typical corner, run R09) the engine draws about 3.9 W/mm2, more than the 3 W/mm2 that the first plan assumed for an outline of 0.135 mm2. Full-load power, the reference of the idle and blur-off budgets, and the load of the drop map come from the settled part of the bench's full-load run (section Throughput), between its ``FIGURE load_start_ns`` and ``FIGURE load_end_ns``.
+The kit's Liberty for the macros carries placeholder internal power on its clock pins, about 7 mW for each register file at the core clock. Power figures therefore take each ``fakeregfile_128x64`` at 3 mW and each ``fakeram7_256x256`` at 8 mW, and they are estimates. For sign-off the flow writes copies of the two Liberty files without their internal power into the build folder (``make macro-views``), and the sign-off configuration adds the stated power to each instance. The macros come to 4 x 16 x 3 + 2 x 8 = 208 mW. On the outline of the frozen RTL (0.089 mm2) that is about 2.3 W/mm2, and with the standard cells at full load (about 136 mW at the typical corner, run R09) the engine draws about 3.9 W/mm2, more than the 3 W/mm2 that the first plan assumed for an outline of 0.135 mm2. Full-load power, the reference of the idle and blur-off budgets, and the load of the drop map come from the settled part of the bench's full-load run (section Throughput), between its ``FIGURE load_start_ns`` and ``FIGURE load_end_ns``: from the first output beat of the third tile to the last output beat of the last-but-one tile or the last source beat, whichever comes first, so that the source, the slices and the readout are all busy in it.
 
 The static IR limit is 3% per rail at 1.25 times full-load power. Static drop scales with current, so the limit is 2.4% at the full-load workload. The drops of the two levels add along the path from the bumps to a cell, and the budget is shared as 2.0% for the top (bumps, M9 and M8, M7 to the slices' M6 pins, and the top's cells) and 0.4% within a slice (M6 pins down to the rails and to the macros' M4 supply stripes). The top takes the larger share because it carries the whole engine's current from bumps 50 um apart, while inside a slice the M6 pins cover the slice and the path down to any rail is short. A macro column draws about 11 W/mm2 over its area, and the slice's share is spent mostly on feeding the columns from M5 and M6. The grid (strap widths on M7 to M9, feed points across each bump's pad) is designed and proven by a grid run at about 3 W/mm2 at each level before the first full pass, and sign-off checks the drop on the routed design.
 
