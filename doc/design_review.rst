@@ -1,7 +1,7 @@
 Lovat-MBE design review
 =======================
 
-The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run with the run that gave it. A second review of the plan later found five further cases (S1 to S5). A third review read the change of the slice's clock tree to SLVT (R23) against the requirements and the plan, and found four cases (T1 to T4). A fourth review read release 1.2 as handed off and found four cases (U1 to U4), which release 1.3 answers. A fifth review read release 1.3's tile-done flag, its RTL patch and its tests, and found six cases (V1 to V6). A sixth review read release 1.3 as signed off, with the 1.55 GHz grade in view, and found three cases (W1 to W3), which the grade answers. Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
+The plan was reviewed against the requirements before design work began. Each finding below gives its failing case, its severity, the change that followed, the bench or flow run that covers it, and the outcome of that run with the run that gave it. A second review of the plan later found five further cases (S1 to S5). A third review read the change of the slice's clock tree to SLVT (R23) against the requirements and the plan, and found four cases (T1 to T4). A fourth review read release 1.2 as handed off and found four cases (U1 to U4), which release 1.3 answers. A fifth review read release 1.3's tile-done flag, its RTL patch and its tests, and found six cases (V1 to V6). A sixth review read release 1.3 as signed off, with the 1.55 GHz grade in view, and found three cases (W1 to W3), which the grade answers. A seventh review read the repairs of release 1.5 (the one-cycle run header with the shared run multipliers, the beat check at the port, GO after a register-file reset and the sustained full-load measurement) and found six cases (X1 to X6). Where a row names the specification or the interface, it means Lovat-MBE specification and Lovat-MBE interface.
 
 First review
 ------------
@@ -21,7 +21,7 @@ First review
      - serious
      - Full load is 45-degree 16-sample streaks inside their tile, at least 2,048 source pixels a tile and runs of at least 32. The specification states the 1:1 figure beside it.
      - workload (``FIGURE updates_per_cycle``), layer11
-     - passes: 15.746 updates a cycle at full load, and 0.986 source pixels a cycle on the 1:1 layer (R26)
+     - passes: 15.437 updates a cycle on the sustained run of 96 tiles of runs of 32 pixels, and 0.986 source pixels a cycle on the 1:1 layer (R39)
    * - R2
      - Eighteen coefficient writes take about 70 core cycles while tile headers reach the mapper through up to 3,072 beats of FIFO, so a tile can be mapped with half the new coefficients.
      - serious
@@ -275,3 +275,52 @@ Sixth review
      - the sign-off command's drop check at both levels; ``make -f g1550.mk g1550-checks`` (drop map); R35, R36, R37, R38
      - at 1.25 times full load VDD 1.51% and VSS 1.62% against 3%; at the workload's power slice 0.26% against 0.4% (R37) and top VDD 1.58% and VSS 1.61% against 2.0% on the final layout (R38); every margin exceeds 10% of its limit; the top's worst drop lies where the analysis feeds the south slices' supply pins, and the slice's at two clock leaf buffers of its lane columns
 
+Seventh review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - X1
+     - With STREAM set by an event at the source port, a bad beat taken near the ``axil_clk`` edge that takes a clear of ERR could end either way, since the interface gave only "within 4 cycles" for the set.
+     - minor
+     - The interface gives the set at the third ``clk`` edge after the handshake and the W1C rule at the source port, as for DONE at the output port: a beat taken up to and including the edge that takes the clear is cleared with it.
+     - stated
+     - no bench check places a bad beat against a clear (R39)
+   * - X2
+     - A register-file reset in mid-traffic lets the mapper take a start-of-field header before software can read GO, which then reads 0 with the defaults active, against "GO reads 1 after every register-file reset".
+     - minor
+     - GO is 1 when the reset ends, whatever the core reset does, and stays 1 until the mapper takes a start-of-field header.
+     - ``resets`` run (GO after a core reset 3 or 4 cycles behind the register-file reset's release, and the transfers near a reset)
+     - passes; fails on release 1.3's RTL (R39)
+   * - X3
+     - The clock gating table gave only the core reset as a reason for the engine gate to open, and the register-file reset's edge table left out the commit acknowledge behind that gate.
+     - minor
+     - Both tables name them. The acknowledge is reset at register edge 4, through the gate that the core-clock copy opens one ``clk`` cycle before.
+     - ``reset_start`` seeds 1 to 8 from random flop values, and the four-state reset check
+     - passes (R39)
+   * - X4
+     - At 2,122 cycles a tile against 2,113 source beats, 96 tiles raise the FIFO to 142 of its 512 words, and the power window ended 854 cycles after the last source beat.
+     - minor
+     - The window ends at the last output beat of the last-but-one tile or the last source beat, whichever comes first, and the plan gives the fill: about 340 tiles at full load. The rate is measured over a window that the engine sets, so the run does not need a full FIFO.
+     - ``workload`` run
+     - 15.437 updates a cycle; window 4,842.8 to 144,102.5 ns (R39)
+   * - X5
+     - An empty run that ends a tile costs one cycle, not two, and a discarded beat with ``tlast`` reaches the FIFO as an empty run header, against "only beats that pass the beat rules reach the FIFO".
+     - minor
+     - The plan gives both, and the two-cycle cost only for an empty run followed by a run header.
+     - ``errors`` run (discarded beats with ``tlast``)
+     - passes; no committed case holds two run headers in a row with blur on, which only the scratch case of the RTL change exercised (R39)
+   * - X6
+     - With the close datapath a stage later, a start-of-field header with a commit pending must wait for every token that still reads the old set, which the plan did not say.
+     - minor
+     - The plan states the wait, up to 9 cycles once a field.
+     - ``commit`` run
+     - passes (R39)
