@@ -529,6 +529,120 @@ def divide():
 
 # output
 
+def headers():
+    # run headers back to back with blur on, which the mapper separates by a cycle: empty and
+    # one-pixel runs, an empty run that ends a tile, a new field behind empty runs, the W floor
+    # at open and at close, blur off, and a commit taken right behind a tile's last pixels
+    rng = random.Random(25)
+    case = Case("headers")
+    open_transform = projective((448, 112), rotation(0.3, 1.1), (1000, 700), (0.0008, -0.0006))
+    close_transform = projective((460, 124), rotation(0.36, 1.6), (1000, 700), (0.0011, -0.0006))
+    first = mbe.CoefficientSet(open_transform, close_transform, 1, mbe.WFLOOR_DEFAULT)
+    case.program(first)
+
+    def lengths(count):
+        out = []
+        while len(out) < count:
+            pick = rng.random()
+            if pick < 0.3:
+                out += [0] * rng.randrange(1, 6)
+            elif pick < 0.65:
+                out.append(1)
+            elif pick < 0.8:
+                out.append(rng.randrange(2, 4))
+            else:
+                out.append(rng.randrange(4, 40))
+        return out
+
+    def runs(coefficient_set, tile_x, tile_y, count, box):
+        (u_low, u_high), (v_low, v_high) = box
+        for length in lengths(count):
+            for attempt in range(50):
+                v = rng.randrange(v_low, v_high)
+                start = rng.randrange(u_low, u_high - max(length, 1))
+                if length == 0 or any(touches(coefficient_set, tile_x, tile_y, u, v) for u in range(start, start + length)):
+                    break
+            case.run(start, v)
+            for u in range(start, start + length):
+                case.pixel(*random_pixel(rng))
+
+    box = ((1000 - 110, 1000 + 110), (700 - 90, 700 + 90))
+    # tile 1 starts with an empty run and ends on a pixel
+    case.tile(6, 3, sof=1)
+    runs(first, 6, 3, 400, box)
+    case.run(1000, 700)
+    case.pixel(1023, 500, 500, 500)
+    case.end_tile()
+    # tile 2 ends on an empty run that carries tlast, and the next tile header follows it
+    case.tile(7, 3)
+    case.run(1001, 701)
+    case.run(1002, 702)
+    runs(first, 7, 3, 400, box)
+    case.run(1003, 703)
+    case.end_tile()
+    case.tile(6, 3)
+    runs(first, 6, 3, 300, box)
+    case.run(1000, 700)
+    case.run(1001, 700)
+    case.end_tile()
+
+    # a new field right behind empty runs with blur on; the close W falls below the floor beyond
+    # d = 60 and the open W beyond d = 187, where d = u - 300
+    u_c, v_c = 300, 200
+    wfloor_open = projective((256, 112), ((0.5, 0), (0, 0.5)), (u_c, v_c), (-0.004, 0))
+    wfloor_close = projective((262, 115), ((0.5, 0), (0, 0.5)), (u_c, v_c), (-0.0125, 0))
+    second = mbe.CoefficientSet(wfloor_open, wfloor_close, 1, 0x0400_0000)
+    case.next_field(second)
+    case.tile(3, 3, sof=1)
+    for dv in range(-30, 30, 2):
+        for length in lengths(6):
+            start = u_c + rng.randrange(-100, 260)
+            case.run(start, v_c + dv)
+            for u in range(start, start + length):
+                case.pixel(*texture(u, v_c + dv, 9))
+    case.run(u_c, v_c)
+    case.end_tile()
+
+    # blur off: empty runs back to back need no gap
+    third = mbe.CoefficientSet(open_transform, close_transform, 0, mbe.WFLOOR_DEFAULT)
+    case.next_field(third)
+    case.tile(6, 3, sof=1)
+    runs(third, 6, 3, 300, box)
+    case.end_tile()
+
+    # blur on again, the field's first beats are empty runs
+    case.next_field(first)
+    case.tile(7, 3, sof=1)
+    case.run(1000, 700)
+    case.run(1000, 701)
+    runs(first, 7, 3, 400, box)
+    case.end_tile()
+
+    # the next set is taken by a start-of-field header right behind the last pixels of a tile, while
+    # they still step x and y; the close x step changes sign, so a step taken from the new set shows
+    flipped_close = projective((470, 120), rotation(3.0, 1.3), (1000, 700), (0.0011, -0.0006))
+    flipped = mbe.CoefficientSet(open_transform, flipped_close, 1, mbe.WFLOOR_DEFAULT)
+    assert (close_transform[0] >> 24) != ((flipped_close[0] & 0xFFFF_FFFF) >> 24)
+    case.tile(6, 3)
+    runs(first, 6, 3, 200, box)
+    case.pending(flipped)
+    case.write(mbe.REG_COMMIT, 1)
+    case.run(1000, 700)
+    for u in range(1000, 1024):
+        case.pixel(*texture(u, 700, 4))
+    case.end_tile()
+    case.tile(6, 3, sof=1)
+    runs(flipped, 6, 3, 100, box)
+    case.run(1000, 700)
+    for u in range(1000, 1024):
+        case.pixel(*texture(u, 700, 4))
+    case.end_tile()
+    case.tile(6, 3)
+    case.run(1000, 700)
+    case.end_tile()
+    return case
+
+
 def write_case(case, folder):
     result = mbe.run_case(case.beats, case.writes)
     base = folder / case.name
@@ -565,7 +679,8 @@ def write_case(case, folder):
     return meta
 
 
-CASES = (workload, reset, random_case, layer11, bluroff, slopes, commit_case, saturate, stream, wfloor, divide, backlog)
+CASES = (workload, reset, random_case, layer11, bluroff, slopes, commit_case, saturate, stream, wfloor, divide, backlog,
+         headers)
 
 
 def main():
