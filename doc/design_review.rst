@@ -316,8 +316,8 @@ Seventh review
      - An empty run that ends a tile costs one cycle, not two, and a discarded beat with ``tlast`` reaches the FIFO as an empty run header, against "only beats that pass the beat rules reach the FIFO".
      - minor
      - The plan gives both, and the two-cycle cost only for an empty run followed by a run header.
-     - ``errors`` run (discarded beats with ``tlast``)
-     - passes; no committed case holds two run headers in a row with blur on, which only the scratch case of the RTL change exercised (R39)
+     - ``errors`` run (discarded beats with ``tlast``), and the ``headers`` case in the ``commit`` run, with 1,280 run headers directly behind another
+     - passes; the ``headers`` case fails on a copy of the RTL without the wait (R39)
    * - X6
      - With the close datapath a stage later, a start-of-field header with a commit pending must wait for every token that still reads the old set, which the plan did not say.
      - minor

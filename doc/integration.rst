@@ -294,7 +294,7 @@ These figures come from the project's power check on the changed engine (run R30
 Hand-off views
 --------------
 
-``make eco-handoff`` writes the views of release 1.3 into ``build/eco/handoff`` and checks them with the same check as ``make handoff``. The slice's views are those of release 1.2, and the top's are written from the layout that ECO 1 made of the released routed top. On a clean checkout it first synthesizes and lays out each level of release 1.2, the slice before the top, and then makes ECO 1. ``make handoff`` still writes the views of release 1.2 into ``build/handoff``. Every file name begins with its level, ``lovat_mbe`` or ``mbe_slice``. The views use the kit's RVT, LVT and SLVT cells, the SLVT ones only in the slice's clock tree, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS beside the others.
+``make handoff`` writes the views of release 1.5 into ``build/handoff`` and checks them. On a clean checkout it first synthesizes and lays out each level, the slice before the top. The slice's layout is release 1.2's, which the same sources and flow rebuild unchanged. Every file name begins with its level, ``lovat_mbe`` or ``mbe_slice``. The views use the kit's RVT, LVT and SLVT cells, the SLVT ones only in the slice's clock tree, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS beside the others.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ Hand-off views
      - Timing models of the ports for the chip's timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The top's views hold the slices' views of the same corner. The top's SS and FF views carry the published latency of the stream port registers in ps, as the cell attribute ``stream_port_latency`` (section Stream clock latency).
    * - netlist
      - ``LEVEL.v``
-     - Verilog after routing, without fill, tap and decap cells, for gate-level simulation, scan patterns and LVS. It is the netlist that the equivalence check proves equal to the RTL, which for the top of release 1.3 is the RTL with ECO 1's patches applied. The top instantiates ``mbe_slice`` four times.
+     - Verilog after routing, without fill, tap and decap cells, for gate-level simulation, scan patterns and LVS. It is the netlist that the equivalence check proves equal to the RTL. The top instantiates ``mbe_slice`` four times.
    * - SPEF
      - ``LEVEL.spef``
      - Parasitics for flat timing, in which each slice instance reads ``mbe_slice.spef``. The flow extracts one RC corner, the nominal one of the kit's extraction rules, and the same file serves every corner.
@@ -327,7 +327,7 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast view would take the slow clock-to-output delays and hide hold misses at the chip level. The constraints are read without their ``set_driving_cell`` lines, which the model would otherwise count into every arc from a clock port. ``scan_en`` is left free, so the views hold the shift paths too. The SRAM macros have a typical view only, which takes a derate of 10% at every corner. The top's model leaves out the two-cycle path from ``scan_en`` to the core clock, so it times ``scan_en`` against one cycle.
 
-The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the views of release 1.3, at the smallest slew and load of each table, are given below in ps. The slice's come from the whole run R26 and the top's from the layout of run R30.
+The check fails unless every view is present, non-empty and names its level, each Liberty view is at its corner's voltage, and every clock-to-output arc is slower at SS than at TT and slower at TT than at FF. ``make handoff-selftest`` gives the check a fast view that carries the slow delays and requires it to fail. The late clock-to-output delays of the views of release 1.5, at the smallest slew and load of each table, are given below in ps, from the layouts of run R39.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ After both resets, software waits until STATUS.CLEARING reads 0 and may read ID,
 
 For a new field, software rewrites only the pending registers that change, since a commit copies the whole pending set, and writes GO before the field's first tile header reaches the mapper. COMMIT.GO reads 0 once the set has been taken. GO written while STATUS.MAP_IDLE reads 1 is sure to be taken at the next start-of-field header that enters the stream.
 
-Release 1.3 adds the tile-done flag DONE at 0x68 and its interrupt enable IRQ_EN[3], which Lovat-MBE interface specifies in sections Registers and Flags and interrupt. Software tells the releases apart by ID[15:8], the revision. ID reads 0x4D42_0104 in release 1.3 and 0x4D42_0004 in release 1.2. In release 1.2, 0x68 is unmapped and IRQ_EN[3] reads 0 and ignores writes.
+Release 1.3 added the tile-done flag DONE at 0x68 and its interrupt enable IRQ_EN[3], which Lovat-MBE interface specifies in sections Registers and Flags and interrupt. Software tells the releases apart by ID[15:8], the revision. ID reads 0x4D42_0104 in releases 1.3 and 1.5, whose register maps are the same, and 0x4D42_0004 in release 1.2. In release 1.2, 0x68 is unmapped and IRQ_EN[3] reads 0 and ignores writes.
 
 Sign-off
 --------
@@ -406,15 +406,17 @@ Release 1.3 is signed off. In run R33, ``make signoff`` from a clean checkout ga
 
 Both hold figures belong to a scan link that ECO 1 added, from DONE into ``u_mapper.tk_data[21][2]``, which is the smallest hold margin of the engine in both modes.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-ECO 1 changed only the top, on its released routed layout, and the slice is reused as released. The register file gains DONE and IRQ_EN[3], and ID gives the revision (section Programming). The sources in the repository remain those of release 1.2, and ``make eco-source`` writes the RTL, bench and constraints of release 1.3 into ``build/eco/src`` by applying the patches in ``eco/``. Pins, pin order, outline, power grid and bumps are those of release 1.2. The top's constraints add the clock path slew limit of the slice (section Clocks), and to meet it the ECO put a buffer in series on the root wire of the core clock, so every core-clock sink takes the clock later. The stream port registers take it 9.7 ps later at SS and 3.8 ps later at FF. The published latency therefore rises from 360 to 367 ps at SS and from 220 to 222 ps at FF, and the padding falls from 280 to 273 ps at SS and from 171 to 165 ps at FF, with the neighbours' latency at FF now taken as 387 ps instead of 391 ps. The top's chains hold up to 2,481 flops instead of 2,479, because the ECO's five new flops are stitched into them.
+Release 1.5 repairs four faults of release 1.3's top, and its top is laid out anew from synthesis with the repaired RTL. The slice is release 1.2's, unchanged. Outline, pins, pin order, power grid over the spine and bumps are release 1.3's; the top's M7 stands four times as dense over the slices. For software, a run header with blur on costs the mapper one cycle instead of two, so a full-load layer runs at 15.4 instead of 15.0 updates a cycle; GO is 1 after every register-file reset, whatever the core reset does; ERR.STREAM is set three ``clk`` edges after the offending beat's handshake, however long the beats ahead of it wait for the FIFO. The register map and ID are release 1.3's. For the chip, the published stream port latency falls from 367 to 312 ps at SS and from 222 to 203 ps at FF, so the padding of ``clk`` and ``axil_clk`` rises from 273 to 328 ps at SS, and the neighbours' latency at FF is taken as 416 ps instead of 387 ps (section Stream clock latency). The top's chains hold 2,460 flops each.
+
+ECO 1, which made release 1.3 from release 1.2's routed top, is now part of the sources. Its patches in ``eco/``, its make file ``eco.mk`` and its scripts ``flow/scripts/eco_top.tcl`` and ``flow/scripts/eco_clock_slew.tcl`` stay in the repository outside the build, and run at commit 42ed501, where ``make eco-final`` makes release 1.3 from release 1.2's sources.
 
 The 1.55 GHz grade
 ------------------
 
-The grade is a faster part with release 1.3's function, ports, outlines and pins, closed at a core clock of 645 ps (1.55 GHz). It drops into the same place on the chip, with the same bumps. Release 1.3 remains as it is and is built by ``make`` as before. ``make -f g1550.mk g1550-source`` writes the grade's sources into ``build/g1550/src``, a copy of release 1.3's patched sources with the patches in ``g1550/`` applied after those in ``eco/``, and ``make -f g1550.mk g1550-layout`` builds both levels from them into ``build/g1550`` with the grade's layout settings in ``flow/g1550/``. The slice is built anew for the grade. Run R35 records how the grade was closed, R37 its final layouts, the slice's sign-off and its own checks, and R38 the top's sign-off.
+The grade is a faster part with release 1.3's function, ports, outlines and pins, closed at a core clock of 645 ps (1.55 GHz). It does not carry release 1.5's repairs yet: its sources, layouts, figures and sign-off below are those of commit 42ed501, where ``g1550.mk`` builds it from release 1.3's patched sources. At later commits ECO 1's patches are part of the sources and no longer apply, so the grade is not built there. It drops into the same place on the chip, with the same bumps. Release 1.3 remains as it is and is built by ``make`` as before. ``make -f g1550.mk g1550-source`` writes the grade's sources into ``build/g1550/src``, a copy of release 1.3's patched sources with the patches in ``g1550/`` applied after those in ``eco/``, and ``make -f g1550.mk g1550-layout`` builds both levels from them into ``build/g1550`` with the grade's layout settings in ``flow/g1550/``. The slice is built anew for the grade. Run R35 records how the grade was closed, R37 its final layouts, the slice's sign-off and its own checks, and R38 the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +457,7 @@ The grade's stream port registers take the clock between 333.5 and 381.9 ps at S
 
 At the grade's clock the project's power check gives 150.9 mW of standard cells at full load and 265.3 mW with the SRAMs at their scaled power, estimates as for release 1.3. Idle is 1.36% and blur off 40.24% of the full-load standard-cell power. At 1.25 times full load the static drop is 1.51% on VDD and 1.62% on VSS, and at the workload's power 0.26% in the slice (run R37). On the final layout the sign-off command reads 353.7 mW for the engine at the workload, of which 328.7 mW are the slices (each at the 77.7 mW of its own run) and the FIFO macros, and a drop at the workload's power of 1.58% on VDD and 1.61% on VSS at the top, against the locked 2.0%, and 0.26% in the slice, against 0.4% (runs R37 and R38, estimates).
 
-``make -f g1550.mk handoff-g1550`` writes the grade's views into ``build/g1550/handoff``, with the same files and checks as section Hand-off views. Both levels use SLVT in their logic, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS. ``make -f g1550.mk g1550-dropin`` compares each level's DEF and LEF with release 1.3's and fails on any difference of outline, pin name, direction, layer, shape, place or order. The top's pins are placed from ``flow/g1550/lovat_mbe_pins.txt``, which ``make -f g1550.mk g1550-pin-table`` writes from release 1.3's top layout.
+``make -f g1550.mk handoff-g1550`` writes the grade's views into ``build/g1550/handoff``, with the same files and checks as section Hand-off views. Both levels use SLVT in their logic, so the chip's flow needs the kit's SLVT Liberty, LEF and GDS. ``make -f g1550.mk g1550-dropin`` compares each level's DEF and LEF with release 1.3's and fails on any difference of outline, pin name, direction, layer, shape, place or order. The top's pins are placed from ``flow/lovat_mbe/pins.txt``, which ``make -f g1550.mk g1550-pin-table`` wrote from release 1.3's top layout; release 1.5's top takes its pins from the same table.
 
 Open items
 ----------
@@ -470,14 +472,20 @@ The items below remain open.
      - Figure
      - State
    * - clock latency of the neighbours' stream port registers
-     - 640 ps at SS and 387 ps at FF, as assumed
+     - 640 ps at SS and 416 ps at FF, as assumed (387 ps at FF for the grade)
      - The padding of the engine's clock pins and the latency window follow from these figures (section Stream clock latency). The chip team must confirm them.
    * - power and drop figures
      - SRAMs at 3 mW (128x64) and 8 mW (256x256)
      - Estimates, because the kit's SRAM views are placeholders.
    * - surviving mutants of the top
-     - 3 in releases 1.2 and 1.3 and in the grade (runs R26, R33, R38)
+     - 3 in releases 1.2, 1.3 and 1.5 and in the grade (runs R26, R33, R38, R39)
      - Each was shown to change nothing at the ports or to cost only power.
    * - the grade's room for the neighbours at SS
      - 30 ps before and 60 ps after the published 343 ps (run R37)
      - The stream inputs' port buffers are kept at their placement size, which leaves the input ``s_axis_tdata[31]`` 30.4 ps of setup at zero offset. A flow that keeps the buffers from removal but lets repair resize them has not been tried.
+   * - the 1.55 GHz grade
+     - release 1.3's function (commit 42ed501)
+     - The grade does not carry release 1.5's repairs. Its layouts and sign-off must be made again from the repaired sources.
+   * - a bad beat against a clear of ERR.STREAM
+     - stated in Lovat-MBE interface, section Flags and interrupt
+     - No bench check places a bad beat at the edges of a clear.

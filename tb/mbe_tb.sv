@@ -2863,7 +2863,8 @@ module mbe_tb;
     STEP_RESETS,
     STEP_RESET_CROSSINGS,
     STEP_RESET_START,
-    STEP_COMMIT_AFTER_CLOSE_RESETS
+    STEP_COMMIT_AFTER_CLOSE_RESETS,
+    STEP_HEADERS
   } step_t;
 
   step_t step = STEP_NONE;
@@ -3020,6 +3021,14 @@ module mbe_tb;
     end
   end
 
+  initial begin : run_headers
+    forever begin
+      wait (step == STEP_HEADERS);
+      test_stream_case("headers", 1'b0, 1'b0);
+      step = STEP_NONE;
+    end
+  end
+
   initial begin : sequencer
     int unsigned seed;
     step_t steps[$];
@@ -3040,7 +3049,8 @@ module mbe_tb;
       "random": steps = {STEP_RANDOM};
       "backpressure": steps = {STEP_BACKPRESSURE};
       "regs": steps = {STEP_REGS, STEP_DONE, STEP_DONE_IRQ};
-      "commit": steps = {STEP_COMMIT};
+      "commit": steps = {STEP_COMMIT, STEP_HEADERS};
+      "headers": steps = {STEP_HEADERS};
       "slopes": steps = {STEP_SLOPES};
       "saturate": steps = {STEP_SATURATE};
       "errors": steps = {STEP_ERRORS};
