@@ -276,20 +276,20 @@ The top's share covers the bumps' M9 and M8, M7 down to the slices' M6 pins and 
    * - Load
      - Power
      - Limit
-   * - full load, 45-degree streaks of 16 samples
-     - 239 mW an engine at TT (135 mW of standard cells and 104 mW of SRAMs at their enabled share), 2.7 W/mm2
+   * - full load, the settled part of the sustained run of 96 tiles
+     - 244 mW an engine at TT (134 mW of standard cells and 110 mW of SRAMs at their enabled share), 2.7 W/mm2
      -
    * - blur off, one source pixel a cycle
-     - 39.5% of the full-load standard-cell power (53 mW)
+     - 38.3% of the full-load standard-cell power (51 mW)
      - 45%
    * - idle after reset, clock running, no SRAM enabled
-     - 1.14% of the full-load standard-cell power (1.5 mW)
+     - 1.25% of the full-load standard-cell power (1.7 mW)
      - 15%
    * - idle after a layer, clock running, no SRAM enabled
-     - 1.17% of the full-load standard-cell power (1.6 mW)
+     - 1.28% of the full-load standard-cell power (1.7 mW)
      - 15%
 
-These figures come from the project's power check on the changed engine (run R30), which judges the idle limit on the higher of the two idle figures. They are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. At 1.25 times full load the static drop is 1.87% on VDD and 2.09% on VSS, the top's and a slice's drops added (run R30). On release 1.2 the sign-off command's power check, which counts every SRAM at its stated power in every cycle, gave 320 mW for the engine, and its drop check at the workload's power gave 1.88% at the top against its 2.0% and 0.28% in a slice against 0.4% (run R26).
+These figures come from the project's power check (run R39), which judges the idle limit on the higher of the two idle figures. They are estimates, because the SRAMs are taken at 3 mW for each 128x64 and 8 mW for each 256x256 in each cycle in which they are enabled. At 1.25 times full load the static drop is 1.36% on VDD and 1.48% on VSS, the top's and a slice's drops added (run R39). The sign-off command's power check, which counts every SRAM at its stated power in every cycle, gives 349.9 mW for the engine at the workload, and its drop check at the workload's power gives 1.55% on VDD and 1.59% on VSS at the top against its 2.0%, and 0.26% on VDD and 0.31% on VSS in a slice against 0.4% (run R39).
 
 Hand-off views
 --------------
@@ -340,16 +340,16 @@ The check fails unless every view is present, non-empty and names its level, eac
      - FF
    * - ``lovat_mbe``
      - 122
-     - 518.9 to 847.0
-     - 372.3 to 607.0
-     - 289.6 to 481.9
+     - 455.6 to 782.6
+     - 326.1 to 567.9
+     - 251.9 to 454.0
    * - ``mbe_slice``
      - 54
      - 340.1 to 505.2
      - 252.8 to 369.6
      - 202.9 to 296.8
 
-On every arc the FF delay is at most 0.61 times the SS delay. The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
+On every arc the FF delay is at most 0.61 times the SS delay (0.60 at the top). The delays count from the clock port, so they include the clock insertion delay of the level. The longest arcs of the top end at ``scan_out``.
 
 Programming
 -----------
@@ -369,23 +369,23 @@ Release 1.3 added the tile-done flag DONE at 0x68 and its interrupt enable IRQ_E
 Sign-off
 --------
 
-Release 1.3 is signed off. In run R33, ``make signoff`` from a clean checkout gave SIGNOFF PASS for the slice, for release 1.2's top and for the changed top, and every check of the project's own passed on both tops. The changed top and the slice passed their release runs in run R34. The slice is the one signed off in release 1.2 (run R26). The table gives the changed top's timing from the sign-off command and from the project's flat check over both levels (runs R30, R33).
+The sign-off command gave SIGNOFF PASS for the slice and for the top in whole runs on the layouts that ``make`` builds from commit 76d653d, and every check of the project's own passed on them (run R39). The table gives the top's timing from the sign-off command and from the project's flat check over both levels.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 12 24 18
 
-   * - Figure of the changed top
+   * - Figure of the top
      - Corner
      - Value
      - Limit
    * - setup slack, sign-off command
      - SS
-     - +35.8 ps
+     - +30.0 ps
      - 0
    * - hold slack, sign-off command
      - FF
-     - +6.4 ps
+     - +12.3 ps
      - 0
    * - setup slack, flat
      - SS
@@ -393,18 +393,18 @@ Release 1.3 is signed off. In run R33, ``make signoff`` from a clean checkout ga
      - 0
    * - hold slack, flat
      - FF
-     - +4.1 ps
+     - +4.5 ps
      - 0
    * - clock insertion at every core-clock sink, flat
      - SS
-     - 389.0 to 448.8 ps
+     - 345.2 to 391.7 ps
      - 640 ps
    * - engine skew, flat
      - SS
-     - 59.8 ps
+     - 46.4 ps
      - 120 ps
 
-Both hold figures belong to a scan link that ECO 1 added, from DONE into ``u_mapper.tk_data[21][2]``, which is the smallest hold margin of the engine in both modes.
+The sign-off command's setup figure lies in the close transform's reciprocal and its hold figure on the stream input ``s_axis_tdata[16]`` in the shift mode. The flat hold figure belongs to the register interface's output ``s_axil_rdata[4]`` in the shift mode, which flat timing counts from the mean arrival of every register of the engine and the top's own timing from that of its own registers; in the functional mode the smallest flat hold margin is +8.8 ps at FF, on scan links in the slices' rasterizers.
 
 Changes from release 1.3
 ------------------------

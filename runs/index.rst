@@ -406,3 +406,13 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 at each level
      - top SIGNOFF PASS, figures recorded; slice release run SIGNOFF PASS; drop 1.61% against 2.0%; CI passed in 40 minutes
      - ``r38_grade_top_signoff.rst``
+   * - R39
+     - both, release 1.5
+     - four repairs of the top and the sustained full-load run; the top laid out anew to GDS, whole sign-off runs of both levels with their record, own checks, CI
+     - +27.8 (slice), +30.0 (top); flat +18.4
+     - 0
+     - +5.4 (slice), +12.3 (top); flat +4.5 at FF
+     - 0
+     - 0 at each level
+     - slice and top SIGNOFF PASS; 15.437 updates a cycle; top drop 1.59% against 2.0%; 52,830 cells at the top
+     - ``r39_release15.rst``
