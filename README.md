@@ -39,7 +39,7 @@ Power and IR figures rest on the fake SRAM views and are estimates. Where releas
 | Slice utilization | 63% | 63.0% at the floorplan | R39, `make check-targets` |
 | Channels between slices | <= 12 um | 11.86 um | `make check-targets` |
 | Scan chains | 36, at most 2,500 flops each | 32 of 830 to 834 flops, 4 of 2,460, each shifted | R39, `make check-scan` |
-| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,836 synthesized cells (52,219), 143,171 over all levels | R39 |
+| Size | slice about 70,000 and top about 30,000 cells (planned) | slice 22,684, top 52,830 synthesized cells (52,219), 143,171 over all levels | R39 |
 
 ## Status
 
