@@ -220,7 +220,7 @@ The origin of the engine is its south-west corner. Every signal pin is a 0.024 x
      - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``
      - x 140.94 to 178.38
 
-``make eco-handoff`` and ``make handoff`` write the full map of each level, bus by bus, beside the views (``lovat_mbe_pins.rst``, ``mbe_slice_pins.rst``). ``scripts/pin_map.py`` writes it from the abstract of the level. A slice has all its signal pins on its own east edge on M4, between y = 112.86 and 155.10 um, and the top places it so that this edge faces the spine.
+``make handoff`` writes the full map of each level, bus by bus, beside the views (``lovat_mbe_pins.rst``, ``mbe_slice_pins.rst``). ``scripts/pin_map.py`` writes it from the abstract of the level. A slice has all its signal pins on its own east edge on M4, between y = 112.86 and 155.10 um, and the top places it so that this edge faces the spine.
 
 Scan
 ----

@@ -46,7 +46,7 @@ The sign-off command's simulator used to copy the register handshake tasks into 
 Layout
 ------
 
-The top's flow takes the 1.55 GHz grade's settings that serve any clock: release 1.3's pins from its table, M7 four times as dense over the slices, every port buffer kept, the FIFO macros on leaves of their own and the tree above the leaves on M6 and M7. A trial on release 1.3's sources left one gated leaf at 61.1 ps of clock slew at SS, behind an ICGx1; clock gates whose loads see more than 42 ps with placement parasitics now step up a size, and the worst clock path slew of the top is 50.1 ps. Both levels were built with the default six threads.
+The top's flow takes the 1.55 GHz grade's settings that serve any clock: release 1.3's pins from its table, M7 four times as dense over the slices, every port buffer kept, the FIFO macros on leaves of their own and the tree above the leaves on M6 and M7. A trial on release 1.3's sources left one gated leaf at 61.1 ps of clock slew at SS, behind an ICGx1; clock gates whose loads see more than 42 ps with placement parasitics now step up a size, and the worst clock path slew of the top is 50.1 ps. Both levels were built with the default six threads. The top's outline is release 1.3's, 273.726 x 326.16 um, and ``scripts/pin_table.py`` run on its final DEF writes a table equal, line for line, to ``flow/lovat_mbe/pins.txt``, which was written from release 1.3's top layout: the same 264 signal pins in the same order, on the same layers, at the same centres and sizes.
 
 =======================================  ========================  ==================
 Figure                                   release 1.3, changed top  release 1.5
