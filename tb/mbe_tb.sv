@@ -2864,7 +2864,8 @@ module mbe_tb;
     STEP_RESET_CROSSINGS,
     STEP_RESET_START,
     STEP_COMMIT_AFTER_CLOSE_RESETS,
-    STEP_HEADERS
+    STEP_HEADERS,
+    STEP_STREAM_CLEAR
   } step_t;
 
   step_t step = STEP_NONE;
@@ -3029,6 +3030,14 @@ module mbe_tb;
     end
   end
 
+  initial begin : run_stream_clear
+    forever begin
+      wait (step == STEP_STREAM_CLEAR);
+      test_stream_clear();
+      step = STEP_NONE;
+    end
+  end
+
   initial begin : sequencer
     int unsigned seed;
     step_t steps[$];
@@ -3053,7 +3062,8 @@ module mbe_tb;
       "headers": steps = {STEP_HEADERS};
       "slopes": steps = {STEP_SLOPES};
       "saturate": steps = {STEP_SATURATE};
-      "errors": steps = {STEP_ERRORS};
+      "errors": steps = {STEP_ERRORS, STEP_STREAM_CLEAR};
+      "stream_clear": steps = {STEP_STREAM_CLEAR};
       "done": steps = {STEP_DONE};
       "done_irq": steps = {STEP_DONE_IRQ};
       "done_resets": steps = {STEP_DONE_RESETS};
@@ -3855,6 +3865,147 @@ module mbe_tb;
              window, mismatches);
     if (mismatches > 0)
       fail($sformatf("%0d placements of a reset against a clear of DONE gave the wrong outcome", mismatches));
+  endtask
+
+  // STREAM against a clear of ERR
+  // a bad beat taken up to and including the axil_clk edge that takes the clear is cleared with it
+  localparam int STREAM_CLEAR_EDGE = 0;
+  localparam int STREAM_SWEEP_FIRST = STREAM_CLEAR_EDGE - 7;
+  localparam int STREAM_SWEEP_LAST = STREAM_CLEAR_EDGE + 7;
+  localparam logic [39:0] STRAY_PIXEL = {10'd1023, 10'd300, 10'd500, 10'd700};
+
+  int stream_write_latency = 0;
+
+  // even placements send a pixel before any run header, odd ones an invalid header, both inside the
+  // open tile, so each is discarded and the tile still reads out zeros
+  function automatic beat_t stray_beat(int target);
+    if (target % 2 == 0)
+      return {2'b00, STRAY_PIXEL};
+    return invalid_header(1'b0);
+  endfunction
+
+  // The bad beat and the write start from the same falling edge, the write later by an even count so
+  // that it meets axil_clk in the same phase. A beat released at a falling edge is offered at the next
+  // rising edge and taken at the one after.
+  task automatic stream_clear_trial(input int target, output int offset, output logic [31:0] flag,
+                                    output logic irq_level);
+    logic [1:0] response;
+    longint taken;
+    int lead;
+    int write_delay;
+    int send_delay;
+    write_register(ADDR_ERR, ERR_STREAM);
+    expect_register(ADDR_ERR, 32'h0, $sformatf("before the trial at %0d", target));
+    check(s_axis_tready === 1'b1, $sformatf("s_axis_tready is %b before the trial at %0d", s_axis_tready, target));
+
+    lead = target + stream_write_latency - 1;
+    write_delay = lead < 0 ? ((1 - lead) / 2) * 2 : 0;
+    send_delay = lead + write_delay;
+    @(posedge axil_clk);
+    @(negedge clk);
+    fork
+      begin
+        wait_clk(write_delay);
+        done_timed_write(ADDR_ERR, ERR_STREAM, taken, response);
+      end
+      begin
+        wait_clk(send_delay);
+        source_beats.push_back(stray_beat(target));
+        send_limit = source_beats.size();
+      end
+    join
+    wait (source_position == source_beats.size());
+    settle();
+    check(response === RESP_OKAY, $sformatf("a clear of ERR was answered %b", response));
+    offset = int'(last_accept_cycle - taken);
+
+    wait_clk(8);
+    read_register(ADDR_ERR, flag);
+    repeat (IRQ_DELAY) @(posedge axil_clk);
+    @(negedge clk);
+    irq_level = irq;
+  endtask
+
+  task automatic check_stream_against_clear();
+    beat_t tile[$];
+    beat_t closing;
+    logic [31:0] flag;
+    logic [1:0] response;
+    logic irq_level;
+    longint start;
+    longint taken;
+    int offset;
+    int mismatches;
+    string first_mismatch;
+    bit expected;
+    bit placed[int];
+
+    // one tile stays open through the sweep
+    for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+      tile.push_back({pixel == 0, pixel == TILE_PIXELS - 1, 40'h0});
+    @(negedge clk);
+    case_name = "tile around the STREAM trials";
+    source_gaps = 1'b0;
+    expect_tiles(tile, empty_tiles);
+    empty_tiles++;
+    source_beats.push_back(tile_header(0, 0, 1'b0, 1'b0));
+    send_limit = source_beats.size();
+    wait (source_position == source_beats.size());
+    settle();
+
+    // edges from the falling clk edge after an axil_clk edge to the edge that takes a write
+    @(posedge axil_clk);
+    @(negedge clk);
+    start = cycle;
+    done_timed_write(ADDR_ERR, ERR_STREAM, taken, response);
+    check(response === RESP_OKAY, $sformatf("a clear of ERR was answered %b", response));
+    stream_write_latency = int'(taken - start);
+
+    write_register(ADDR_IRQ_EN, ERR_STREAM);
+    mismatches = 0;
+    for (int target = STREAM_SWEEP_FIRST; target <= STREAM_SWEEP_LAST; target++) begin
+      stream_clear_trial(target, offset, flag, irq_level);
+      placed[offset] = 1'b1;
+      expected = offset > STREAM_CLEAR_EDGE;
+      $display("stream_clear: %s taken %0d clk edges after the clear, ERR reads %h and irq %b, expected STREAM %0d",
+               target % 2 == 0 ? "pixel with no run" : "invalid header", offset, flag, irq_level, expected);
+      checks += 2;
+      if (flag !== (expected ? ERR_STREAM : 32'h0) || irq_level !== expected) begin
+        if (mismatches == 0)
+          first_mismatch = $sformatf("ERR reads %h and irq %b with the beat taken %0d clk edges after the clear", flag,
+                                     irq_level, offset);
+        mismatches++;
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("%0d placements of a bad beat against a clear of ERR.STREAM gave the wrong flag or irq, first: %s",
+                     mismatches, first_mismatch));
+    for (int target = STREAM_SWEEP_FIRST; target <= STREAM_SWEEP_LAST; target++)
+      check(placed.exists(target), $sformatf("no trial took the bad beat %0d clk edges after the clear", target));
+
+    // a run header with tlast closes the tile
+    closing = '0;
+    closing[41] = 1'b1;
+    closing[40] = 1'b1;
+    closing[39:38] = 2'b01;
+    source_beats.push_back(closing);
+    send_limit = source_beats.size();
+    wait (source_position == source_beats.size());
+    settle();
+    wait_output_done();
+    expect_register(ADDR_ERR, ERR_STREAM, "after the tile around the STREAM trials");
+    write_register(ADDR_ERR, ERR_STREAM);
+    expect_register(ADDR_ERR, 32'h0, "after the last clear of STREAM");
+    expect_irq(1'b0, "after the last clear of STREAM");
+    write_register(ADDR_IRQ_EN, 32'h0);
+  endtask
+
+  task automatic test_stream_clear();
+    watchdog_cycles = cycle + 40000;
+    start_clean();
+    ctrl_value = CTRL_ENABLE;
+    write_register(ADDR_CTRL, ctrl_value);
+    check_stream_against_clear();
   endtask
 
 endmodule
