@@ -292,8 +292,8 @@ Seventh review
      - With STREAM set by an event at the source port, a bad beat taken near the ``axil_clk`` edge that takes a clear of ERR could end either way, since the interface gave only "within 4 cycles" for the set.
      - minor
      - The interface gives the set at the third ``clk`` edge after the handshake and the W1C rule at the source port, as for DONE at the output port: a beat taken up to and including the edge that takes the clear is cleared with it.
-     - stated
-     - no bench check places a bad beat against a clear (R39)
+     - ``errors`` run (a bad beat at 15 placements around the edge that takes a clear of ERR.STREAM, with ``irq``)
+     - passes; fails on copies of the RTL whose stream error reaches ERR one cycle later or earlier (R39)
    * - X2
      - A register-file reset in mid-traffic lets the mapper take a start-of-field header before software can read GO, which then reads 0 with the defaults active, against "GO reads 1 after every register-file reset".
      - minor

@@ -486,6 +486,3 @@ The items below remain open.
    * - the 1.55 GHz grade
      - release 1.3's function (commit 42ed501)
      - The grade does not carry release 1.5's repairs. Its layouts and sign-off must be made again from the repaired sources.
-   * - a bad beat against a clear of ERR.STREAM
-     - stated in Lovat-MBE interface, section Flags and interrupt
-     - No bench check places a bad beat at the edges of a clear.

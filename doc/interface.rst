@@ -569,7 +569,7 @@ The policies follow the register access policies described in the reference docu
    * - RO
      - Read returns the value. Any write, whatever its strobes, returns SLVERR and changes nothing.
    * - W1C
-     - Read returns the flags. A write clears every bit that is 1 in ``wdata`` and whose byte lane has its strobe set, and returns OKAY. The clear acts in the core cycle that follows the next ``axil_clk`` edge after the one that takes the write. A flag set up to and including that edge is cleared, and a hardware set in that core cycle wins over the clear.
+     - Read returns the flags. A write clears every bit that is 1 in ``wdata`` and whose byte lane has its strobe set, and returns OKAY. The clear takes effect at the second ``clk`` edge after the next ``axil_clk`` edge after the one that takes the write. A flag set at an earlier edge is cleared, and a hardware set that lands at that edge wins over the clear.
    * - W1S
      - Read returns GO. A write with ``wstrb[0]`` = 1 and ``wdata[0]`` = 1 sets GO. Only the engine clears it. The write returns OKAY.
    * - unmapped

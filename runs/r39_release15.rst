@@ -38,6 +38,12 @@ A review of the change (the seventh in Lovat-MBE design review) found six minor 
 
   BENCH FAIL commit: output mismatch in headers, tile 0 pixel 0 (x 0, y 0)
 
+Another case, a bad source beat at the edges of a clear of ERR.STREAM, led to a sweep of 15 placements in the ``errors`` run, as for DONE at the output port: beats taken up to the ``axil_clk`` edge that takes the clear are cleared with it, later ones leave the flag set and ``irq`` high. It fails on copies of the RTL whose stream error reaches ERR a cycle later or earlier::
+
+  BENCH FAIL stream_clear: 1 placements of a bad beat against a clear of ERR.STREAM gave the wrong flag or irq, first: ERR reads 00000004 and irq 1 with the beat taken 0 clk edges after the clear
+
+The interface's W1C rule now gives the clear's edge in ``clk`` edges, the second after the next ``axil_clk`` edge after the one that takes the write, where it had named a core cycle that could be read a cycle early.
+
 Bench
 -----
 
@@ -101,4 +107,4 @@ The project's own checks passed on the same layouts, each run by its make target
 Not run
 -------
 
-``make signoff`` has not run in one invocation from a clean checkout. The release runs (``--release``) of the two levels were not made. The grade at 1.55 GHz was not rebuilt with the repairs. No bench check places a bad beat at the edges of a clear of ERR, which the interface now states (the seventh review's X1).
+``make signoff`` has not run in one invocation from a clean checkout. The release runs (``--release``) of the two levels were not made. The grade at 1.55 GHz was not rebuilt with the repairs.
