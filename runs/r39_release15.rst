@@ -98,7 +98,7 @@ Both levels were built with ``make`` at commit 76d653d in the working checkout, 
 
 - Setup at SS +30.0 ps (``u_mapper.u_close.u_recip.error_q[1]`` to ``refine_low_q[24]``); hold +33.0 ps at SS, +27.1 ps at TT and +13.2 ps at FF in the functional mode and +12.3 ps at FF in the shift mode, on ``s_axis_tdata[16]`` into the input queue.
 - Power at the workload's settled window, at TT: 349.9 mW for the engine (each slice counted with the 76.7 mW of its own run); release 1.2 read 320.2 mW on the short workload. Drop at the workload's power: top VDD 1.55% and VSS 1.59% against 2.0%, slice VDD 0.26% and VSS 0.31% against 0.4%. Estimates, as they rest on the fake SRAM views.
-- Mutants: slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, the three survivors that R07 explains. Coverage 100% at both levels (1,146 lines and 552 branches at the top).
+- Mutants: slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20, the three survivors that R07 explains. The command builds each mutant from the design as synthesis reads it (``mutants/mutated.v`` holds no assertion), so the restored assertions run in its unmutated runs and in ``make check-gate-mutants``, which patches the RTL itself, but not in its mutant runs. Coverage 100% at both levels (1,146 lines and 552 branches at the top).
 - DRC: no marker outside the 16 rules that stock blocks break too, on the 185 of the die's 924 windows that the command draws.
 - 52,830 synthesized cells at the top; 9,549.7 um2 of cells; 459,020 um of wire.
 
