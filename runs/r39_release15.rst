@@ -102,7 +102,7 @@ Both levels were built with ``make`` at commit 76d653d in the working checkout, 
 - DRC: no marker outside the 16 rules that stock blocks break too, on the 185 of the die's 924 windows that the command draws.
 - 52,830 synthesized cells at the top; 9,549.7 um2 of cells; 459,020 um of wire.
 
-The project's own checks passed on the same layouts, each run by its make target: flat timing of both modes at SS, TT and FF, the latency window, the clock reports of both levels, SLVT (2.81%) and gating (99.80%) shares, power (full load 134.2 mW of standard cells and 109.8 mW of SRAMs at TT, idle 1.28%, blur off 38.27%, no clock net or gate enable in X in the idle windows), the drop map at 1.25 times full load (VDD 1.36%, VSS 1.48%), the four-state reset check on RTL and netlist, the scan shift through all 36 chains, the floorplan and scan targets, and the hand-off views. CI (``.ci/run`` on a clean clone of commit 76d653d) passed in 1,053 s (18 minutes), beside the slice's sign-off run, with the same routed slacks and net counts as the working checkout.
+The project's own checks passed on the same layouts, each run by its make target: flat timing of both modes at SS, TT and FF, the latency window, the clock reports of both levels, SLVT (2.81%) and gating (99.80%) shares, power (full load 134.2 mW of standard cells and 109.8 mW of SRAMs at TT, idle 1.28%, blur off 38.27%, no clock net or gate enable in X in the idle windows), the drop map at 1.25 times full load (VDD 1.36%, VSS 1.48%), the four-state reset check on RTL and netlist, the scan shift through all 36 chains, the floorplan and scan targets, and the hand-off views. CI (``.ci/run`` on a clean clone of commit 76d653d) passed in 1,053 s (18 minutes), beside the slice's sign-off run, with the same routed slacks and net counts as the working checkout. After the sweep of a bad beat against a clear joined the bench, CI on a clean clone of commit c639eb7 passed again, in 1,071 s, beside ``make signoff``.
 
 Not run
 -------
