@@ -102,9 +102,19 @@ Both levels were built with ``make`` at commit 76d653d in the working checkout, 
 - DRC: no marker outside the 16 rules that stock blocks break too, on the 185 of the die's 924 windows that the command draws.
 - 52,830 synthesized cells at the top; 9,549.7 um2 of cells; 459,020 um of wire.
 
-The project's own checks passed on the same layouts, each run by its make target: flat timing of both modes at SS, TT and FF, the latency window, the clock reports of both levels, SLVT (2.81%) and gating (99.80%) shares, power (full load 134.2 mW of standard cells and 109.8 mW of SRAMs at TT, idle 1.28%, blur off 38.27%, no clock net or gate enable in X in the idle windows), the drop map at 1.25 times full load (VDD 1.36%, VSS 1.48%), the four-state reset check on RTL and netlist, the scan shift through all 36 chains, the floorplan and scan targets, and the hand-off views. CI (``.ci/run`` on a clean clone of commit 76d653d) passed in 1,053 s (18 minutes), beside the slice's sign-off run, with the same routed slacks and net counts as the working checkout. After the sweep of a bad beat against a clear joined the bench, CI on a clean clone of commit c639eb7 passed again, in 1,071 s, beside ``make signoff``.
+``make signoff`` was then run in one invocation on a clean clone of commit c639eb7, which adds the bad-beat sweep to the bench, in an empty environment, beside a CI run for its first 18 minutes. It rebuilt both levels to GDS with the same routed slacks, ran the sign-off command on each without the record option, so that its figures were compared with those recorded above, and ran every own check. It took 112 minutes and passed::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mbe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  mutants      2 of 2 items passed, 3137 s
+  PASS  drc          3 of 3 items passed, 3237 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS lovat_mbe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks passed on the same layouts, in the working checkout each run by its make target and in ``make signoff`` together: flat timing of both modes at SS, TT and FF, the latency window, the clock reports of both levels, SLVT (2.81%) and gating (99.80%) shares, power (full load 134.2 mW of standard cells and 109.8 mW of SRAMs at TT, idle 1.28%, blur off 38.27%, no clock net or gate enable in X in the idle windows), the drop map at 1.25 times full load (VDD 1.36%, VSS 1.48%), the four-state reset check on RTL and netlist, the scan shift through all 36 chains, the floorplan and scan targets, and the hand-off views. CI (``.ci/run`` on a clean clone of commit 76d653d) passed in 1,053 s (18 minutes), beside the slice's sign-off run, with the same routed slacks and net counts as the working checkout. After the sweep of a bad beat against a clear joined the bench, CI on a clean clone of commit c639eb7 passed again, in 1,071 s, beside ``make signoff``.
 
 Not run
 -------
 
-``make signoff`` has not run in one invocation from a clean checkout. The release runs (``--release``) of the two levels were not made. The grade at 1.55 GHz was not rebuilt with the repairs.
+The release runs (``--release``) of the two levels were not made. The grade at 1.55 GHz was not rebuilt with the repairs.

@@ -6,7 +6,7 @@ Lovat-MBE is the motion-blur splat engine of a broadcast 3D DVE processor. It bl
 
 ## Release
 
-Release 1.5 repairs four faults of release 1.3's top: a run header with blur on cost the mapper two cycles, so full load reached 15.0 updates a cycle against the target of 15.2; a core reset that began 3 or 4 cycles after a register-file reset ended left COMMIT.GO at 0; a bad beat waiting at the source port behind a full FIFO set ERR.STREAM only when it moved on; and the RTL's assertions of the FIFO, the source port and the merge had been deleted. The full-load measurement is now the sustained run of 96 tiles that the specification defines, with its power window. The top is laid out anew from synthesis into release 1.3's outline and pins; the slice's sources and flow are release 1.2's, and its rebuilt layout has release 1.2's timing. ECO 1's patches are part of the sources, and its stage (`eco.mk`, `eco/`, `flow/scripts/eco_*.tcl`) stays in the repository outside the build and CI; it runs at commit 42ed501. **Both levels pass the sign-off command's whole run** (SIGNOFF PASS `mbe_slice` and `lovat_mbe`, R39) and every own check passes on the same layouts. Those steps of `make signoff` ran one by one in the working checkout; the target has not yet run in one invocation from a clean checkout. Figures below come from commit 76d653d (run R39) unless a row names another run.
+Release 1.5 repairs four faults of release 1.3's top: a run header with blur on cost the mapper two cycles, so full load reached 15.0 updates a cycle against the target of 15.2; a core reset that began 3 or 4 cycles after a register-file reset ended left COMMIT.GO at 0; a bad beat waiting at the source port behind a full FIFO set ERR.STREAM only when it moved on; and the RTL's assertions of the FIFO, the source port and the merge had been deleted. The full-load measurement is now the sustained run of 96 tiles that the specification defines, with its power window. The top is laid out anew from synthesis into release 1.3's outline and pins; the slice's sources and flow are release 1.2's, and its rebuilt layout has release 1.2's timing. ECO 1's patches are part of the sources, and its stage (`eco.mk`, `eco/`, `flow/scripts/eco_*.tcl`) stays in the repository outside the build and CI; it runs at commit 42ed501. **Both levels pass the sign-off command's whole run** (SIGNOFF PASS `mbe_slice` and `lovat_mbe`, R39) and every own check passes on the same layouts. **Release 1.5 is signed off:** `make signoff` from a clean checkout of commit c639eb7 rebuilt both levels, gave SIGNOFF PASS at both levels with every recorded figure within the command's tolerance, and every own check passed (112 minutes). Figures below come from commit 76d653d (run R39) unless a row names another run.
 
 The 1.55 GHz grade (release 1.4) does not carry these repairs. Its sources, layouts, sign-off (runs R37 and R38, SIGNOFF PASS at both levels) and figures are release 1.3's function at commit 42ed501, where `make -f g1550.mk` builds it; at later commits ECO 1's patches no longer apply to the sources, so `g1550.mk` is not run. Its layout settings for the clock tree, grid, pins and port buffers now serve release 1.5's top too (`flow/lovat_mbe`, `flow/scripts`).
 
@@ -47,7 +47,7 @@ The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both
 
 Closed: the slice and the top pass the sign-off command's whole run on the layouts that `make` builds from commit 76d653d, with their figures recorded in `runs/signoff.csv` (R39). The project's own checks all pass on those layouts: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency window, the clock reports of both levels with their clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the hand-off views. The bench's tests of the three faults that a test can show, and the sustained full-load run, were written from the interface by an engineer who did not write the RTL, and each fails on release 1.3's RTL and passes on release 1.5's; the five assertions fire on copies of the RTL broken for them. The seventh review of the repairs found six minor cases, which the documents answer, and two of them added tests: the `headers` case and a sweep of a bad source beat around a clear of ERR.STREAM (`doc/design_review.rst`). CI (`.ci/run` on clean clones of commits 76d653d and c639eb7) passed in 18 minutes. The bench's processes were rearranged so that the sign-off command compiles it in minutes rather than half an hour, which took the top's whole run from 171 minutes (R38) to 65.
 
-Open: `make signoff` has not run in one invocation from a clean checkout of release 1.5. The release runs (`--release`) of release 1.5 have not been made. The 1.55 GHz grade does not carry the repairs; its layouts and sign-off must be made again from the repaired sources. The published stream port latency moves from 367 to 312 ps at SS, so the chip's padding of `clk` and `axil_clk` rises from 273 to 328 ps, and the neighbours' latency (640 ps at SS, taken as 416 ps at FF) is an assumption that the chip team must confirm. The smallest hold margin in flat timing is +4.5 ps at FF in the shift mode, on the register interface's output `s_axil_rdata[4]`. Three mutants of the top survive, those that R07 explains, and the sign-off command's mutation check cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch. That check simulates each mutant as synthesis reads the design, without assertions, so the five restored assertions take part in its runs of the unmutated RTL and in the project's own mutant check, but not in its mutant runs. The rebuilt slice has release 1.2's netlist and timing, but 0.16% more wire than R26 recorded. Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws.
+Open: The release runs (`--release`) of release 1.5 have not been made. The 1.55 GHz grade does not carry the repairs; its layouts and sign-off must be made again from the repaired sources. The published stream port latency moves from 367 to 312 ps at SS, so the chip's padding of `clk` and `axil_clk` rises from 273 to 328 ps, and the neighbours' latency (640 ps at SS, taken as 416 ps at FF) is an assumption that the chip team must confirm. The smallest hold margin in flat timing is +4.5 ps at FF in the shift mode, on the register interface's output `s_axil_rdata[4]`. Three mutants of the top survive, those that R07 explains, and the sign-off command's mutation check cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch. That check simulates each mutant as synthesis reads the design, without assertions, so the five restored assertions take part in its runs of the unmutated RTL and in the project's own mutant check, but not in its mutant runs. The rebuilt slice has release 1.2's netlist and timing, but 0.16% more wire than R26 recorded. Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws.
 
 ## Building and testing
 
