@@ -408,7 +408,7 @@ Each run that decided something has a record beside this table. Slack is at the 
      - ``r38_grade_top_signoff.rst``
    * - R39
      - both, release 1.5
-     - four repairs of the top and the sustained full-load run; the top laid out anew to GDS, whole sign-off runs of both levels with their record, own checks, CI
+     - four repairs of the top and the sustained full-load run; the top laid out anew to GDS, whole sign-off runs of both levels with their record, own checks, CI, and make signoff from a clean checkout of c639eb7
      - +27.8 (slice), +30.0 (top); flat +18.4
      - 0
      - +5.4 (slice), +12.3 (top); flat +4.5 at FF

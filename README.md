@@ -45,7 +45,7 @@ Power and IR figures rest on the fake SRAM views and are estimates. Where releas
 
 The slice's die is 94.338 x 157.14 um and the engine's 273.726 x 326.16 um. Both levels are built from this repository to GDS at full size, the slice first, and CI (`make ci`) runs both flows through detailed routing and GDS. The top's flow keeps release 1.3's pins from `flow/lovat_mbe/pins.txt`, builds its clock tree to the 60 ps clock path limit with no repair after it, and sizes each clock gate for the slew of its loads.
 
-Closed: the slice and the top pass the sign-off command's whole run on the layouts that `make` builds from commit 76d653d, with their figures recorded in `runs/signoff.csv` (R39). The project's own checks all pass on those layouts: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency window, the clock reports of both levels with their clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the hand-off views. The bench's tests of the three faults that a test can show, and the sustained full-load run, were written from the interface by an engineer who did not write the RTL, and each fails on release 1.3's RTL and passes on release 1.5's; the five assertions fire on copies of the RTL broken for them. The seventh review of the repairs found six minor cases, which the documents answer, and two of them added tests: the `headers` case and a sweep of a bad source beat around a clear of ERR.STREAM (`doc/design_review.rst`). CI (`.ci/run` on clean clones of commits 76d653d and c639eb7) passed in 18 minutes. The bench's processes were rearranged so that the sign-off command compiles it in minutes rather than half an hour, which took the top's whole run from 171 minutes (R38) to 65.
+Closed: `make signoff` from a clean checkout of commit c639eb7 passed in one invocation: SIGNOFF PASS at both levels, with the figures that `runs/signoff.csv` recorded from the whole runs at commit 76d653d, and every own check (R39). The project's own checks all pass on those layouts: flat timing of both modes at SS, TT and FF with insertion and skew, the stream port latency window, the clock reports of both levels with their clock path slew limit, SLVT and clock gating shares, idle and blur-off power with no clock net or gate enable in X, the drop map at 1.25 times full load, the four-state reset check, the scan shift through all 36 chains, the floorplan and scan targets, and the hand-off views. The bench's tests of the three faults that a test can show, and the sustained full-load run, were written from the interface by an engineer who did not write the RTL, and each fails on release 1.3's RTL and passes on release 1.5's; the five assertions fire on copies of the RTL broken for them. The seventh review of the repairs found six minor cases, which the documents answer, and two of them added tests: the `headers` case and a sweep of a bad source beat around a clear of ERR.STREAM (`doc/design_review.rst`). CI (`.ci/run` on clean clones of commits 76d653d and c639eb7) passed in 18 minutes. The bench's processes were rearranged so that the sign-off command compiles it in minutes rather than half an hour, which took the top's whole run from 171 minutes (R38) to 65.
 
 Open: The release runs (`--release`) of release 1.5 have not been made. The 1.55 GHz grade does not carry the repairs; its layouts and sign-off must be made again from the repaired sources. The published stream port latency moves from 367 to 312 ps at SS, so the chip's padding of `clk` and `axil_clk` rises from 273 to 328 ps, and the neighbours' latency (640 ps at SS, taken as 416 ps at FF) is an assumption that the chip team must confirm. The smallest hold margin in flat timing is +4.5 ps at FF in the shift mode, on the register interface's output `s_axil_rdata[4]`. Three mutants of the top survive, those that R07 explains, and the sign-off command's mutation check cannot see the gate-enable mutants that the project's bench and `make check-gate-mutants` catch. That check simulates each mutant as synthesis reads the design, without assertions, so the five restored assertions take part in its runs of the unmutated RTL and in the project's own mutant check, but not in its mutant runs. The rebuilt slice has release 1.2's netlist and timing, but 0.16% more wire than R26 recorded. Power and drop figures rest on the fake SRAM views with the specification's SRAM powers, so they are estimates. The engine's DRC runs on the windows that the sign-off command draws.
 
